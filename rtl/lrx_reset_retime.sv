@@ -1,0 +1,27 @@
+// ============================================================================
+// lrx_reset_retime.sv : one-flop reset retiming stage
+// ============================================================================
+
+module lrx_reset_retime (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_retimed_n
+);
+
+  logic stage;
+  logic clear_n;
+
+  assign clear_n = rst_n | test_mode;
+
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
+      stage <= 1'b0;
+    end else begin
+      stage <= 1'b1;
+    end
+  end
+
+  assign rst_retimed_n = stage | test_mode;
+
+endmodule
