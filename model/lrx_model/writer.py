@@ -1,0 +1,74 @@
+# ============================================================================
+# writer.py : record writer with deadlines and placeholders
+# ============================================================================
+
+from collections import deque
+from dataclasses import dataclass
+
+from .calibration import correct
+from .params import DEADLINE_MARGIN, HOPS, MASK16, PIXELS_PER_HALF
+from .records import HopRecord
+
+HALF_ENTRIES = PIXELS_PER_HALF * HOPS
+
+
+@dataclass
+class Outstanding:
+    pixel: int
+    hop: int
+    freq: int
+    deadline: int
+
+
+class RecordWriter:
+
+    def __init__(self, calibration=None):
+        self.calibration = calibration if calibration is not None else [0x4000] * 256
+        self.outstanding = deque()
+        self.buffers = [[None] * HALF_ENTRIES, [None] * HALF_ENTRIES]
+        self.writes = [0, 0]
+        self.completed = []
+        self.record_count = 0
+        self.missing_count = 0
+        self.late_count = 0
+
+    def _store(self, record):
+        half = (record.pixel >> 5) & 1
+        self.buffers[half][((record.pixel & 0x1F) << 3) | record.hop] = record
+        self.writes[half] += 1
+        if self.writes[half] == HALF_ENTRIES:
+            self.writes[half] = 0
+            self.completed.append(half)
+
+    def _placeholder(self, pixel, hop, freq):
+        self.missing_count = (self.missing_count + 1) & MASK16
+        self._store(HopRecord.placeholder(pixel, hop, freq))
+
+    def issue(self, now, command, live, settle):
+        if not live:
+            self._placeholder(command.pixel, command.hop, command.freq)
+            return
+        deadline = now + settle + command.dwell + DEADLINE_MARGIN
+        self.outstanding.append(Outstanding(command.pixel, command.hop, command.freq, deadline))
+
+    def expire(self, now):
+        # a hop whose deadline cycle has come gets its placeholder in that cycle
+        while self.outstanding and self.outstanding[0].deadline <= now:
+            hop = self.outstanding.popleft()
+            self._placeholder(hop.pixel, hop.hop, hop.freq)
+
+    def receive(self, now, word):
+        self.expire(now)
+        record = HopRecord.unpack(word) if isinstance(word, int) else word
+        oldest = self.outstanding[0] if self.outstanding else None
+        if oldest is None or (oldest.pixel, oldest.hop) != (record.pixel, record.hop):
+            self.late_count = (self.late_count + 1) & MASK16
+            return
+        self.outstanding.popleft()
+        self.record_count = (self.record_count + 1) & MASK16
+        self._store(correct(record, self.calibration[record.freq]))
+
+    def pixel_records(self, pixel):
+        half = (pixel >> 5) & 1
+        base = (pixel & 0x1F) << 3
+        return self.buffers[half][base:base + HOPS]

@@ -1,0 +1,8 @@
+# ============================================================================
+# conftest.py : import path for the reference model
+# ============================================================================
+
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
