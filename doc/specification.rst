@@ -27,8 +27,8 @@ at the same time. The sequencer issues a hop command on ``clk_core``. Each
 partition's front end integrates its ADC samples on its own ``clk_rx`` for the
 commanded dwell, converts I and Q to phase and amplitude and writes a 64-bit
 hop record into an asynchronous FIFO. The partition's core side corrects the
-record from the calibration table, stores it in a ping-pong buffer and, once a
-buffer holds 32 complete pixels, runs the range search over them. Results go
+record from the calibration table and stores it in a ping-pong buffer. Once a
+buffer holds 32 complete pixels, the range search runs over them. Results go
 to the point assembler, which emits them by pixel and channel. Interference
 flags go back to the sequencer, which counts them per frequency and avoids
 frequencies whose count is high.
@@ -39,8 +39,8 @@ frequencies whose count is high.
 2.1 Parameters
 --------------
 
-The following table lists the design parameters. They are constants of the
-package ``lrx_pkg``.
+The design parameters are constants of the package ``lrx_pkg`` and are listed
+in the following table.
 
 =================  =======  ==================================================
 Name               Value    Meaning
@@ -58,9 +58,9 @@ SCAN_CHAINS        4        scan chains per partition and in the top's own logic
 2.2 Hop record
 --------------
 
-A hop record is 64 bits. The same format is written into the record FIFO by
-the front end, corrected by the record writer and stored in the ping-pong
-buffers. Bits not listed are zero.
+A hop record is 64 bits. The front end writes it into the record FIFO, the
+record writer corrects it, and the ping-pong buffers store it, all in the same
+format. Its fields are given in the following table. Bits not listed are zero.
 
 =========  ========  ============================================================
 Bits       Field     Meaning
@@ -74,13 +74,15 @@ Bits       Field     Meaning
 11:0       zero
 =========  ========  ============================================================
 
-A placeholder has phase 0, amplitude 0 and missing 1, with the pixel, hop and
-frequency of its hop.
+A placeholder carries the pixel, hop and frequency of its hop, with phase 0,
+amplitude 0 and missing 1. It is stored as it is, without calibration
+correction.
 
 2.3 Search result
 -----------------
 
-The partition's result ``res_data[63:0]`` is as follows.
+The partition's result ``res_data[63:0]`` has the fields in the following
+table.
 
 =========  ============  =======================================================
 Bits       Field         Meaning
@@ -90,13 +92,14 @@ Bits       Field         Meaning
 45:27      cost          cost of the best candidate, 19 bits
 26:19      interference  bit h set when hop h is flagged
 18:11      missing       bit h set when hop h is a placeholder
-10:0       amplitude     sum of a8 over the present hops (section 5.6)
+10:0       amplitude     sum of a8 over the present hops (section 4.6)
 =========  ============  =======================================================
 
 2.4 Point
 ---------
 
-The point stream ``pt_data[63:0]`` carries one point per channel and pixel.
+The point stream ``pt_data[63:0]`` carries one point per channel and pixel,
+with the fields in the following table.
 
 =========  ============  =======================================================
 Bits       Field         Meaning
@@ -106,16 +109,19 @@ Bits       Field         Meaning
 53:44      range         best candidate c
 43:27      cost          min(cost, 131071)
 26:19      interference  as in the result
-18:11      missing       as in the result; a channel's pixel is blanked when
-                         this field is not zero
+18:11      missing       as in the result
 10:0       amplitude     as in the result
 =========  ============  =======================================================
 
-3 Clocks, modes and resets
-==========================
+A channel's pixel is blanked when its missing field is not zero.
+
+3 Clocks and modes
+==================
 
 3.1 Clocks
 ----------
+
+The block has six clocks, listed in the following table.
 
 =============  ======================================================  ========
 Clock          Source                                                  Period
@@ -123,113 +129,32 @@ Clock          Source                                                  Period
 clk_core       port ``clk_core``, north edge                           8.0 ns
 clk_cfg        clk_core through a clock gate enabled on alternate      16.0 ns
                cycles, in the top
-clk_rx0..3     port ``clk_rxN``, south edge, forwarded by ADC N;       8.0 ns
-               ``clk_rx`` at the partition
+clk_rx0..3     port ``clk_rxN``, south edge, forwarded by ADC N,       8.0 ns
+               named ``clk_rx`` at the partition
 =============  ======================================================  ========
 
 ``clk_rx0..3`` are asynchronous to every other clock and to each other.
 ``clk_cfg`` is synchronous to ``clk_core``. The gate's enable is a flop that
-toggles on every ``clk_core`` edge. The output ``cfg_phase`` is that enable
-flop: it is high in the ``clk_core`` cycle that ends on a ``clk_cfg`` rising
-edge. Because ``clk_cfg`` and ``clk_core`` share one source, transfers between
-them are timed as ordinary synchronous paths, without exceptions.
+toggles on every ``clk_core`` edge, and the output ``cfg_phase`` is that flop.
+It is high in the ``clk_core`` cycle that ends on a ``clk_cfg`` rising edge.
+Because ``clk_cfg`` and ``clk_core`` share one source, transfers between them
+are timed as ordinary synchronous paths, without exceptions.
 
 3.2 Modes
 ---------
 
 ``func`` is the functional mode. ``shift`` is scan shift with every clock at
-25 MHz, ``scan_en`` and ``test_mode`` high, the ``clk_cfg`` gate held open by
-its test enable (``test_mode``) and every asynchronous reset held inactive by
-``test_mode``.
+25 MHz and ``scan_en`` and ``test_mode`` high. In ``shift`` the ``clk_cfg``
+gate is held open by its test enable (``test_mode``), and every asynchronous
+reset is held inactive by ``test_mode``.
 
-3.3 Resets
-----------
-
-Every reset is asserted asynchronously and released synchronously.
-
-==============  ==========================================================  ===========
-Reset           Release and scope                                            Minimum
-==============  ==========================================================  ===========
-rst_core_n      two-flop synchronizer on clk_core in the top, then one       48 ns and 3
-                retiming flop in each partition. Clears the top (the         clk_cfg
-                pass-through aside), every partition's core side and,        cycles
-                through the front-end reset, every front end. The clk_cfg
-                domain's reset is the synchronized core reset retimed by
-                one flop on clk_cfg.
-rxN_rst_n       partition N only. Joined (AND) with the partition's core     3 cycles of
-                reset ahead of a two-flop synchronizer on clk_rx, which      clk_rxN and
-                clears the front end, the hop crossing's clk_rx side and     3 of
-                the FIFO's write side. A two-flop synchronizer on clk_core   clk_core,
-                carries both edges to the core side, which then clears the   after
-                FIFO's read side and the crossing's clk_core side            clk_rxN runs
-                synchronously.
-==============  ==========================================================  ===========
-
-A reset of one domain alone has these effects:
-
-* ``rxN_rst_n`` alone: partition N's front end stops, its FIFO empties and its
-  pending hop is lost. The record writer, buffers, search and register file of
-  partition N keep running, and every hop of N issued while it is not live
-  becomes a placeholder. Other channels are not affected.
-* ``rst_core_n`` alone: the whole block restarts, including every front end.
-  The frame-bus pass-through is not reset and keeps its two-cycle latency
-  during and after the reset.
-
-The record FIFO's storage is not reset. On the core side, the channel reset is
-used only after its two-flop synchronizer. While it is asserted there, FIFO
-reads are blocked and the read pointer is cleared. The write pointer's
-synchronized copy passes two further flops on ``clk_core`` before it is
-compared, so that reads are blocked before an asynchronously cleared write
-pointer can be seen.
-
-No port accepts a transfer while the logic behind it is in reset. After
-``rst_core_n`` the sequencer writes zero to all 256 flag-table entries (256
-``clk_core`` cycles) before it issues the first hop, and AXI accesses to the
-table wait until this is done.
-
-4 Channel blanking and restart
-==============================
-
-When the SoC blanks channel N it raises ``rxN_blank_req``. The partition
-completes the hop in progress, writes its record, takes no further hop and
-raises ``rxN_blank_ack`` once no live hop of N is outstanding. The SoC then
-stops ``clk_rxN``, asserts ``rxN_rst_n``, restarts the clock, releases the
-reset and drops the request. The SoC can also stop the clock at any other
-point, a FIFO write included. The reset then clears the front end and both
-FIFO pointer sets, and the partial record is lost.
-
-A hop command is live for channel N when, on ``clk_core`` in the cycle that the
-partition takes the command, ``blank_req`` is low and the front-end ready
-status, returned through a two-flop synchronizer, is high. This is the only
-place where a hop's liveness is decided. The front end integrates only live
-commands. The record writer writes a placeholder for every hop that is not
-live, when it is issued, and for every live hop whose record has not arrived
-by its deadline of ``SETTLE + dwell + DEADLINE_MARGIN`` core cycles after the
-command. A record that arrives after its deadline is dropped by its pixel and
-hop tag. Every pixel therefore completes, and a pixel with a missing hop
-carries that hop in its missing field.
-
-After the later of the request's drop and the returned ready status, the first
-valid record is due within two hops.
-
-4.1 Sample-count origin
------------------------
-
-The NCO's phase follows a free-running sample count. Each ADC delivers a
-marker ``rxN_adc_marker``, timed like the ADC data, that is high for one
-``clk_rxN`` cycle at a fixed phase of the laser's modulation reference and
-recurs with a period that is a multiple of every modulation period in use.
-After every front-end reset the sample count waits for the first marker, and
-is loaded there with zero (the even sample of the marker cycle is sample 0).
-The front end's ready status rises in the same cycle. Every restart therefore
-gives the count the same origin relative to the laser, and the calibration
-stays valid. Later markers are ignored.
-
-5 Partition lrx_channel
+4 Partition lrx_channel
 =======================
 
-5.1 Pipeline
+4.1 Pipeline
 ------------
+
+The partition's units are listed in data-flow order in the following table.
 
 ================  ========  ======================================================
 Unit              Clock     Function
@@ -250,11 +175,21 @@ channel control   clk_core  registers, live decision, blank handshake, counters,
                             buffer credits
 ================  ========  ======================================================
 
-5.2 Front end
+4.2 Front end
 -------------
 
 ``adc_data[11:0]`` is the earlier sample (even sample number) and
 ``adc_data[23:12]`` the later one, both two's complement.
+
+The NCO's phase follows a free-running sample count. Each ADC delivers a
+marker ``rxN_adc_marker``, timed like the ADC data, that is high for one
+``clk_rxN`` cycle at a fixed phase of the laser's modulation reference. It
+recurs with a period that is a multiple of every modulation period in use.
+After every front-end reset the sample count waits for the first marker and is
+loaded there with zero, so the even sample of the marker cycle is sample 0.
+In the cycle n cycles after the marker the samples are numbered 2n and 2n + 1,
+modulo 2^16. Later markers are ignored. The front end's ready status rises in
+the marker cycle.
 
 When a command is loaded on ``clk_rx``, the front end waits ``SETTLE`` cycles,
 then integrates ``dwell`` cycles (``2 x dwell`` samples), then converts and
@@ -271,40 +206,47 @@ Correlator. Over the dwell, ``I = sum(x_s * C[k_s])`` and
 ``Q = sum(-x_s * S[k_s])``, each 34-bit signed. ``dwell`` is at most 1023.
 
 CORDIC. ``x0 = I >>> 14`` and ``y0 = Q >>> 14`` (arithmetic shifts, 20-bit
-signed). If ``x0 < 0`` then ``x = -x0``, ``y = -y0``, ``z = 0x8000``; otherwise
-``x = x0``, ``y = y0``, ``z = 0``. Then for ``i = 0 .. 13``: if ``y >= 0`` then
-``x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]``, otherwise
-``x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]``, where
-``A[i] = round(atan(2^-i) / (2 pi) * 65536)``. All of x, y and z use
-arithmetic that does not overflow (x and y 22-bit signed). The phase is
-``z mod 2^16`` and the amplitude is ``min(65535, x >> 5)``.
+signed). If ``x0 < 0`` then ``x = -x0``, ``y = -y0``, ``z = 0x8000``, and
+otherwise ``x = x0``, ``y = y0``, ``z = 0``. Then for ``i = 0 .. 13``, if
+``y >= 0`` then ``x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]``, and
+otherwise ``x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]``, where
+``A[i] = round(atan(2^-i) / (2 pi) * 65536)``. The arithmetic on x, y and z
+does not overflow (x and y are 22-bit signed). The phase is ``z mod 2^16`` and
+the amplitude is ``min(65535, x >> 5)``.
 
-5.3 Hop crossing and record FIFO
+4.3 Hop crossing and record FIFO
 --------------------------------
 
 On a live command, the core side holds pixel, hop, frequency, step, dwell and
 the SETTLE register and toggles a request flop. The clk_rx side passes the
 toggle through a two-flop synchronizer and loads the held fields on each
 change. After a front-end reset the clk_rx side takes the synchronized toggle
-as its new reference, so a reset never creates a command. The record FIFO is
-8 entries of 64 flops with Gray-coded pointers. A record that finds the FIFO
-full is dropped (its hop then misses its deadline).
+as its new reference, so a reset never creates a command.
 
-5.4 Record writer
+The record FIFO is 8 entries of 64 flops with Gray-coded pointers. A record
+that finds the FIFO full is dropped, and its hop then misses its deadline.
+
+4.4 Record writer
 -----------------
 
 The writer keeps the outstanding live hops in issue order, each with its
 pixel, hop, frequency and deadline. Each record read from the FIFO is compared
 with the oldest outstanding hop. If pixel and hop match, the hop is removed
 and the record is corrected and written. Otherwise the record is dropped and
-counted as late. When the oldest outstanding hop reaches its deadline it is
-removed and a placeholder is written. A hop that is not live gets its
-placeholder when it is issued.
+counted as late. A hop that is not live gets its placeholder when it is issued
+(section 7.2).
+
+The deadline of a live hop whose command the partition takes in core cycle t
+is cycle ``t + SETTLE + dwell + DEADLINE_MARGIN``, with SETTLE and dwell as
+held with the command and counted as core cycles. A record must arrive before that
+cycle. In the deadline cycle the oldest outstanding hop is removed and its
+placeholder is written, and a record that arrives in that cycle or later is
+late.
 
 Correction. The calibration word for frequency f holds the phase offset in
 bits 31:16 and the gain in bits 15:0 (unsigned, 0x4000 = 1.0). The corrected
 phase is ``(phase - offset) mod 2^16`` and the corrected amplitude is
-``min(65535, (amp * gain) >> 14)``.
+``min(65535, (amp * gain) >> 14)``. Placeholders are not corrected.
 
 Every record or placeholder is written at address ``{pixel[4:0], hop}`` of
 buffer ``pixel[5]``. A half is complete after 256 writes, and is then queued
@@ -315,18 +257,19 @@ access need it in the same cycle, the lookup is served first and the
 configuration access waits. A record looked up in the same cycle as a
 configuration write to its entry is corrected with the old entry.
 
-5.5 Buffer credits
+4.5 Buffer credits
 ------------------
 
 ``buf_free[b]`` falls in the cycle after the partition takes a hop command for
-a pixel with ``pixel[5] = b``, and rises when the search has emitted the
-result of the last pixel of half b. It is high after reset.
+a pixel with ``pixel[5] = b``. It rises when the search has emitted the result
+of the last pixel of half b. It is high after reset.
 
-5.6 Search engine
+4.6 Search engine
 -----------------
 
 For each pixel the search reads the pixel's eight records and tests the
-candidates c = 0 to 1023. For hop h with frequency f_h,
+candidates c = 0 to 1023. The term of hop h, with frequency f_h, is computed
+as follows:
 
 * ``k_h = (SEARCH_K0 + SEARCH_K1 * f_h) mod 2^16``
 * ``p = (c * k_h) mod 2^16``, the predicted phase
@@ -337,222 +280,389 @@ candidates c = 0 to 1023. For hop h with frequency f_h,
 
 The cost of c is the sum of its eight terms. The minimum wins, with the lowest
 c on a tie. Hop h is flagged as interference when it is present and its ``e``
-at the winning candidate is greater than ``FLAG_THRESHOLD``. A missing hop adds
-nothing to the cost and is never flagged. The amplitude field is the sum of
-``a8`` over the present hops.
+at the winning candidate is greater than ``FLAG_THRESHOLD``. This holds for a
+present hop with ``a8 = 0`` as well, which adds nothing to the cost but is
+flagged when its ``e`` exceeds the threshold. A missing hop adds nothing to the
+cost and is never flagged. The amplitude field is the sum of ``a8`` over the
+present hops.
 
 The terms of a pixel are taken in the order ``t = 8 c + h`` and dealt to the L
 lanes in that order, L per cycle, so a pixel takes ceil(8192 / L) cycles
 (683 at L = 12). Partial sums are combined per candidate. Loading the next
 pixel, the minimum and the flags overlap the search, so that in steady state a
-result leaves every ceil(8192 / L) cycles. A pixel's result is emitted, then
-one flag per flagged hop (lowest hop first) enters the flag queue. The search
-waits while the result port or the flag queue is full.
+result leaves every ceil(8192 / L) cycles. A pixel's result is emitted first.
+Then one flag per flagged hop, lowest hop first, enters the flag queue. The
+search waits while the result port or the flag queue is full.
 
-5.7 Channel control and registers
+4.7 Channel control and registers
 ---------------------------------
 
-The partition's registers are addressed by ``cfg_addr[3:0]`` and are 32 bits
-wide. Each request (``cfg_valid`` and ``cfg_ready`` high) gets exactly one
-response (``cfg_rvalid`` high for one cycle, ``cfg_rdata`` valid for a read and
-zero for a write).
+The partition's registers are 32 bits wide and addressed by ``cfg_addr[3:0]``.
+Each request (``cfg_valid`` and ``cfg_ready`` high) gets exactly one response,
+with ``cfg_rvalid`` high for one cycle and ``cfg_rdata`` holding the read data
+for a read and zero for a write. Counters wrap. Every register is cleared by
+the core reset. CAL_DATA reads or writes calibration entry CAL_ADDR, and
+CAL_ADDR then increments. The register map, with each register's reset value
+and side effects, is given in the interface specification, section 3.2.
 
-=======  ===============  ====  ================================================
-Address  Name             Type  Bits
-=======  ===============  ====  ================================================
-0        SETTLE           RW    7:0 clk_rx cycles from command load to dwell
-1        SEARCH_K0        RW    15:0
-2        SEARCH_K1        RW    15:0
-3        FLAG_THRESHOLD   RW    15:0
-4        CAL_ADDR         RW    7:0, increments after each CAL_DATA access
-5        CAL_DATA         RW    31:0, calibration entry CAL_ADDR
-6        STATUS           RO    0 ready, 1 channel reset active, 2 blank_ack,
-                                3 live
-7        RECORD_COUNT     RO    15:0 corrected records written
-8        MISSING_COUNT    RO    15:0 placeholders written
-9        LATE_COUNT       RO    15:0 records dropped as late
-10       RESULT_COUNT     RO    15:0 results emitted
-11-15    reserved         RO    read as zero
-=======  ===============  ====  ================================================
-
-Counters wrap. Every register is cleared by the core reset.
-
-6 Top eldana_lrx
+5 Top eldana_lrx
 ================
 
-6.1 Hop sequencer
+5.1 Hop sequencer
 -----------------
 
-With CONTROL.run set, the sequencer issues pixels 0, 1, 2, ... after reset
-(pixel tag = count mod 256), each as eight hops h = 0 to 7 spaced HOP_PERIOD
-``clk_core`` cycles apart. A pixel p starts only when
+With CONTROL.run set, the sequencer issues pixels 0, 1, 2 and onwards after
+reset, with the pixel tag equal to the count modulo 256. Each pixel is eight
+hops h = 0 to 7 spaced HOP_PERIOD ``clk_core`` cycles apart. A pixel p starts
+only when both of these hold:
 
-* if ``p mod 32 = 0``: ``buf_free[(p >> 5) mod 2]`` is high from all four
-  partitions, and
+* if ``p mod 32 = 0``, ``buf_free[(p >> 5) mod 2]`` is high from all four
+  partitions
 * ``p - e < 256``, where e is the count of pixels whose four points the
   assembler has emitted.
 
 Otherwise hop 0 waits, and ``hop_valid`` stays low. Each hop command carries
-the pixel, hop index, frequency index f, ``step = (STEP_BASE + f * STEP_DELTA)
-mod 2^16`` and HOP_DWELL. The same command goes to all four partitions, and
-``hop_code[7:0] = f`` with ``hop_valid`` goes to the laser's synthesizer.
+the pixel, the hop index, the frequency index f,
+``step = (STEP_BASE + f * STEP_DELTA) mod 2^16`` and HOP_DWELL. The same
+command goes to all four partitions, and ``hop_code[7:0] = f`` with
+``hop_valid`` goes to the laser's synthesizer.
 
-Frequency choice. Hop h draws from band h, f = 32 h + j. Each band keeps a
-rotation pointer ``ptr_h`` (reset 0). The candidates j are taken in the order
-``ptr_h, ptr_h + 1, ... (mod 32)``. The first whose frequency is not over
-threshold is used. If all 32 are over threshold, the one with the lowest flag
-count is used, the first in the same order on ties. Then ``ptr_h = j + 1``.
-A frequency is over threshold when its flag count is greater than FLAG_LIMIT.
-The choice may be prepared up to one hop period before the hop issues.
+Frequency choice. Hop h draws from band h, with f = 32 h + j. Each band keeps a
+rotation pointer ``ptr_h``, which is 0 after reset. The candidates j are taken
+in the order ``ptr_h``, ``ptr_h + 1`` and onwards, modulo 32. The first whose
+frequency is not over threshold is used. If all 32 are over threshold, the one
+with the lowest flag count is used, the first in the same order on ties. Then
+``ptr_h`` becomes ``j + 1``. A frequency is over threshold when its flag count
+is greater than FLAG_LIMIT. The choice can be made from the table as it stands
+up to one hop period before the hop issues.
 
 Flag table. Entry f holds the flag count in bits 31:16 and the use count in
 bits 15:0, both saturating. Each hop adds one to its frequency's use count and
-each interference flag adds one to the flag count. Every AGE_INTERVAL pixels
-(0 disables) all counts are halved. A 256-bit over-threshold vector is updated
-on every write of an entry. An AXI access to the table and an update are
+each interference flag adds one to the flag count. When AGE_INTERVAL is not
+zero, all counts are halved after the last hop of every AGE_INTERVAL-th pixel
+issued. AGE_INTERVAL = 0 disables aging. A 256-bit over-threshold vector is
+updated on every write of an entry, so a change of FLAG_LIMIT takes effect for
+each entry at its next write. An AXI access to the table and an update are
 served one at a time, in arrival order, and neither is lost.
 
-6.2 Point assembler
+5.2 Point assembler
 -------------------
 
 Results are written at ``{pixel[6:0], channel}`` of buffer ``pixel[7]``, with a
 presence bit per entry. The assembler emits pixel e's four points, channel 0
-first, as soon as all four are present, then moves to pixel e + 1. A write
-takes an SRAM port ahead of a read.
+first, as soon as all four are present, then moves to pixel e + 1. It starts at
+pixel 0 after reset, and its pixel number wraps modulo 256. A write takes an
+SRAM port ahead of a read.
 
-6.3 Channel stages and pass-through
+5.3 Channel stages and pass-through
 -----------------------------------
 
 Every valid/ready interface between the top's units and the partitions passes
 one register stage in each direction with a two-entry skid buffer, so no
 transfer is lost or duplicated. The frame bus ``fb_in_data[127:0]`` and
-``fb_in_side[15:0]`` pass two register stages to ``fb_out_*``, with no reset.
+``fb_in_side[15:0]`` passes two register stages to ``fb_out_*``, with no reset.
 
-6.4 AXI4-Lite registers
------------------------
+5.4 AXI4-Lite slave
+-------------------
 
 The slave runs on clk_cfg with a 16-bit address and 32-bit data. It serves one
 transfer at a time. When a write and a read are both pending, the write is
-served first. Every register is written as a whole word: a write whose WSTRB
-is not 4'b1111 changes nothing and answers SLVERR. An unmapped address answers
-SLVERR, with read data zero, and a write to a read-only register answers OKAY
-and changes nothing.
+served first. Every register is written as a whole word, and a write whose
+WSTRB is not 4'b1111 changes nothing and answers SLVERR. An unmapped address
+answers SLVERR, with read data zero. A write to a read-only register answers
+OKAY and changes nothing. The slave has no AWPROT or ARPROT inputs, and the
+interconnect leaves them unconnected. The register map is given in the
+interface specification, section 3.1.
 
-=====================  ================  ====  ====================================
-Address                Name              Type  Bits
-=====================  ================  ====  ====================================
-0x0000                 ID                RO    0x4C525801
-0x0004                 CONTROL           RW    0 run
-0x0008                 HOP_PERIOD        RW    15:0 core cycles, at least 64
-0x000C                 HOP_DWELL         RW    9:0 clk_rx cycles
-0x0010                 STEP_BASE         RW    15:0
-0x0014                 STEP_DELTA        RW    15:0
-0x0018                 FLAG_LIMIT        RW    15:0
-0x001C                 AGE_INTERVAL      RW    15:0 pixels, 0 disables aging
-0x0020                 STATUS            RO    0 table ready, 1 pixel in progress,
-                                               7:4 blank_ack of channels 3..0
-0x0024                 PIXEL_COUNT       RO    15:0 pixels started
-0x0028                 POINT_COUNT       RO    15:0 points emitted
-0x0400 + 4 f           FLAG_TABLE[f]     RW    31:16 flag count, 15:0 use count
-0x1000 + 0x100 N + 4 r CHANNEL N reg r   as    partition register r (section 5.7)
-=====================  ================  ====  ====================================
+5.5 Memories
+------------
 
-7 Ports
+The block contains fifteen SRAM macros, listed in the following table. Each is
+behind a wrapper, with A_DLY tied high and the BIST port tied off.
+
+================================  ===============================  =====  =========================
+Instance                          Macro                            Count  Use
+================================  ===============================  =====  =========================
+u_channelN/u_calibration          RM_IHPSG13_1P_256x32_c2_bm_bist  4      phase offset and gain
+u_channelN/u_buffer0, u_buffer1   RM_IHPSG13_1P_256x64_c2_bm_bist  8      ping-pong hop records
+u_sequencer/u_flag_table          RM_IHPSG13_1P_256x32_c2_bm_bist  1      flag and use counts
+u_assembler/u_buffer0, u_buffer1  RM_IHPSG13_1P_512x64_c2_bm_bist  2      ping-pong point buffers
+================================  ===============================  =====  =========================
+
+6 Resets
+========
+
+Every reset is asserted asynchronously and released synchronously. The two
+resets are described in the following table.
+
+==============  ==========================================================  ===========
+Reset           Release and scope                                           Minimum
+==============  ==========================================================  ===========
+rst_core_n      Two-flop synchronizer on clk_core in the top, then one      48 ns and 3
+                retiming flop in each partition. Clears the top except      clk_cfg
+                the pass-through, every partition's core side and,          cycles
+                through the front-end reset, every front end. The clk_cfg
+                domain's reset is the synchronized core reset retimed by
+                one flop on clk_cfg.
+rxN_rst_n       Partition N only. Joined (AND) with the partition's core    3 cycles of
+                reset ahead of a two-flop synchronizer on clk_rx, which     clk_rxN and
+                clears the front end, the hop crossing's clk_rx side and    3 of
+                the FIFO's write side. A two-flop synchronizer on clk_core  clk_core,
+                carries both edges to the core side, which then clears the  after
+                FIFO's read side and the crossing's clk_core side           clk_rxN runs
+                synchronously.
+==============  ==========================================================  ===========
+
+A reset of one domain alone has the following effects:
+
+* ``rxN_rst_n`` alone stops partition N's front end, empties its FIFO and
+  loses its pending hop. The record writer, buffers, search and register file
+  of partition N keep running, and every hop of N issued while it is not live
+  becomes a placeholder. Other channels are not affected.
+* ``rst_core_n`` alone restarts the whole block, including every front end.
+  The frame-bus pass-through is not reset and keeps its two-cycle latency
+  during and after the reset.
+
+The record FIFO's storage is not reset. On the core side, the channel reset is
+used only after its two-flop synchronizer. While it is asserted there, FIFO
+reads are blocked and the read pointer is cleared. The write pointer's
+synchronized copy passes two further flops on ``clk_core`` before it is
+compared, so that reads are blocked before an asynchronously cleared write
+pointer can be seen.
+
+No port accepts a transfer while the logic behind it is in reset. After
+``rst_core_n`` the sequencer writes zero to all 256 flag-table entries, which
+takes 256 ``clk_core`` cycles, before it issues the first hop. AXI accesses to
+the table wait until this is done. The first cycle at which each port accepts
+a transfer after each reset is given in the interface specification,
+section 5.
+
+7 Channel blanking and restart
+==============================
+
+7.1 Blank handshake
+-------------------
+
+When the SoC blanks channel N it raises ``rxN_blank_req``. The partition
+completes the hop in progress, writes its record, takes no further hop and
+raises ``rxN_blank_ack`` once no live hop of N is outstanding. The SoC then
+stops ``clk_rxN``, asserts ``rxN_rst_n``, restarts the clock, releases the
+reset and drops the request.
+
+The SoC can also stop the clock at any other point, a FIFO write included.
+The reset then clears the front end and both FIFO pointer sets, and the
+partial record is lost.
+
+7.2 Live decision
+-----------------
+
+A hop command is live for channel N when, on ``clk_core`` in the cycle that the
+partition takes the command, ``blank_req`` is low and the front-end ready
+status, returned through a two-flop synchronizer, is high. This is the only
+place where a hop's liveness is decided. The front end integrates only live
+commands. The record writer writes a placeholder for every hop that is not
+live, when it is issued, and for every live hop whose record has not arrived
+by its deadline (section 4.4). A record that arrives after its deadline is
+dropped by its pixel and hop tag. Every pixel therefore completes, and a pixel
+with a missing hop carries that hop in its missing field.
+
+After the later of the request's drop and the returned ready status, the first
+valid record is due within two hops.
+
+7.3 Sample-count origin after a restart
+---------------------------------------
+
+A restart clears the sample count, which then waits for the first marker after
+the front-end reset and is loaded with zero there (section 4.2). The front
+end's ready status rises in the same cycle, so no hop is live before the count
+has its origin. Every restart therefore gives the count the same origin
+relative to the laser, and the calibration stays valid.
+
+8 Ports
 =======
 
-7.1 Partition lrx_channel
+The ports of both levels are listed in the interface specification, section 2.
+
+9 Floorplan
+===========
+
+9.1 Sizing
+----------
+
+The first floorplan follows from the cell estimates of section 10.1 at 62%
+utilization, taking 20 um2 for an average placed cell after scan, the clock
+tree and repair. It is re-derived from the first synthesis. The SRAM macros
+have the sizes in the following table.
+
+===============================  ===================  ==========
+Macro                            Size (um)            Area (um2)
+===============================  ===================  ==========
+RM_IHPSG13_1P_256x32_c2_bm_bist  416.64 x 118.78      49,490
+RM_IHPSG13_1P_256x64_c2_bm_bist  784.48 x 118.78      93,180
+RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34      150,100
+===============================  ===================  ==========
+
+A partition holds one 256x32 and two 256x64 macros, 49,490 + 2 x 93,180 =
+235,850 um2. The strip holds one 256x32 and two 512x64 macros,
+49,490 + 2 x 150,100 = 349,690 um2, taken as 349,700 um2. The areas of the
+two levels are derived in the following table.
+
+=========  ========================================  ========  ==================
+Level      Area                                      Result    Outline
+=========  ========================================  ========  ==================
+partition  (26,000 x 20 + 235,850) / 0.62 um2        1.22 mm2  1,070 x 1,140 um
+strip      (22,000 x 20 + 349,700) / 0.62 um2        1.27 mm2  4,350 x 290 um
+=========  ========================================  ========  ==================
+
+The four partitions sit in a row on the south edge with 20 um channels between
+them and a 10 um gap below them for the ADC wiring. The row is
+4 x 1,070 + 3 x 20 = 4,340 um wide. The strip runs over the full width along
+the north edge, where 1.27 mm2 gives about 290 um. The height is then
+10 + 1,140 + 290 = 1,440 um. Rounded up, the die is about 4,350 x 1,450 um
+(6.3 mm2, 3:1).
+
+9.2 Partition
+-------------
+
+Inside a partition, data flows north. The front end sits at the south edge
+beside the ADC pins, with ``clk_rx`` entering there too. The record FIFO and
+record writer lie above it, beside the calibration SRAM.
+
+The two ping-pong SRAMs face each other against the west edge in the north
+part. Buffer 0 is placed at the north edge in R0 with its pins down, and
+buffer 1 in MX with its pins up. The search lanes fill the gap between their
+pin rows. The gap is sized from the search engine's area, 13,000 x 20 / 0.62,
+about 420,000 um2, which is about 400 um across the full width. The lanes
+extend into the east column beside the SRAMs. That column, about 285 um wide
+(1,070 - 784.48), also carries the north-edge pins, the result and flag ports
+and the traffic from the writer. The south band below buffer 1, about 500 um
+high, holds the front end, the FIFO, the writer and the calibration SRAM.
+
+Partitions route Metal1 to Metal5 and carry their grid on Metal5 and
+TopMetal1. Their supply pins are the TopMetal1 straps, and Metal5 straps cross
+each SRAM's Metal4 supply pins.
+
+9.3 Strip
+---------
+
+In the strip, the SRAMs sit against the north edge in R0, with their pins
+facing the logic below them. The 512x64 buffers are 191.34 um high, which
+leaves about 100 um of the strip below them for logic. The north pins gather
+between the two 512x64 buffers at the centre, where ``clk_core`` enters. Each channel's register
+stages sit above its partition.
+
+The frame bus enters on the west edge and leaves on the east edge within the
+strip's height. Its first stage sits about 1 mm from the west edge and its
+second about 1 mm from the east edge. It runs as a straight corridor on
+Metal5, which passes over the SRAMs.
+
+The ``clk_core`` tree is an H-tree from the centre to the four partitions'
+clock pins at the middle of their north edges, with the top's own leaves
+built below it. The top routes to TopMetal1. TopMetal2 straps, the SoC's
+power, are the top's supply pins and join the partitions' TopMetal1 straps.
+
+10 Budgets
+==========
+
+10.1 Cells
+----------
+
+The cell estimates of each unit are given in the following table.
+
+==============  =======================================================  ======
+Level           Unit                                                     Cells
+==============  =======================================================  ======
+partition       front end                                                8,000
+partition       FIFO and hop crossing                                    1,500
+partition       record writer                                            2,000
+partition       search engine (about 1,000 a lane)                       13,000
+partition       control                                                  1,500
+partition       total                                                    26,000
+top             AXI and registers                                        5,000
+top             bridge                                                   1,500
+top             sequencer                                                4,000
+top             assembler                                                4,000
+top             pass-through (288 flops and the repeaters of 4.35 mm     2,500
+                of bus)
+top             channel stages with skid buffers                         4,000
+top             clocks, resets and test                                  1,000
+top             total                                                    22,000
+block           four partitions and the top                              126,000
+==============  =======================================================  ======
+
+L is set after the first synthesis to bring the partition nearest 26,000
+cells, within its range of 4 to 16.
+
+10.2 Clocks
+-----------
+
+The clock targets are given in the following table. Setup is met at the slow
+corner (1.08 V, 125 C), and hold is also met at the fast corner.
+
+=============  =========  ===============  ============================
+Clock          Frequency  Insertion        Skew
+=============  =========  ===============  ============================
+clk_core       125 MHz    at most 5.1 ns   at most 0.8 ns across
+                                           partitions
+clk_cfg        62.5 MHz   at most 5.1 ns
+clk_rx0..3     125 MHz    at most 3.5 ns   at most 0.5 ns
+=============  =========  ===============  ============================
+
+In ``shift`` every clock runs at 25 MHz. Setup uncertainty is 3% of the period
+and hold uncertainty 50 ps, with 5% OCV.
+
+10.3 Ports
+----------
+
+The port budgets of the top are given in the following table. Delays count
+from the mean clock arrival, except the ADC's, which count from the clock pin.
+Every other input is driven by sg13g2_buf_4 and every output loads 10 fF.
+
+==============================  ========  ======================  =======================
+Ports                           Clock     Input delay (min, max)  Output delay (min, max)
+==============================  ========  ======================  =======================
+rxN_adc_data, rxN_adc_marker    clk_rxN   0.8, 3.6 ns
+fb_in, fb_out                   clk_core  0.0, 4.4 ns             0.0, 4.4 ns
+pt_*, hop_*                     clk_core  0.0, 3.2 ns             0.0, 3.6 ns
+axi_*                           clk_cfg   0.0, 6.4 ns             0.0, 6.4 ns
+rxN_blank_*, cfg_phase          clk_core  0.0, 3.2 ns             0.0, 3.6 ns
+==============================  ========  ======================  =======================
+
+The ADC data may change 0.8 ns after the clock at the pin, so hold sets the
+capture flops' insertion and delay. The capture flops sit at the pins on a
+short branch of ``clk_rx``.
+
+10.4 SRAM reads
+---------------
+
+At the slow corner the 512x64 gives its data 6.4 to 6.6 ns after its clock,
+and the 256x64 and 256x32 give theirs 5.1 to 5.3 ns after it. Each SRAM's
+outputs are captured in flops at its pin row with no logic in between.
+
+10.5 Resets and crossings
 -------------------------
 
-==============  =====  ===========  ========  ===========================================
-Port            Dir    Width        Clock     Meaning
-==============  =====  ===========  ========  ===========================================
-clk_core        in     1                      core clock
-rst_core_n      in     1                      synchronized core reset from the top
-clk_rx          in     1                      ADC clock, south edge
-rx_rst_n        in     1            async     channel reset
-adc_data        in     24           clk_rx    two samples, south edge
-adc_marker      in     1            clk_rx    sample-count marker, south edge
-hop_valid       in     1            clk_core  hop command
-hop_pixel       in     8            clk_core
-hop_index       in     3            clk_core
-hop_freq        in     8            clk_core
-hop_step        in     16           clk_core
-hop_dwell       in     10           clk_core
-cfg_valid       in     1            clk_core  register request
-cfg_write       in     1            clk_core
-cfg_addr        in     4            clk_core
-cfg_wdata       in     32           clk_core
-cfg_ready       out    1            clk_core
-cfg_rdata       out    32           clk_core
-cfg_rvalid      out    1            clk_core
-res_valid       out    1            clk_core  search result
-res_data        out    64           clk_core
-res_ready       in     1            clk_core
-flag_valid      out    1            clk_core  interference flag
-flag_freq       out    8            clk_core
-flag_ready      in     1            clk_core
-buf_free        out    2            clk_core  ping-pong halves free
-blank_req       in     1            clk_core
-blank_ack       out    1            clk_core
-scan_en         in     1
-test_mode       in     1
-scan_in         in     4
-scan_out        out    4
-==============  =====  ===========  ========  ===========================================
+The top's synchronized core reset reaches each partition's retiming flop
+within one cycle, and each retiming flop reaches its partition's core-side
+flops within one cycle. Recovery and removal are met on every reset tree at
+both corners and in both modes.
 
-7.2 Top eldana_lrx
-------------------
+Crossings between asynchronous clocks are bounded by set_max_delay of at most
+8 ns.
 
-==================  =====  =====  ========  ==========================================
-Port                Dir    Width  Clock     Meaning
-==================  =====  =====  ========  ==========================================
-clk_core            in     1                core clock, north edge
-rst_core_n          in     1      async     core reset, north edge
-clk_rxN             in     1                ADC N clock, south edge (N = 0..3)
-rxN_adc_data        in     24     clk_rxN   ADC N samples, south edge
-rxN_adc_marker      in     1      clk_rxN   ADC N marker, south edge
-rxN_rst_n           in     1      async     channel reset, north edge
-rxN_blank_req       in     1      clk_core  north edge
-rxN_blank_ack       out    1      clk_core  north edge
-axi_awvalid         in     1      clk_cfg   AXI4-Lite write address
-axi_awready         out    1      clk_cfg
-axi_awaddr          in     16     clk_cfg
-axi_wvalid          in     1      clk_cfg
-axi_wready          out    1      clk_cfg
-axi_wdata           in     32     clk_cfg
-axi_wstrb           in     4      clk_cfg   must be 4'b1111
-axi_bvalid          out    1      clk_cfg
-axi_bready          in     1      clk_cfg
-axi_bresp           out    2      clk_cfg
-axi_arvalid         in     1      clk_cfg
-axi_arready         out    1      clk_cfg
-axi_araddr          in     16     clk_cfg
-axi_rvalid          out    1      clk_cfg
-axi_rready          in     1      clk_cfg
-axi_rdata           out    32     clk_cfg
-axi_rresp           out    2      clk_cfg
-cfg_phase           out    1      clk_core  high in the cycle ending on a clk_cfg edge
-pt_valid            out    1      clk_core  point stream
-pt_ready            in     1      clk_core
-pt_data             out    64     clk_core
-hop_valid           out    1      clk_core  hop code to the synthesizer
-hop_code            out    8      clk_core
-fb_in_data          in     128    clk_core  frame bus, west edge
-fb_in_side          in     16     clk_core
-fb_out_data         out    128    clk_core  frame bus, east edge
-fb_out_side         out    16     clk_core
-scan_en             in     1
-test_mode           in     1
-scan_in             in     20            [4N+k] partition N chain k, [16..19] top
-scan_out            out    20
-==================  =====  =====  ========  ==========================================
+10.6 Power and outline
+----------------------
 
-The slave has no AWPROT or ARPROT inputs, and the interconnect leaves them
-unconnected.
+Static IR drop is limited to 2% per rail. The drops of the two levels add, so
+the limit is shared as 1.0% in the partition and 1.0% in the top. Channels
+between partitions are at most 30 um wide, and the whole outline stays under
+7 mm2.
 
-8 Throughput figures
-====================
+11 Throughput figures
+=====================
 
-The workload run prints ``FIGURE pixel_cycles N``, the mean interval in core
-cycles between successive search results of one channel within one buffer
-half, and ``FIGURE search_lanes L``.
+The workload run prints two figure lines. ``FIGURE pixel_cycles N`` gives N,
+the mean interval in core cycles between successive search results of one
+channel within one buffer half. ``FIGURE search_lanes L`` gives L, the value
+of SEARCH_LANES. In sustained operation N is the steady-state interval of
+section 4.6.
