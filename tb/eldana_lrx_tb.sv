@@ -1,0 +1,1866 @@
+// ============================================================================
+// eldana_lrx_tb.sv : self-checking top-level testbench of Eldana-LRX
+// ============================================================================
+
+module eldana_lrx_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import lrx_pkg::*;
+  import lrx_tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks, resets and ports
+  // ==========================================================================
+
+  real          core_period = 8.0;
+  logic         clk_core = 1'b0;
+  logic         rst_core_n = 1'b0;
+  logic [3:0]   rx_rst_n = 4'b0000;
+  logic [3:0]   blank_req = 4'b0000;
+  logic [3:0]   blank_ack;
+
+  logic         clk_rx0, clk_rx1, clk_rx2, clk_rx3;
+  logic [23:0]  rx0_adc_data, rx1_adc_data, rx2_adc_data, rx3_adc_data;
+  logic         rx0_adc_marker, rx1_adc_marker, rx2_adc_marker, rx3_adc_marker;
+
+  logic         axi_awvalid, axi_awready, axi_wvalid, axi_wready;
+  logic [15:0]  axi_awaddr, axi_araddr;
+  logic [31:0]  axi_wdata, axi_rdata;
+  logic [3:0]   axi_wstrb;
+  logic         axi_bvalid, axi_bready, axi_arvalid, axi_arready, axi_rvalid, axi_rready;
+  logic [1:0]   axi_bresp, axi_rresp;
+  logic         cfg_phase;
+
+  logic         pt_valid, pt_ready;
+  logic [63:0]  pt_data;
+  logic         hop_valid;
+  logic [7:0]   hop_code;
+
+  logic [127:0] fb_in_data, fb_out_data;
+  logic [15:0]  fb_in_side, fb_out_side;
+
+  logic [19:0]  scan_out;
+
+  initial begin
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  // ==========================================================================
+  // Design and bench agents
+  // ==========================================================================
+
+  eldana_lrx dut (
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_core_n),
+    .clk_rx0         (clk_rx0),
+    .rx0_adc_data    (rx0_adc_data),
+    .rx0_adc_marker  (rx0_adc_marker),
+    .rx0_rst_n       (rx_rst_n[0]),
+    .rx0_blank_req   (blank_req[0]),
+    .rx0_blank_ack   (blank_ack[0]),
+    .clk_rx1         (clk_rx1),
+    .rx1_adc_data    (rx1_adc_data),
+    .rx1_adc_marker  (rx1_adc_marker),
+    .rx1_rst_n       (rx_rst_n[1]),
+    .rx1_blank_req   (blank_req[1]),
+    .rx1_blank_ack   (blank_ack[1]),
+    .clk_rx2         (clk_rx2),
+    .rx2_adc_data    (rx2_adc_data),
+    .rx2_adc_marker  (rx2_adc_marker),
+    .rx2_rst_n       (rx_rst_n[2]),
+    .rx2_blank_req   (blank_req[2]),
+    .rx2_blank_ack   (blank_ack[2]),
+    .clk_rx3         (clk_rx3),
+    .rx3_adc_data    (rx3_adc_data),
+    .rx3_adc_marker  (rx3_adc_marker),
+    .rx3_rst_n       (rx_rst_n[3]),
+    .rx3_blank_req   (blank_req[3]),
+    .rx3_blank_ack   (blank_ack[3]),
+    .axi_awvalid     (axi_awvalid),
+    .axi_awready     (axi_awready),
+    .axi_awaddr      (axi_awaddr),
+    .axi_wvalid      (axi_wvalid),
+    .axi_wready      (axi_wready),
+    .axi_wdata       (axi_wdata),
+    .axi_wstrb       (axi_wstrb),
+    .axi_bvalid      (axi_bvalid),
+    .axi_bready      (axi_bready),
+    .axi_bresp       (axi_bresp),
+    .axi_arvalid     (axi_arvalid),
+    .axi_arready     (axi_arready),
+    .axi_araddr      (axi_araddr),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .axi_rdata       (axi_rdata),
+    .axi_rresp       (axi_rresp),
+    .cfg_phase       (cfg_phase),
+    .pt_valid        (pt_valid),
+    .pt_ready        (pt_ready),
+    .pt_data         (pt_data),
+    .hop_valid       (hop_valid),
+    .hop_code        (hop_code),
+    .fb_in_data      (fb_in_data),
+    .fb_in_side      (fb_in_side),
+    .fb_out_data     (fb_out_data),
+    .fb_out_side     (fb_out_side),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (20'd0),
+    .scan_out        (scan_out)
+  );
+
+  lrx_adc_source u_source0 (.clk_rx(clk_rx0), .adc_data(rx0_adc_data), .adc_marker(rx0_adc_marker));
+  lrx_adc_source u_source1 (.clk_rx(clk_rx1), .adc_data(rx1_adc_data), .adc_marker(rx1_adc_marker));
+  lrx_adc_source u_source2 (.clk_rx(clk_rx2), .adc_data(rx2_adc_data), .adc_marker(rx2_adc_marker));
+  lrx_adc_source u_source3 (.clk_rx(clk_rx3), .adc_data(rx3_adc_data), .adc_marker(rx3_adc_marker));
+
+  lrx_axi_master u_axi (
+    .clk_core    (clk_core),
+    .rst_core_n  (rst_core_n),
+    .cfg_phase   (cfg_phase),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bresp   (axi_bresp),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp)
+  );
+
+  lrx_point_monitor u_points (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .pt_valid   (pt_valid),
+    .pt_ready   (pt_ready),
+    .pt_data    (pt_data)
+  );
+
+  lrx_frame_checker u_frame (
+    .clk_core    (clk_core),
+    .fb_in_data  (fb_in_data),
+    .fb_in_side  (fb_in_side),
+    .fb_out_data (fb_out_data),
+    .fb_out_side (fb_out_side)
+  );
+
+  // ==========================================================================
+  // Source access by channel number
+  // ==========================================================================
+
+  function automatic real source_period(int ch);
+    case (ch)
+      0: return u_source0.period_ns;
+      1: return u_source1.period_ns;
+      2: return u_source2.period_ns;
+      default: return u_source3.period_ns;
+    endcase
+  endfunction
+
+  task automatic source_setup(int ch, real period, real start);
+    case (ch)
+      0: begin u_source0.period_ns = period; u_source0.start_ns = start; end
+      1: begin u_source1.period_ns = period; u_source1.start_ns = start; end
+      2: begin u_source2.period_ns = period; u_source2.start_ns = start; end
+      default: begin u_source3.period_ns = period; u_source3.start_ns = start; end
+    endcase
+  endtask
+
+  task automatic source_tone(int ch, int unsigned step, int unsigned phase);
+    case (ch)
+      0: u_source0.set_tone(step, phase);
+      1: u_source1.set_tone(step, phase);
+      2: u_source2.set_tone(step, phase);
+      default: u_source3.set_tone(step, phase);
+    endcase
+  endtask
+
+  task automatic source_stop(int ch);
+    case (ch)
+      0: u_source0.stop_clock();
+      1: u_source1.stop_clock();
+      2: u_source2.stop_clock();
+      default: u_source3.stop_clock();
+    endcase
+  endtask
+
+  task automatic source_start(int ch);
+    case (ch)
+      0: u_source0.start_clock();
+      1: u_source1.start_clock();
+      2: u_source2.start_clock();
+      default: u_source3.start_clock();
+    endcase
+  endtask
+
+  function automatic int source_edges_to_marker(int ch, int minimum);
+    case (ch)
+      0: return u_source0.edges_to_marker(minimum);
+      1: return u_source1.edges_to_marker(minimum);
+      2: return u_source2.edges_to_marker(minimum);
+      default: return u_source3.edges_to_marker(minimum);
+    endcase
+  endfunction
+
+  task automatic source_wait_marker(int ch, output realtime edge_time);
+    case (ch)
+      0: begin @(u_source0.marker_edge); edge_time = u_source0.last_marker_ns; end
+      1: begin @(u_source1.marker_edge); edge_time = u_source1.last_marker_ns; end
+      2: begin @(u_source2.marker_edge); edge_time = u_source2.last_marker_ns; end
+      default: begin @(u_source3.marker_edge); edge_time = u_source3.last_marker_ns; end
+    endcase
+  endtask
+
+  // ==========================================================================
+  // Test settings and scene
+  // ==========================================================================
+
+  string        test_name = "workload";
+  int unsigned  seed = 1;
+
+  int           hop_period = (PIXEL_CYCLES + 7) / 8;
+  int           hop_dwell = 32;
+  int           settle = 8;
+  int unsigned  step_base = 16'h0A00;
+  int unsigned  step_delta = 16'h0400;
+  int           flag_limit = 16'hFFFF;
+  int           a8_expected = 5;
+  int           epoch = 0;
+
+  int unsigned  cal_offset [4][256];
+  int unsigned  cal_gain [4][256];
+  bit           cal_ready [4][256];
+
+  // Interference: a jammed frequency puts every channel's tone half a turn off
+  bit           jam_freq [256];
+  bit           jam_enable = 1'b0;
+
+  function automatic int truth_range(int ch, int pixel);
+    return int'(hash3(seed, ch + 8 * epoch, pixel) % 1024);
+  endfunction
+
+  function automatic int unsigned step_of(int f);
+    return (step_base + f * step_delta) % 65536;
+  endfunction
+
+  // ==========================================================================
+  // Hop tracking and tones
+  // ==========================================================================
+
+  realtime      hop_time [$];
+  longint       hop_cycle_list [$];
+  int           hop_freq [$];
+  logic [3:0]   hop_bad [$];
+  logic [3:0]   hop_unsure [$];
+  int           hops_issued = 0;
+  longint       core_cycle = 0;
+  longint       last_hop_cycle = -1;
+  int           pixel_stalls = 0;
+  bit           check_rate = 1'b0;
+  bit           hop_band_check = 1'b1;
+  int           use_seen [256];
+  event         hop_event;
+  realtime      reset_release_time = 0.0;
+  bit           hop_after_reset_checked = 1'b1;
+
+  // Frequency choice model state
+  int           rotation [8];
+  bit           choice_check = 1'b0;
+  longint       choice_cycle [$];
+  int           choice_band [$];
+  int           choice_freq [$];
+  int           choice_rotation [$];
+  int           choice_exact = 0;
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+  end
+
+  int           cal_behind = 0;
+
+  // Calibration entries rewritten while their records may be in flight
+  realtime      cal_window_start [$];
+  realtime      cal_window_end [$];
+  int           cal_window_freq [$];
+  int           cal_window_channel [$];
+
+  function automatic logic [3:0] unsure_for(int f, realtime t);
+    logic [3:0] result;
+    result = '0;
+    for (int ch = 0; ch < 4; ch++) begin
+      if (!cal_ready[ch][f]) begin
+        result[ch] = 1'b1;
+        cal_behind++;
+      end
+    end
+    for (int i = 0; i < cal_window_freq.size(); i++) begin
+      if (cal_window_freq[i] == f && t >= cal_window_start[i] && t <= cal_window_end[i]) begin
+        result[cal_window_channel[i]] = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (rst_core_n !== 1'b1) begin
+      if (hop_valid === 1'b1) begin
+        tb_error("hop_valid high while rst_core_n is asserted");
+      end
+    end else if (hop_valid === 1'b1) begin
+      int n;
+      int f;
+      int h;
+      int pixel;
+      logic [3:0] bad;
+      n = hops_issued;
+      f = int'(hop_code);
+      h = n % 8;
+      pixel = n / 8;
+
+      if (!hop_after_reset_checked) begin
+        hop_after_reset_checked = 1'b1;
+        if ($realtime - reset_release_time < 256.0 * core_period) begin
+          tb_error($sformatf("first hop %0.1f ns after the core reset, before the 256-cycle flag table clear",
+                             $realtime - reset_release_time));
+        end
+      end
+
+      if (hop_band_check && (f >> 5) != h) begin
+        tb_error($sformatf("hop %0d of pixel %0d uses frequency %0d outside band %0d", h, pixel, f, h));
+      end
+
+      if (last_hop_cycle >= 0) begin
+        if (h != 0 && core_cycle - last_hop_cycle != hop_period) begin
+          tb_error($sformatf("hop %0d of pixel %0d issued %0d cycles after the previous one, HOP_PERIOD is %0d",
+                             h, pixel, core_cycle - last_hop_cycle, hop_period));
+        end
+        if (h == 0 && core_cycle - last_hop_cycle < hop_period) begin
+          tb_error($sformatf("pixel %0d started %0d cycles after the previous hop, HOP_PERIOD is %0d",
+                             pixel, core_cycle - last_hop_cycle, hop_period));
+        end
+        if (h == 0 && core_cycle - last_hop_cycle > hop_period) begin
+          pixel_stalls++;
+          if (check_rate) begin
+            tb_error($sformatf("pixel %0d started %0d cycles after the previous hop, not at the programmed %0d",
+                               pixel, core_cycle - last_hop_cycle, hop_period));
+          end
+        end
+      end
+      last_hop_cycle = core_cycle;
+
+      if (choice_check) begin
+        choice_cycle.push_back(core_cycle);
+        choice_band.push_back(h);
+        choice_freq.push_back(f);
+        choice_rotation.push_back(rotation[h]);
+      end
+      rotation[h] = ((f % 32) + 1) % 32;
+
+      bad = '0;
+      for (int ch = 0; ch < 4; ch++) begin
+        bad[ch] = jam_enable && jam_freq[f];
+        source_tone(ch, step_of(f),
+                    truth_range(ch, pixel) * wavenumber(ch, f) + cal_offset[ch][f] + (bad[ch] ? 32768 : 0));
+      end
+
+      hop_time.push_back($realtime);
+      hop_cycle_list.push_back(core_cycle);
+      hop_freq.push_back(f);
+      hop_bad.push_back(bad);
+      hop_unsure.push_back(unsure_for(f, $realtime));
+      use_seen[f]++;
+      hops_issued++;
+      ->hop_event;
+    end
+  end
+
+  // ==========================================================================
+  // Port rules around resets and the blank handshake
+  // ==========================================================================
+
+  longint       edges_since_release = -1;
+  logic [3:0]   last_ack = 4'b0000;
+  logic [3:0]   last_req = 4'b0000;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n !== 1'b1) begin
+      edges_since_release = -1;
+    end else begin
+      edges_since_release++;
+    end
+  end
+
+  always @(negedge clk_core) begin
+    if (rst_core_n !== 1'b1) begin
+      if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 || axi_bvalid !== 1'b0 ||
+          axi_rvalid !== 1'b0 || cfg_phase !== 1'b0 || blank_ack !== 4'b0000) begin
+        tb_error($sformatf("during the core reset: ready/valid %b%b%b%b%b cfg_phase %b blank_ack %b, expected all low",
+                           axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, cfg_phase, blank_ack));
+      end
+    end else begin
+      // The next edge is edge_since_release + 1; no address before edge 7
+      if (cfg_phase === 1'b1 && edges_since_release + 1 < 7 &&
+          (axi_awvalid && axi_awready === 1'b1 || axi_arvalid && axi_arready === 1'b1)) begin
+        tb_error($sformatf("AXI address accepted at edge %0d after the core reset, before edge 7",
+                           edges_since_release + 1));
+      end
+      for (int ch = 0; ch < 4; ch++) begin
+        if (blank_ack[ch] === 1'b1 && !last_ack[ch] && !blank_req[ch]) begin
+          tb_error($sformatf("channel %0d: blank_ack rose with no request", ch));
+        end
+        if (blank_ack[ch] !== 1'b1 && last_ack[ch] && last_req[ch] && blank_req[ch]) begin
+          tb_error($sformatf("channel %0d: blank_ack fell while the request was high", ch));
+        end
+      end
+    end
+    last_ack = blank_ack;
+    last_req = blank_req;
+  end
+
+  // ==========================================================================
+  // Blank and reset windows, and calibration changes in flight
+  // ==========================================================================
+
+  typedef struct {
+    realtime may_start;
+    realtime dead_start;
+    realtime dead_end;
+    realtime valid_from;
+  } window_t;
+
+  window_t      windows [4][$];
+
+  localparam realtime FOREVER_NS = 1.0e15;
+
+  function automatic int add_window(int ch, realtime may_start, realtime dead_start);
+    window_t w;
+    w.may_start  = may_start;
+    w.dead_start = dead_start;
+    w.dead_end   = FOREVER_NS;
+    w.valid_from = FOREVER_NS;
+    windows[ch].push_back(w);
+    return windows[ch].size() - 1;
+  endfunction
+
+  function automatic hop_class_t classify(int ch, int n);
+    realtime t;
+    hop_class_t result;
+    t = hop_time[n];
+    result = HOP_VALID;
+    for (int i = 0; i < windows[ch].size(); i++) begin
+      window_t w;
+      w = windows[ch][i];
+      if (t >= w.may_start && t < w.dead_start) begin
+        if (result == HOP_VALID) begin
+          result = HOP_MAY;
+        end
+      end else if (t >= w.dead_start && t < w.dead_end) begin
+        result = HOP_MISSING;
+      end else if (t >= w.dead_end) begin
+        // The first hop after the valid time may still be missing
+        if (t <= w.valid_from || n > 0 && hop_time[n - 1] <= w.valid_from) begin
+          if (result == HOP_VALID) begin
+            result = HOP_MAY;
+          end
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  // ==========================================================================
+  // Point checks
+  // ==========================================================================
+
+  int           points_checked = 0;
+  int           points_expected_next = 0;
+  int           range_checked = 0;
+  int           range_unchecked = 0;
+  int           blanked_points = 0;
+  int           class_count [3] = '{0, 0, 0};
+  int           flag_seen [256];
+  longint       flag_point_cycle [256][$];
+  longint       half_first_cycle [int];
+  longint       half_last_cycle [int];
+  int           half_points [int];
+  bit           point_check_enable = 1'b1;
+
+  task automatic check_point(logic [63:0] data, longint cycle);
+    point_t point;
+    int pixel;
+    int ch;
+    int truth;
+    int unsigned k [8];
+    int unsigned phase [8];
+    logic [7:0] present;
+    logic [7:0] bad_mask;
+    logic [7:0] unsure_mask;
+    search_result_t model;
+    string where;
+
+    point = point_t'(data);
+    pixel = points_expected_next / 4;
+    ch = points_expected_next % 4;
+    points_expected_next++;
+    points_checked++;
+    where = $sformatf("point %0d (pixel %0d channel %0d, epoch %0d)", points_checked - 1, pixel, ch, epoch);
+
+    if (point.pixel !== pixel[7:0] || point.channel !== ch[1:0]) begin
+      tb_error($sformatf("%s: seen pixel %0d channel %0d, out of order or lost", where, point.pixel, point.channel), 1);
+      return;
+    end
+    if (hops_issued < 8 * pixel + 8) begin
+      tb_error($sformatf("%s: emitted before all eight hops of the pixel were issued", where), 1);
+      return;
+    end
+
+    // Search rate: results of one channel within one buffer half
+    if (ch == 0) begin
+      int half;
+      half = pixel / 32;
+      if (!half_points.exists(half)) begin
+        half_points[half] = 0;
+        half_first_cycle[half] = cycle;
+      end
+      half_points[half]++;
+      half_last_cycle[half] = cycle;
+    end
+
+    if (!point_check_enable) begin
+      return;
+    end
+
+    // Missing field against the blank windows
+    present = '0;
+    bad_mask = '0;
+    unsure_mask = '0;
+    truth = truth_range(ch, pixel);
+    for (int h = 0; h < 8; h++) begin
+      int n;
+      hop_class_t expected_class;
+      n = 8 * pixel + h;
+      expected_class = classify(ch, n);
+      class_count[int'(expected_class)]++;
+      present[h] = !point.missing[h];
+      if (expected_class == HOP_VALID && point.missing[h]) begin
+        tb_error($sformatf("%s: hop %0d (issued %0.1f ns) flagged missing, expected a valid record",
+                           where, h, hop_time[n]), 1);
+      end
+      if (expected_class == HOP_MISSING && !point.missing[h]) begin
+        tb_error($sformatf("%s: hop %0d (issued %0.1f ns) carries a record, expected a placeholder",
+                           where, h, hop_time[n]), 1);
+      end
+      k[h] = wavenumber(ch, hop_freq[n]);
+      bad_mask[h] = hop_bad[n][ch];
+      unsure_mask[h] = hop_unsure[n][ch];
+      phase[h] = (truth * k[h] + (bad_mask[h] ? 32768 : 0)) % 65536;
+      if (point.interference[h]) begin
+        flag_seen[hop_freq[n]]++;
+        flag_point_cycle[hop_freq[n]].push_back(cycle);
+      end
+    end
+    if (point.missing != 0) begin
+      blanked_points++;
+    end
+
+    if ((point.interference & point.missing) != 0) begin
+      tb_error($sformatf("%s: a missing hop is flagged as interference (interference 0x%02h, missing 0x%02h)",
+                         where, point.interference, point.missing), 1);
+    end
+
+    if (present == 0) begin
+      if (point.range !== 0 || point.cost !== 0 || point.amplitude !== 0 || point.interference !== 0) begin
+        tb_error($sformatf("%s: every hop missing, expected range 0, cost 0, amplitude 0, no flags; seen range %0d cost %0d amplitude %0d interference 0x%02h",
+                           where, point.range, point.cost, point.amplitude, point.interference));
+      end
+      return;
+    end
+
+    if ($countones(unsure_mask) > 1) begin
+      range_unchecked++;
+      return;
+    end
+    if (unsure_mask == 0 && point.amplitude !== a8_expected * $countones(present)) begin
+      tb_error($sformatf("%s: amplitude %0d, expected %0d (a8 %0d over %0d present hops)",
+                         where, point.amplitude, a8_expected * $countones(present), a8_expected,
+                         $countones(present)), 1);
+    end
+
+    model = search_model(k, phase, present, a8_expected, THRESHOLD);
+    if (model.second_cost - model.best_cost < MARGIN_E8 * a8_expected) begin
+      range_unchecked++;
+      return;
+    end
+    range_checked++;
+    if (int'(point.range) < model.best - 1 || int'(point.range) > model.best + 1) begin
+      tb_error($sformatf("%s: range %0d, expected %0d +-1 (truth %0d, missing 0x%02h, bad 0x%02h)%s",
+                         where, point.range, model.best, truth, point.missing, bad_mask,
+                         int'(point.range) == truth_range(ch, pixel + 1) ? "; it is the truth of the next pixel" : ""), 1);
+      return;
+    end
+    if (int'(point.range) == model.best && unsure_mask == 0) begin
+      int cost;
+      cost = model.best_cost > 131071 ? 131071 : model.best_cost;
+      if (int'(point.cost) != cost) begin
+        tb_error($sformatf("%s: cost %0d, expected %0d", where, point.cost, cost), 1);
+      end
+    end
+    if ((point.interference & ~unsure_mask) !== (model.flags & present & ~unsure_mask)) begin
+      tb_error($sformatf("%s: interference 0x%02h, expected 0x%02h (hops of uncertain calibration 0x%02h)",
+                         where, point.interference, model.flags & present, unsure_mask), 1);
+    end
+  endtask
+
+  always @(negedge clk_core) begin
+    #0.5;
+    while (u_points.point_data.size() > 0) begin
+      logic [63:0] data;
+      longint cycle;
+      data = u_points.point_data.pop_front();
+      cycle = u_points.point_cycle.pop_front();
+      void'(u_points.point_time.pop_front());
+      check_point(data, cycle);
+    end
+  end
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  function automatic logic [15:0] channel_reg(int ch, int r);
+    return REG_CHANNEL + 16'(ch * 256 + r * 4);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) begin
+      @(posedge clk_core);
+    end
+    #1.0;
+  endtask
+
+  task automatic wait_table_ready();
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    do begin
+      u_axi.read_ok(REG_STATUS, data);
+      polls++;
+      if (polls > 200) begin
+        tb_error("STATUS.table_ready never rose after reset");
+        break;
+      end
+    end while (data[0] !== 1'b1);
+  endtask
+
+  task automatic program_channel(int ch);
+    u_axi.write_ok(channel_reg(ch, CH_SETTLE), settle);
+    u_axi.write_ok(channel_reg(ch, CH_SEARCH_K0), K0_TABLE[ch]);
+    u_axi.write_ok(channel_reg(ch, CH_SEARCH_K1), K1_VALUE);
+    u_axi.write_ok(channel_reg(ch, CH_FLAG_THRESHOLD), THRESHOLD);
+  endtask
+
+  task automatic program_top();
+    u_axi.write_ok(REG_HOP_PERIOD, hop_period);
+    u_axi.write_ok(REG_HOP_DWELL, hop_dwell);
+    u_axi.write_ok(REG_STEP_BASE, step_base);
+    u_axi.write_ok(REG_STEP_DELTA, step_delta);
+    u_axi.write_ok(REG_FLAG_LIMIT, flag_limit);
+    u_axi.write_ok(REG_AGE_INTERVAL, 0);
+  endtask
+
+  function automatic void make_calibration();
+    for (int ch = 0; ch < 4; ch++) begin
+      for (int f = 0; f < 256; f++) begin
+        cal_offset[ch][f] = rng32() % 65536;
+        cal_gain[ch][f] = rng_range(GAIN_MIN, GAIN_MAX);
+        cal_ready[ch][f] = 1'b0;
+      end
+    end
+  endfunction
+
+  task automatic write_cal_entry(int ch, int f);
+    u_axi.write_ok(channel_reg(ch, CH_CAL_ADDR), f);
+    u_axi.write_ok(channel_reg(ch, CH_CAL_DATA), {cal_offset[ch][f][15:0], cal_gain[ch][f][15:0]});
+    cal_ready[ch][f] = 1'b1;
+  endtask
+
+  // Whole tables, using the address increment
+  task automatic program_calibration();
+    for (int ch = 0; ch < 4; ch++) begin
+      u_axi.write_ok(channel_reg(ch, CH_CAL_ADDR), 0);
+      for (int f = 0; f < 256; f++) begin
+        u_axi.write_ok(channel_reg(ch, CH_CAL_DATA), {cal_offset[ch][f][15:0], cal_gain[ch][f][15:0]});
+        cal_ready[ch][f] = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic start_run();
+    for (int h = 0; h < 8; h++) begin
+      rotation[h] = 0;
+    end
+    u_axi.write_ok(REG_CONTROL, 1);
+  endtask
+
+  task automatic configure(bit with_calibration);
+    wait_table_ready();
+    program_top();
+    for (int ch = 0; ch < 4; ch++) begin
+      program_channel(ch);
+    end
+    if (with_calibration) begin
+      program_calibration();
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Minimum lengths, from the block specification's reset table
+  localparam realtime CORE_RESET_NS = 48.0;
+
+  function automatic realtime channel_reset_ns(int ch);
+    realtime longest;
+    longest = source_period(ch) > core_period ? source_period(ch) : core_period;
+    return 3.0 * longest + 0.5;
+  endfunction
+
+  // A new epoch starts when the core reset is asserted
+  task automatic begin_epoch();
+    epoch++;
+    hop_time.delete();
+    hop_cycle_list.delete();
+    hop_freq.delete();
+    hop_bad.delete();
+    hop_unsure.delete();
+    hops_issued = 0;
+    last_hop_cycle = -1;
+    points_expected_next = 0;
+    for (int ch = 0; ch < 4; ch++) begin
+      windows[ch].delete();
+    end
+    half_points.delete();
+    half_first_cycle.delete();
+    half_last_cycle.delete();
+  endtask
+
+  task automatic core_reset_pulse(realtime length);
+    rst_core_n = 1'b0;
+    begin_epoch();
+    #(length);
+    rst_core_n = 1'b1;
+    reset_release_time = $realtime;
+    hop_after_reset_checked = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Channel blanking
+  // ==========================================================================
+
+  // Restart a stopped channel with its reset asserted, and record when its
+  // ready status can return. The restart is placed so that the first marker
+  // after release lands near the issue of a later hop.
+  task automatic restart_channel(int ch, int align_cycles,
+                                 output realtime ready_min, output realtime ready_max);
+    int k_marker;
+    realtime restart_time;
+    realtime release_time;
+    realtime target;
+    realtime period;
+    realtime edge_time;
+    period = source_period(ch);
+
+    k_marker = source_edges_to_marker(ch, 8);
+    target = hop_time[hop_time.size() - 1] + 2.0 * hop_period * core_period + align_cycles * core_period
+             - 4.0 * core_period;
+    while (target - k_marker * period < $realtime + 2.0 * core_period) begin
+      target += hop_period * core_period;
+    end
+    restart_time = target - k_marker * period;
+    #(restart_time - $realtime);
+    source_start(ch);
+    #(3.5 * period);
+    if (3.5 * period < 3.0 * core_period) begin
+      #(3.0 * core_period - 3.5 * period + 0.5);
+    end
+    rx_rst_n[ch] = 1'b1;
+    release_time = $realtime;
+
+    // First marker that the front end can see
+    ready_min = FOREVER_NS;
+    do begin
+      source_wait_marker(ch, edge_time);
+      if (ready_min == FOREVER_NS) begin
+        ready_min = edge_time;
+      end
+    end while (edge_time < release_time + 4.0 * period);
+    ready_max = edge_time + 3.0 * period + 5.0 * core_period;
+  endtask
+
+  task automatic close_window(int ch, int window_index, realtime drop_time, realtime ready_min,
+                              realtime ready_max);
+    realtime live_start;
+    live_start = drop_time - 8.0 * core_period > ready_min - 8.0 * core_period ?
+                 drop_time - 8.0 * core_period : ready_min - 8.0 * core_period;
+    windows[ch][window_index].dead_end = live_start;
+    windows[ch][window_index].valid_from = drop_time + 8.0 * core_period > ready_max ?
+                                           drop_time + 8.0 * core_period : ready_max;
+  endtask
+
+  // Blank through the request and acknowledge
+  task automatic blank_handshake(int ch, int align_cycles, bit cal_write);
+    realtime request_time;
+    realtime drop_time;
+    realtime ready_min;
+    realtime ready_max;
+    int index;
+    int wait_limit;
+
+    @(posedge clk_core);
+    #1.0;
+    blank_req[ch] = 1'b1;
+    request_time = $realtime;
+    index = add_window(ch, request_time - 8.0 * core_period, request_time + 8.0 * core_period);
+
+    wait_limit = 3 * hop_period + 200;
+    while (blank_ack[ch] !== 1'b1) begin
+      @(negedge clk_core);
+      wait_limit--;
+      if (wait_limit == 0) begin
+        tb_error($sformatf("channel %0d: blank_ack not raised within %0d cycles of blank_req",
+                           ch, 3 * hop_period + 200));
+        break;
+      end
+    end
+
+    // A calibration write while the channel is blanked
+    if (cal_write) begin
+      int f;
+      f = rng_range(0, 255);
+      cal_offset[ch][f] = (cal_offset[ch][f] + 32768 + rng_range(0, 4095)) % 65536;
+      cal_gain[ch][f] = rng_range(GAIN_MIN, GAIN_MAX);
+      write_cal_entry(ch, f);
+    end
+
+    wait_cycles(rng_range(1, 60));
+    source_stop(ch);
+    wait_cycles(rng_range(1, 20));
+    #(rng_range(0, 6) * 1.0 + 0.5);
+    rx_rst_n[ch] = 1'b0;
+    wait_cycles(rng_range(3, 20));
+    restart_channel(ch, align_cycles, ready_min, ready_max);
+
+    wait_cycles(rng_range(0, 120));
+    blank_req[ch] = 1'b0;
+    drop_time = $realtime;
+    close_window(ch, index, drop_time, ready_min, ready_max);
+
+    wait_limit = 3 * hop_period + 200;
+    while (blank_ack[ch] !== 1'b0) begin
+      @(negedge clk_core);
+      wait_limit--;
+      if (wait_limit == 0) begin
+        tb_error($sformatf("channel %0d: blank_ack still high %0d cycles after the request dropped",
+                           ch, 3 * hop_period + 200));
+        break;
+      end
+    end
+  endtask
+
+  // Stop the clock at a chosen point of a hop, without the handshake
+  task automatic blank_abrupt(int ch, int stop_cycles, int hops_before_reset, int align_cycles);
+    realtime stop_time;
+    realtime ready_min;
+    realtime ready_max;
+    int index;
+
+    @(hop_event);
+    #(stop_cycles * core_period);
+    source_stop(ch);
+    stop_time = $realtime;
+    index = add_window(ch, stop_time - hop_period * core_period - 16.0 * core_period, stop_time);
+
+    if (hops_before_reset > 0) begin
+      repeat (hops_before_reset) begin
+        @(hop_event);
+      end
+    end else begin
+      wait_cycles(rng_range(2, 30));
+    end
+    #(rng_range(0, 6) * 1.0 + 0.5);
+    rx_rst_n[ch] = 1'b0;
+    wait_cycles(rng_range(3, 20));
+    restart_channel(ch, align_cycles, ready_min, ready_max);
+    close_window(ch, index, 0.0, ready_min, ready_max);
+  endtask
+
+  // Channel reset alone with the clock running
+  task automatic channel_reset(int ch, int assert_cycles, int release_offset_cycles);
+    realtime assert_time;
+    realtime release_time;
+    realtime predicted;
+    realtime edge_time;
+    realtime ready_min;
+    int index;
+
+    @(hop_event);
+    #(assert_cycles * core_period + 0.3 + rng_range(0, 5) * 1.0);
+    rx_rst_n[ch] = 1'b0;
+    assert_time = $realtime;
+    index = add_window(ch, assert_time - hop_period * core_period - 16.0 * core_period, assert_time);
+    #(channel_reset_ns(ch));
+
+    // The first clk_core cycle after the release carries a hop command
+    predicted = hop_time[hop_time.size() - 1] + hop_period * core_period;
+    while (predicted - 0.5 * core_period + release_offset_cycles * core_period < $realtime) begin
+      predicted += hop_period * core_period;
+    end
+    #(predicted - 0.5 * core_period + release_offset_cycles * core_period - $realtime);
+    rx_rst_n[ch] = 1'b1;
+    release_time = $realtime;
+
+    ready_min = FOREVER_NS;
+    do begin
+      source_wait_marker(ch, edge_time);
+      if (ready_min == FOREVER_NS) begin
+        ready_min = edge_time;
+      end
+    end while (edge_time < release_time + 4.0 * source_period(ch));
+    close_window(ch, index, 0.0, ready_min, edge_time + 3.0 * source_period(ch) + 5.0 * core_period);
+  endtask
+
+  // ==========================================================================
+  // Sequencer choice model
+  // ==========================================================================
+
+  // Flag counts are known only from the points, whose flags reach the table
+  // within FLAG_SKEW cycles of the point. A choice is checked against the
+  // counts that are certain and those that are possible at its issue.
+  localparam int FLAG_SKEW = 400;
+
+  function automatic int flags_before(int f, longint limit_cycle);
+    int count;
+    count = 0;
+    for (int i = 0; i < flag_point_cycle[f].size(); i++) begin
+      if (flag_point_cycle[f][i] < limit_cycle) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic check_choice(longint issue_cycle, int h, int f, int rotation_h);
+    int low [32];
+    int high [32];
+    int j_chosen;
+    bit exact;
+    longint certain_cycle;
+    longint possible_cycle;
+    certain_cycle = issue_cycle - hop_period - FLAG_SKEW;
+    possible_cycle = issue_cycle + FLAG_SKEW;
+    j_chosen = f % 32;
+    exact = 1'b1;
+    for (int j = 0; j < 32; j++) begin
+      low[j] = flags_before(32 * h + j, certain_cycle);
+      high[j] = flags_before(32 * h + j, possible_cycle);
+      if (low[j] != high[j]) begin
+        exact = 1'b0;
+      end
+    end
+    if (exact) begin
+      int expected;
+      int best;
+      expected = -1;
+      for (int i = 0; i < 32; i++) begin
+        int j;
+        j = (rotation_h + i) % 32;
+        if (low[j] <= flag_limit && expected < 0) begin
+          expected = j;
+        end
+      end
+      if (expected < 0) begin
+        best = 32'h7FFF_FFFF;
+        for (int i = 0; i < 32; i++) begin
+          int j;
+          j = (rotation_h + i) % 32;
+          if (low[j] < best) begin
+            best = low[j];
+            expected = j;
+          end
+        end
+      end
+      choice_exact++;
+      if (expected != j_chosen) begin
+        tb_error($sformatf("band %0d: frequency %0d chosen, the rule gives %0d (rotation %0d, flag limit %0d)",
+                           h, f, 32 * h + expected, rotation_h, flag_limit));
+      end
+    end else begin
+      // Earlier candidates must possibly be over the limit
+      for (int i = 0; i < 32; i++) begin
+        int j;
+        j = (rotation_h + i) % 32;
+        if (j == j_chosen) begin
+          break;
+        end
+        if (high[j] <= flag_limit) begin
+            tb_error($sformatf("band %0d: frequency %0d chosen, but %0d ahead of it in rotation is under the limit",
+                             h, f, 32 * h + j));
+          break;
+        end
+      end
+      if (low[j_chosen] > flag_limit) begin
+        for (int j = 0; j < 32; j++) begin
+          if (high[j] < low[j_chosen]) begin
+                tb_error($sformatf("band %0d: over-limit frequency %0d chosen although %0d has a lower count",
+                               h, f, 32 * h + j));
+            break;
+          end
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Checks shared by the runs
+  // ==========================================================================
+
+  task automatic wait_points(int count, longint timeout_cycles);
+    longint start;
+    start = core_cycle;
+    while (points_expected_next < count) begin
+      @(posedge clk_core);
+      if (core_cycle - start > timeout_cycles) begin
+        tb_error($sformatf("only %0d of %0d points arrived within %0d cycles", points_expected_next, count,
+                           timeout_cycles));
+        break;
+      end
+    end
+    #1.0;
+  endtask
+
+  task automatic wait_hops(int count);
+    while (hops_issued < count) begin
+      @(hop_event);
+    end
+  endtask
+
+  task automatic check_channel_counters(int ch, bit expect_clean, string label);
+    logic [31:0] records;
+    logic [31:0] missing;
+    logic [31:0] late;
+    int issued_before;
+    int issued_after;
+    issued_before = hops_issued;
+    u_axi.read_ok(channel_reg(ch, CH_RECORD_COUNT), records);
+    u_axi.read_ok(channel_reg(ch, CH_MISSING_COUNT), missing);
+    u_axi.read_ok(channel_reg(ch, CH_LATE_COUNT), late);
+    issued_after = hops_issued;
+    if (expect_clean) begin
+      if (missing[15:0] != 0 || late[15:0] != 0) begin
+        tb_error($sformatf("%s: channel %0d MISSING_COUNT %0d LATE_COUNT %0d, expected 0 and 0",
+                           label, ch, missing[15:0], late[15:0]));
+      end
+    end
+    // Every hop up to a deadline ago is written once, as a record or a placeholder
+    if (int'(records[15:0]) + int'(missing[15:0]) > issued_after ||
+        int'(records[15:0]) + int'(missing[15:0]) < issued_before - 2) begin
+      tb_error($sformatf("%s: channel %0d RECORD_COUNT %0d + MISSING_COUNT %0d against %0d to %0d hops issued",
+                         label, ch, records[15:0], missing[15:0], issued_before, issued_after));
+    end
+  endtask
+
+  task automatic check_flag_table_zero(string label);
+    logic [31:0] data;
+    for (int f = 0; f < 256; f++) begin
+      u_axi.read_ok(REG_FLAG_TABLE + 16'(4 * f), data);
+      if (data !== 32'd0) begin
+        tb_error($sformatf("%s: FLAG_TABLE[%0d] = 0x%08h, expected zero", label, f, data), 2);
+      end
+    end
+  endtask
+
+  task automatic check_flag_counts_zero(string label);
+    logic [31:0] data;
+    for (int f = 0; f < 256; f++) begin
+      u_axi.read_ok(REG_FLAG_TABLE + 16'(4 * f), data);
+      if (data[31:16] !== 16'd0) begin
+        tb_error($sformatf("%s: FLAG_TABLE[%0d] flag count %0d, expected zero", label, f, data[31:16]), 2);
+      end
+    end
+  endtask
+
+  // Flag counts of the frequencies whose hops fell in a blank window
+  task automatic check_blanked_flag_counts();
+    bit checked [256];
+    logic [31:0] data;
+    int count;
+    count = 0;
+    for (int n = 0; n < hops_issued; n++) begin
+      for (int ch = 0; ch < 4; ch++) begin
+        if (classify(ch, n) != HOP_VALID && !checked[hop_freq[n]]) begin
+          checked[hop_freq[n]] = 1'b1;
+          count++;
+          u_axi.read_ok(REG_FLAG_TABLE + 16'(4 * hop_freq[n]), data);
+          if (data[31:16] !== 16'd0) begin
+            tb_error($sformatf("blanking: FLAG_TABLE[%0d] flag count %0d after blanked hops, expected zero",
+                               hop_freq[n], data[31:16]), 2);
+          end
+        end
+      end
+    end
+    if (count == 0) begin
+      tb_error("blanking: no hop fell in a blank window");
+    end
+  endtask
+
+  function automatic real pixel_cycles_figure(output int halves);
+    real total;
+    total = 0.0;
+    halves = 0;
+    foreach (half_points[half]) begin
+      if (half_points[half] == 32) begin
+        total += real'(half_last_cycle[half] - half_first_cycle[half]) / 31.0;
+        halves++;
+      end
+    end
+    return halves > 0 ? total / halves : 0.0;
+  endfunction
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic run_workload();
+    int halves;
+    real figure;
+    configure(1'b1);
+    start_run();
+    wait_points(4 * 64, 64 * 8 * hop_period + 60000);
+    for (int ch = 0; ch < 4; ch++) begin
+      logic [31:0] results;
+      check_channel_counters(ch, 1'b1, "workload");
+      u_axi.read_ok(channel_reg(ch, CH_RESULT_COUNT), results);
+      if (int'(results[15:0]) < points_expected_next / 4 || int'(results[15:0]) > hops_issued / 8) begin
+        tb_error($sformatf("workload: channel %0d RESULT_COUNT %0d, expected %0d to %0d", ch, results[15:0],
+                           points_expected_next / 4, hops_issued / 8));
+      end
+    end
+    check_flag_counts_zero("workload");
+    figure = pixel_cycles_figure(halves);
+    if (halves == 0) begin
+      tb_error("workload: no complete buffer half of results to measure");
+    end
+    $display("workload: %0d points, %0d ranges checked, %0d pixel starts waited on credits or room",
+             points_checked, range_checked, pixel_stalls);
+    $display("FIGURE pixel_cycles %0.2f", figure);
+    $display("FIGURE search_lanes %0d", SEARCH_LANES);
+    if (figure > 8192.0 / SEARCH_LANES + 0.999) begin
+      tb_error($sformatf("pixel_cycles %0.2f above ceil(8192 / L) = %0d", figure, PIXEL_CYCLES));
+    end
+  endtask
+
+  task automatic run_blanking();
+    longint start;
+    longint traffic_cycles;
+
+    // The calibration load is configuration and is not counted in the
+    // 50,000-cycle window, which runs from the start to the last point.
+    configure(1'b1);
+    start_run();
+    start = core_cycle;
+
+    fork
+      begin
+        wait_hops(8 * 2 + 3);
+        blank_handshake(0, -4, 1'b0);
+        wait_hops(8 * 13);
+        blank_abrupt(0, 52, 0, 2);
+      end
+      begin
+        wait_hops(8 * 4 + 5);
+        blank_abrupt(1, 61, 3, -2);
+        wait_hops(8 * 19);
+        blank_handshake(1, 4, 1'b1);
+      end
+      begin
+        wait_hops(8 * 9 + 1);
+        blank_abrupt(2, 47, 0, 0);
+        wait_hops(8 * 31 + 5);
+        blank_handshake(2, -3, 1'b0);
+      end
+      begin
+        wait_hops(8 * 3 + 6);
+        blank_abrupt(3, rng_range(0, hop_period - 1), 0, 1);
+        wait_hops(8 * 22 + 2);
+        blank_handshake(3, 3, 1'b0);
+      end
+    join
+
+    wait_points(4 * 32, 50000 - (core_cycle - start));
+    traffic_cycles = core_cycle - start;
+    check_blanked_flag_counts();
+    if (blanked_points < 8) begin
+      tb_error($sformatf("blanking: only %0d blanked points seen", blanked_points));
+    end
+    $display("blanking: %0d points, %0d blanked, %0d ranges checked, %0d core cycles from start to the last point",
+             points_checked, blanked_points, range_checked, traffic_cycles);
+    if (traffic_cycles >= 50000) begin
+      tb_error($sformatf("blanking: the first 32 pixels took %0d core cycles, not under 50,000", traffic_cycles));
+    end
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] data;
+    logic [1:0] resp;
+    configure(1'b1);
+    u_points.ready_mode = 1;
+    start_run();
+
+    // Core reset alone, in mid-traffic, at its minimum length
+    wait_hops(8 * 3 + rng_range(0, 7));
+    wait_cycles(rng_range(0, hop_period - 1));
+    #(rng_range(0, 2) * 1.0 + 0.5);
+    fork
+      core_reset_pulse(CORE_RESET_NS);
+      begin
+        #1.0;
+        u_axi.read_at_release(REG_ID, data, resp);
+        if (resp !== RESP_OKAY || data !== ID_VALUE) begin
+          tb_error($sformatf("first AXI read after the core reset: 0x%08h response %0d, expected 0x%08h OKAY",
+                             data, resp, ID_VALUE));
+        end
+      end
+    join
+
+    // Flag table cleared, no hop until run is set again
+    check_flag_table_zero("after core reset");
+    u_axi.read_expect(REG_CONTROL, 0, 32'hFFFF_FFFF, "CONTROL after reset");
+    wait_cycles(400);
+    if (hops_issued != 0) begin
+      tb_error($sformatf("%0d hops issued after the core reset without CONTROL.run", hops_issued));
+    end
+
+    // A flag-table write cut by a core reset ends with no response
+    configure(1'b0);
+    start_run();
+    wait_hops(8 * 2);
+    fork
+      begin
+        u_axi.write(REG_FLAG_TABLE + 16'd20, 32'h0005_0005, resp);
+        if (!u_axi.aborted && rst_core_n !== 1'b1) begin
+          tb_error($sformatf("flag-table write across a core reset got response %0d, expected none", resp));
+        end
+        if (!u_axi.aborted) begin
+          $display("reset_core: the flag-table write ended before the reset, so it was not cut");
+        end
+      end
+      begin
+        repeat (3) begin
+          @(u_axi.cfg_drive);
+        end
+        #(2.3);
+        core_reset_pulse(CORE_RESET_NS);
+      end
+    join
+    u_axi.read_expect(REG_FLAG_TABLE + 16'd20, 0, 32'hFFFF_FFFF, "FLAG_TABLE[5] after a write cut by reset");
+    u_axi.read_expect(REG_CONTROL, 0, 32'hFFFF_FFFF, "CONTROL after the second core reset");
+
+    // Traffic again, then a reset with points waiting
+    configure(1'b0);
+    start_run();
+    wait_points(4 * 32, 80000);
+    u_points.ready_mode = 2;
+    wait_hops(8 * 40);
+    @(posedge clk_core);
+    #(2.5);
+    core_reset_pulse(CORE_RESET_NS);
+    u_points.ready_mode = 1;
+    wait_cycles(300);
+    if (points_expected_next != 0) begin
+      tb_error($sformatf("%0d stale points left the assembler after the core reset", points_expected_next));
+    end
+    configure(1'b0);
+    start_run();
+    wait_hops(8 * 4);
+    wait_cycles(2 * hop_period);
+    for (int ch = 0; ch < 4; ch++) begin
+      check_channel_counters(ch, 1'b1, "after second core reset");
+    end
+  endtask
+
+  task automatic run_reset_channel();
+    configure(1'b1);
+    u_points.ready_mode = 1;
+    start_run();
+    fork
+      begin
+        wait_hops(8 * 2 + 1);
+        channel_reset(0, 1, 0);
+        wait_hops(8 * 12);
+        channel_reset(0, 58, 1);
+      end
+      begin
+        wait_hops(8 * 4 + 3);
+        channel_reset(1, 0, 0);
+        wait_hops(8 * 14);
+        channel_reset(1, 66, -1);
+      end
+      begin
+        wait_hops(8 * 6 + 2);
+        channel_reset(2, 3, 2);
+        wait_hops(8 * 17);
+        channel_reset(2, 49, 0);
+      end
+      begin
+        wait_hops(8 * 8 + 5);
+        channel_reset(3, 5, -2);
+        wait_hops(8 * 20);
+        channel_reset(3, 71, 0);
+      end
+    join
+    wait_points(4 * 32, 80000);
+    check_flag_counts_zero("channel resets");
+    for (int ch = 0; ch < 4; ch++) begin
+      logic [31:0] status;
+      u_axi.read_ok(channel_reg(ch, CH_STATUS), status);
+      if (status[0] !== 1'b1 || status[1] !== 1'b0) begin
+        tb_error($sformatf("channel %0d STATUS 0x%08h after restart: expected ready 1, reset active 0",
+                           ch, status));
+      end
+    end
+  endtask
+
+  task automatic run_reset_both();
+    // Started from a random state, so the first reset is the only one the
+    // design has had
+    configure(1'b1);
+    start_run();
+    wait_hops(8 * 2 + rng_range(0, 7));
+    @(hop_event);
+    wait_cycles(rng_range(0, 6));
+    #(0.7);
+    fork
+      core_reset_pulse(CORE_RESET_NS);
+      begin
+        rx_rst_n = 4'b0000;
+        #(channel_reset_ns(0) > CORE_RESET_NS ? channel_reset_ns(0) : CORE_RESET_NS);
+        rx_rst_n = 4'b1111;
+      end
+    join
+    check_flag_table_zero("after both resets");
+    configure(1'b0);
+    start_run();
+    wait_points(4 * 32, 80000);
+    for (int ch = 0; ch < 4; ch++) begin
+      check_channel_counters(ch, 1'b1, "after both resets");
+    end
+  endtask
+
+  // The core reset asserted in each cycle of a hop crossing and of a FIFO write
+  task automatic run_reset_sweep();
+    int offsets [$];
+    for (int k = 0; k <= 8; k++) begin
+      offsets.push_back(k);
+    end
+    for (int k = 40; k <= 80; k += 4) begin
+      offsets.push_back(k);
+    end
+    configure(1'b1);
+    foreach (offsets[i]) begin
+      start_run();
+      wait_hops(5);
+      @(hop_event);
+      #(offsets[i] * core_period + 0.4 + (i % 7) * 1.0);
+      core_reset_pulse(CORE_RESET_NS);
+      configure(1'b0);
+      start_run();
+      wait_hops(10);
+      wait_cycles(settle + hop_dwell + DEADLINE_MARGIN + 20);
+      for (int ch = 0; ch < 4; ch++) begin
+        check_channel_counters(ch, 1'b1, $sformatf("core reset %0d cycles after a hop", offsets[i]));
+      end
+      u_axi.write_ok(REG_CONTROL, 0);
+      wait_cycles(8 * hop_period);
+      core_reset_pulse(CORE_RESET_NS);
+      configure(1'b0);
+    end
+
+    // The channel reset across the crossing: the other channels stay clean
+    for (int k = 0; k <= 6; k++) begin
+      int ch;
+      ch = k % 4;
+      start_run();
+      wait_hops(3);
+      @(hop_event);
+      #(k * core_period + 0.3);
+      rx_rst_n[ch] = 1'b0;
+      #(channel_reset_ns(ch));
+      rx_rst_n[ch] = 1'b1;
+      wait_hops(hops_issued + 10);
+      wait_cycles(settle + hop_dwell + DEADLINE_MARGIN + 20);
+      for (int other = 0; other < 4; other++) begin
+        check_channel_counters(other, other != ch, $sformatf("channel %0d reset %0d cycles after a hop", ch, k));
+      end
+      u_axi.write_ok(REG_CONTROL, 0);
+      wait_cycles(8 * hop_period);
+      core_reset_pulse(CORE_RESET_NS);
+      configure(1'b0);
+    end
+  endtask
+
+  task automatic run_axi();
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [1:0] wresp;
+    logic [1:0] rresp;
+    logic [15:0] unmapped [$];
+
+    // Reset values
+    u_axi.read_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    u_axi.read_expect(REG_CONTROL, 0, 32'hFFFF_FFFF, "CONTROL reset value");
+    u_axi.read_expect(REG_HOP_DWELL, 0, 32'hFFFF_FFFF, "HOP_DWELL reset value");
+    u_axi.read_expect(REG_STEP_BASE, 0, 32'hFFFF_FFFF, "STEP_BASE reset value");
+    u_axi.read_expect(REG_STEP_DELTA, 0, 32'hFFFF_FFFF, "STEP_DELTA reset value");
+    u_axi.read_expect(REG_FLAG_LIMIT, 0, 32'hFFFF_FFFF, "FLAG_LIMIT reset value");
+    u_axi.read_expect(REG_AGE_INTERVAL, 0, 32'hFFFF_FFFF, "AGE_INTERVAL reset value");
+    u_axi.read_expect(REG_PIXEL_COUNT, 0, 32'hFFFF_FFFF, "PIXEL_COUNT reset value");
+    u_axi.read_expect(REG_POINT_COUNT, 0, 32'hFFFF_FFFF, "POINT_COUNT reset value");
+    u_axi.read_expect(REG_HOP_PERIOD, 0, 32'hFFFF_FFFF, "HOP_PERIOD reset value");
+    u_axi.read_expect(REG_STATUS, 0, 32'hFFFF_FFF0, "STATUS reset value");
+    for (int ch = 0; ch < 4; ch++) begin
+      for (int r = 0; r < 16; r++) begin
+        if (r == CH_STATUS || r == CH_CAL_DATA) begin
+          continue;
+        end
+        u_axi.read_expect(channel_reg(ch, r), 0, 32'hFFFF_FFFF, $sformatf("channel %0d register %0d reset value", ch, r));
+      end
+    end
+    wait_table_ready();
+
+    // Read-write registers hold exactly their listed bits
+    begin
+      logic [15:0] address [7];
+      logic [31:0] mask [7];
+      address = '{REG_CONTROL, REG_HOP_PERIOD, REG_HOP_DWELL, REG_STEP_BASE, REG_STEP_DELTA, REG_FLAG_LIMIT,
+                  REG_AGE_INTERVAL};
+      mask = '{32'h1, 32'hFFFF, 32'h3FF, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF};
+      for (int i = 1; i < 7; i++) begin
+        for (int pattern = 0; pattern < 3; pattern++) begin
+          logic [31:0] value;
+          value = pattern == 0 ? 32'hFFFF_FFFF : pattern == 1 ? 32'h5555_AAAA : rng32();
+          if (address[i] == REG_HOP_PERIOD && (value & mask[i]) < 64) begin
+            value |= 32'h40;
+          end
+          u_axi.write_ok(address[i], value);
+          u_axi.read_expect(address[i], value & mask[i], 32'hFFFF_FFFF, $sformatf("register 0x%04h", address[i]));
+        end
+      end
+      for (int ch = 0; ch < 4; ch++) begin
+        int regs [4];
+        logic [31:0] cmask [4];
+        regs = '{CH_SETTLE, CH_SEARCH_K0, CH_SEARCH_K1, CH_FLAG_THRESHOLD};
+        cmask = '{32'hFF, 32'hFFFF, 32'hFFFF, 32'hFFFF};
+        for (int i = 0; i < 4; i++) begin
+          logic [31:0] value;
+          value = rng32();
+          u_axi.write_ok(channel_reg(ch, regs[i]), value);
+          u_axi.read_expect(channel_reg(ch, regs[i]), value & cmask[i], 32'hFFFF_FFFF,
+                            $sformatf("channel %0d register %0d", ch, regs[i]));
+        end
+      end
+    end
+
+    // Read-only registers answer OKAY and keep their value
+    u_axi.write(REG_ID, 32'h0, resp);
+    if (resp !== RESP_OKAY) begin
+      tb_error($sformatf("write to ID answered %0d, expected OKAY", resp));
+    end
+    u_axi.read_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    u_axi.write(REG_POINT_COUNT, 32'h1234, resp);
+    if (resp !== RESP_OKAY) begin
+      tb_error($sformatf("write to POINT_COUNT answered %0d, expected OKAY", resp));
+    end
+    u_axi.read_expect(REG_POINT_COUNT, 0, 32'hFFFF_FFFF, "POINT_COUNT after a write");
+    for (int r = 6; r < 16; r++) begin
+      u_axi.write(channel_reg(2, r), 32'hFFFF_FFFF, resp);
+      if (resp !== RESP_OKAY) begin
+        tb_error($sformatf("write to channel register %0d answered %0d, expected OKAY", r, resp));
+      end
+      if (r != CH_STATUS) begin
+        u_axi.read_expect(channel_reg(2, r), 0, 32'hFFFF_FFFF, $sformatf("channel 2 register %0d after a write", r));
+      end
+    end
+
+    // Partial strobes change nothing
+    u_axi.write_ok(REG_STEP_BASE, 32'h1357);
+    u_axi.write_strb(REG_STEP_BASE, 32'hFFFF_FFFF, 4'b0011, resp);
+    if (resp !== RESP_SLVERR) begin
+      tb_error($sformatf("write with WSTRB 0011 answered %0d, expected SLVERR", resp));
+    end
+    u_axi.write_strb(REG_STEP_BASE, 32'hFFFF_FFFF, 4'b0000, resp);
+    if (resp !== RESP_SLVERR) begin
+      tb_error($sformatf("write with WSTRB 0000 answered %0d, expected SLVERR", resp));
+    end
+    u_axi.write_strb(channel_reg(1, CH_SEARCH_K0), 32'hFFFF_FFFF, 4'b1110, resp);
+    if (resp !== RESP_SLVERR) begin
+      tb_error($sformatf("channel write with WSTRB 1110 answered %0d, expected SLVERR", resp));
+    end
+    u_axi.write_strb(REG_FLAG_TABLE + 16'd40, 32'hFFFF_FFFF, 4'b0111, resp);
+    if (resp !== RESP_SLVERR) begin
+      tb_error($sformatf("flag table write with WSTRB 0111 answered %0d, expected SLVERR", resp));
+    end
+    u_axi.read_expect(REG_STEP_BASE, 32'h1357, 32'hFFFF_FFFF, "STEP_BASE after partial strobes");
+    u_axi.read_expect(REG_FLAG_TABLE + 16'd40, 0, 32'hFFFF_FFFF, "FLAG_TABLE[10] after a partial strobe");
+
+    // Unmapped addresses
+    unmapped = {16'h002C, 16'h0100, 16'h03FC, 16'h0800, 16'h0FFC, 16'h1040, 16'h10FC, 16'h1340, 16'h1400,
+                 16'h2000, 16'h8000, 16'hFFFC};
+    foreach (unmapped[i]) begin
+      u_axi.read(unmapped[i], data, resp);
+      if (resp !== RESP_SLVERR || data !== 32'd0) begin
+        tb_error($sformatf("read of unmapped 0x%04h: 0x%08h response %0d, expected 0 SLVERR", unmapped[i], data,
+                           resp));
+      end
+      u_axi.write(unmapped[i], 32'hDEAD_BEEF, resp);
+      if (resp !== RESP_SLVERR) begin
+        tb_error($sformatf("write to unmapped 0x%04h answered %0d, expected SLVERR", unmapped[i], resp));
+      end
+    end
+
+    // A write and a read pending together: the write goes first
+    u_axi.write_and_read(REG_FLAG_LIMIT, 32'h0000_2468, REG_FLAG_LIMIT, wresp, data, rresp);
+    if (wresp !== RESP_OKAY || rresp !== RESP_OKAY || data !== 32'h0000_2468) begin
+      tb_error($sformatf("write and read of FLAG_LIMIT together: read 0x%08h (%0d/%0d), expected the new 0x2468",
+                         data, wresp, rresp));
+    end
+    u_axi.write_and_read(channel_reg(3, CH_SEARCH_K1), 32'h0000_0BCD, channel_reg(3, CH_SEARCH_K1), wresp, data,
+                         rresp);
+    if (data !== 32'h0000_0BCD) begin
+      tb_error($sformatf("write and read of channel 3 SEARCH_K1 together: read 0x%08h, expected 0x0BCD", data));
+    end
+
+    // Flag table and calibration table contents, with slow responses
+    u_axi.ready_delay_max = 3;
+    for (int i = 0; i < 16; i++) begin
+      int f;
+      logic [31:0] value;
+      f = rng_range(0, 255);
+      value = rng32();
+      u_axi.write_ok(REG_FLAG_TABLE + 16'(4 * f), value);
+      u_axi.read_expect(REG_FLAG_TABLE + 16'(4 * f), value, 32'hFFFF_FFFF, $sformatf("FLAG_TABLE[%0d]", f));
+      u_axi.write_ok(REG_FLAG_TABLE + 16'(4 * f), 0);
+    end
+    begin
+      logic [31:0] values [8];
+      u_axi.write_ok(channel_reg(1, CH_CAL_ADDR), 250);
+      for (int i = 0; i < 8; i++) begin
+        values[i] = rng32();
+        u_axi.write_ok(channel_reg(1, CH_CAL_DATA), values[i]);
+      end
+      u_axi.read_expect(channel_reg(1, CH_CAL_ADDR), 2, 32'hFFFF_FFFF, "CAL_ADDR after eight writes from 250");
+      u_axi.write_ok(channel_reg(1, CH_CAL_ADDR), 250);
+      for (int i = 0; i < 8; i++) begin
+        u_axi.read_expect(channel_reg(1, CH_CAL_DATA), values[i], 32'hFFFF_FFFF,
+                          $sformatf("channel 1 calibration entry %0d", (250 + i) % 256));
+      end
+      u_axi.read_expect(channel_reg(1, CH_CAL_ADDR), 2, 32'hFFFF_FFFF, "CAL_ADDR after eight reads");
+    end
+    u_axi.ready_delay_max = 0;
+
+    // Collisions with traffic: one band jammed for flags
+    configure(1'b1);
+    for (int f = 96; f < 128; f++) begin
+      jam_freq[f] = 1'b1;
+    end
+    u_axi.ready_delay_max = 2;
+    start_run();
+
+    // Calibration writes while records of that frequency are corrected
+    for (int i = 0; i < 6; i++) begin
+      int ch;
+      int f;
+      realtime start_time;
+      wait_hops(8 * (4 + 3 * i) + 2);
+      ch = i % 4;
+      f = hop_freq[hops_issued - 1] + 32;
+      if (f > 255) begin
+        f -= 256;
+      end
+      start_time = $realtime;
+      cal_window_freq.push_back(f);
+      cal_window_channel.push_back(ch);
+      cal_window_start.push_back(start_time - 2.0 * hop_period * core_period);
+      cal_window_end.push_back(FOREVER_NS);
+      cal_offset[ch][f] = (cal_offset[ch][f] + 32768) % 65536;
+      write_cal_entry(ch, f);
+      cal_window_end[cal_window_end.size() - 1] = $realtime + 2.0 * hop_period * core_period;
+    end
+
+    // Flag table writes while flags and uses update
+    wait_hops(8 * 20);
+    jam_enable = 1'b1;
+    wait_points(4 * 24 - 1, 60000);
+    begin
+      int f;
+      logic [31:0] value;
+      longint start_cycle;
+      longint end_cycle;
+      int flags_at_start;
+      int flags_at_end;
+      int uses_at_start;
+      int uses_at_end;
+      f = hop_freq[8 * 24 + 3];
+      value = {16'd1000, 16'd2000};
+      start_cycle = core_cycle;
+      uses_at_start = use_seen[f];
+      u_axi.write_ok(REG_FLAG_TABLE + 16'(4 * f), value);
+      end_cycle = core_cycle;
+      uses_at_end = use_seen[f];
+      wait_hops(8 * 40);
+      u_axi.write_ok(REG_CONTROL, 0);
+      jam_enable = 1'b0;
+      wait_points(4 * 32, 60000);
+      wait_cycles(2000);
+      flags_at_start = flags_before(f, start_cycle - FLAG_SKEW);
+      flags_at_end = flags_before(f, end_cycle + FLAG_SKEW);
+      u_axi.read_ok(REG_FLAG_TABLE + 16'(4 * f), data);
+      if (int'(data[31:16]) > 1000 + flag_seen[f] - flags_at_start ||
+          int'(data[31:16]) < 1000 + flag_seen[f] - flags_at_end) begin
+        tb_error($sformatf("FLAG_TABLE[%0d] flag count %0d after writing 1000: expected 1000 + %0d to %0d later flags",
+                           f, data[31:16], flag_seen[f] - flags_at_end, flag_seen[f] - flags_at_start), 2);
+      end
+      if (int'(data[15:0]) > 2000 + use_seen[f] - uses_at_start ||
+          int'(data[15:0]) < 2000 + use_seen[f] - uses_at_end - 1) begin
+        tb_error($sformatf("FLAG_TABLE[%0d] use count %0d after writing 2000: expected 2000 + %0d to %0d later uses",
+                           f, data[15:0], use_seen[f] - uses_at_end, use_seen[f] - uses_at_start), 2);
+      end
+      for (int other = 96; other < 128; other++) begin
+        if (other == f) begin
+          continue;
+        end
+        u_axi.read_ok(REG_FLAG_TABLE + 16'(4 * other), data);
+        if (int'(data[31:16]) != flag_seen[other] || int'(data[15:0]) != use_seen[other]) begin
+          tb_error($sformatf("FLAG_TABLE[%0d] = %0d flags, %0d uses; expected %0d and %0d", other, data[31:16],
+                             data[15:0], flag_seen[other], use_seen[other]));
+        end
+      end
+      if (flag_total() == 0) begin
+        tb_error("axi: the jammed band raised no flag");
+      end
+    end
+    u_axi.ready_delay_max = 0;
+  endtask
+
+  task automatic run_backpressure();
+    hop_period = 64;
+    hop_dwell = 16;
+    settle = 4;
+    step_base = 16'h1400;
+    step_delta = 16'h0800;
+    a8_expected = 2;
+    configure(1'b1);
+    u_points.ready_mode = 2;
+    start_run();
+
+    // The sequencer must stop at 256 pixels ahead of the stream
+    wait_hops(8 * 256);
+    wait_cycles(32 * 8 * hop_period + 4 * PIXEL_CYCLES);
+    if (hops_issued != 8 * 256) begin
+      tb_error($sformatf("backpressure: %0d hops issued with no point taken, expected exactly %0d",
+                         hops_issued, 8 * 256));
+    end
+    if (u_points.accepted != 0) begin
+      tb_error("backpressure: points taken while pt_ready was low");
+    end
+
+    // Release: every point once, in order, then hops resume
+    u_points.ready_mode = 1;
+    wait_points(4 * 256, 20000);
+    u_points.ready_mode = 0;
+    wait_hops(8 * 260);
+    u_axi.read_expect(REG_POINT_COUNT, 4 * 256, 32'h0000_FFFF, "POINT_COUNT after the drain");
+    for (int ch = 0; ch < 4; ch++) begin
+      check_channel_counters(ch, 1'b1, "backpressure");
+    end
+  endtask
+
+  task automatic run_interference();
+    logic [31:0] data;
+    hop_period = 96;
+    flag_limit = 2;
+    check_rate = 1'b1;
+    configure(1'b1);
+
+    // Band 5 fully jammed, four frequencies of band 2 jammed
+    for (int j = 0; j < 32; j++) begin
+      jam_freq[160 + j] = 1'b1;
+    end
+    for (int j = 4; j < 8; j++) begin
+      jam_freq[64 + j] = 1'b1;
+    end
+    jam_enable = 1'b1;
+    choice_check = 1'b1;
+    start_run();
+
+    // Three halves, then stop inside the fourth so no search runs at the end
+    wait_hops(8 * 100);
+    u_axi.write_ok(REG_CONTROL, 0);
+    wait_cycles(16 * hop_period);
+    check_rate = 1'b0;
+    wait_points(4 * 96, 60000);
+    wait_cycles(2000);
+
+    for (int f = 0; f < 256; f++) begin
+      u_axi.read_ok(REG_FLAG_TABLE + 16'(4 * f), data);
+      if (int'(data[31:16]) != flag_seen[f]) begin
+        tb_error($sformatf("FLAG_TABLE[%0d] flag count %0d, expected %0d from the emitted points", f, data[31:16],
+                           flag_seen[f]), 2);
+      end
+      if (int'(data[15:0]) != use_seen[f]) begin
+        tb_error($sformatf("FLAG_TABLE[%0d] use count %0d, expected %0d hops issued", f, data[15:0], use_seen[f]), 2);
+      end
+    end
+    // A pixel with two jammed hops may settle on another candidate, so only
+    // the jammed sets as a whole must raise flags
+    if (flag_seen[68] + flag_seen[69] + flag_seen[70] + flag_seen[71] == 0) begin
+      tb_error("the jammed frequencies of band 2 raised no flag");
+    end
+    begin
+      int band_flags;
+      band_flags = 0;
+      for (int j = 0; j < 32; j++) begin
+        band_flags += flag_seen[160 + j];
+      end
+      if (band_flags < 4 * 32) begin
+        tb_error($sformatf("the jammed band 5 raised %0d flags over 96 pixels", band_flags));
+      end
+    end
+    foreach (choice_cycle[i]) begin
+      check_choice(choice_cycle[i], choice_band[i], choice_freq[i], choice_rotation[i]);
+    end
+    if (choice_exact < 50) begin
+      tb_error($sformatf("interference: only %0d frequency choices could be checked exactly", choice_exact));
+    end
+    $display("interference: %0d points, %0d choices checked exactly, %0d flags", points_checked, choice_exact,
+             flag_total());
+  endtask
+
+  function automatic int flag_total();
+    int total;
+    total = 0;
+    foreach (flag_seen[f]) begin
+      total += flag_seen[f];
+    end
+    return total;
+  endfunction
+
+  // ==========================================================================
+  // Main sequence and watchdog
+  // ==========================================================================
+
+  realtime watchdog_ns = 2.0e6;
+
+  initial begin
+    real period_plusarg;
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    if ($value$plusargs("period_ns=%f", period_plusarg)) begin
+      core_period = period_plusarg;
+    end
+    rng_seed(seed);
+    for (int f = 0; f < 256; f++) begin
+      jam_freq[f] = 1'b0;
+      use_seen[f] = 0;
+      flag_seen[f] = 0;
+    end
+
+    // ADC clocks within 1% of clk_core, each with its own phase
+    source_setup(0, core_period * 1.007, 0.9 + rng_range(0, 700) / 100.0);
+    source_setup(1, core_period * 0.995, 1.3 + rng_range(0, 700) / 100.0);
+    source_setup(2, core_period * 1.003, 2.1 + rng_range(0, 700) / 100.0);
+    source_setup(3, core_period * 0.991, 0.4 + rng_range(0, 700) / 100.0);
+    make_calibration();
+    $display("run %s, seed %0d, clk_core %0.3f ns, L = %0d", test_name, seed, core_period, SEARCH_LANES);
+
+    case (test_name)
+      "workload":      watchdog_ns = 1.2e6;
+      "blanking":      watchdog_ns = 0.6e6;
+      "backpressure":  watchdog_ns = 2.5e6;
+      default:         watchdog_ns = 1.5e6;
+    endcase
+
+    // Power-on reset at the minimum lengths
+    rst_core_n = 1'b0;
+    rx_rst_n = 4'b0000;
+    #(CORE_RESET_NS + 20.0);
+    rst_core_n = 1'b1;
+    rx_rst_n = 4'b1111;
+    reset_release_time = $realtime;
+    hop_after_reset_checked = 1'b0;
+    wait_cycles(2);
+
+    case (test_name)
+      "workload":      run_workload();
+      "blanking":      run_blanking();
+      "reset_core":    run_reset_core();
+      "reset_channel": run_reset_channel();
+      "reset_both":    run_reset_both();
+      "reset_sweep":   run_reset_sweep();
+      "axi":           run_axi();
+      "backpressure":  run_backpressure();
+      "interference":  run_interference();
+      default:         tb_error($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_run();
+  end
+
+  task automatic finish_run();
+    if (u_frame.checked < 100) begin
+      tb_error("frame bus checked in fewer than 100 cycles");
+    end
+    $display("run %s: %0d points checked, %0d frame bus cycles checked, %0d AXI transfers, %0d core cycles",
+             test_name, points_checked, u_frame.checked, u_axi.transfers, core_cycle);
+    $display("run %s: %0d ranges checked, %0d left unchecked for lack of a margin", test_name, range_checked,
+             range_unchecked);
+    $display("run %s: hops at the stream %0d valid, %0d either, %0d placeholders by rule", test_name,
+             class_count[0], class_count[1], class_count[2]);
+    $display("run %s: %0d point stream errors, %0d table errors, %0d other errors", test_name,
+             error_kind_count[1], error_kind_count[2], error_kind_count[0]);
+    if (cal_behind > 0) begin
+      $display("run %s: %0d hops used a calibration entry not yet written", test_name, cal_behind);
+    end
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #1.0;
+    #(watchdog_ns);
+    error_count++;
+    $display("ERROR %0t ns: watchdog: run %s did not finish within %0.0f ns", $time, test_name, watchdog_ns);
+    finish_run();
+  end
+
+endmodule
