@@ -168,7 +168,11 @@ Address                   Name                  Access  Reset       Bits and sid
 0x1000 + 0x100 N + 4 r    channel N register r  as 3.2  as 3.2      partition register r of channel N,
                                                                     r = 0 to 15 (section 3.2)
 0x1040-0x10FC + 0x100 N   unmapped                                  SLVERR
-0x1400-0xFFFC             unmapped                                  SLVERR
+0x1400 + 4 r              broadcast register r  WO      none        write to partition register r of all
+                                                                    four channels, answered once all four
+                                                                    have answered. A read answers SLVERR
+                                                                    with data zero.
+0x1440-0xFFFC             unmapped                                  SLVERR
 ========================  ====================  ======  ==========  =======================================
 
 3.2 Partition registers
@@ -177,6 +181,9 @@ Address                   Name                  Access  Reset       Bits and sid
 The partition's registers are listed in the following table. Each is 32 bits
 wide at ``cfg_addr``, and at AXI address 0x1000 + 0x100 N + 4 r for channel N.
 Every register is cleared by the core reset and kept through a channel reset.
+A broadcast write at 0x1400 + 4 r reaches register r of every partition, so
+CAL_ADDR followed by 256 CAL_DATA writes loads all four calibration tables at
+once.
 
 =======  ===============  ======  ======  ================================================
 r        Name             Access  Reset   Bits and side effects

@@ -158,6 +158,7 @@ module eldana_lrx (
   logic        bridge_write;
   logic        bridge_table;
   logic [1:0]  bridge_channel;
+  logic        bridge_broadcast;
   logic [7:0]  bridge_index;
   logic [31:0] bridge_wdata;
   logic        bridge_done;
@@ -190,6 +191,7 @@ module eldana_lrx (
     .bridge_write   (bridge_write),
     .bridge_table   (bridge_table),
     .bridge_channel (bridge_channel),
+    .bridge_broadcast (bridge_broadcast),
     .bridge_index   (bridge_index),
     .bridge_wdata   (bridge_wdata),
     .bridge_done    (bridge_done),
@@ -223,6 +225,7 @@ module eldana_lrx (
     .bridge_write   (bridge_write),
     .bridge_table   (bridge_table),
     .bridge_channel (bridge_channel),
+    .bridge_broadcast (bridge_broadcast),
     .bridge_index   (bridge_index),
     .bridge_wdata   (bridge_wdata),
     .bridge_done    (bridge_done),

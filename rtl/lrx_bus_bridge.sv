@@ -12,6 +12,7 @@ module lrx_bus_bridge (
   input  logic        bridge_write,
   input  logic        bridge_table,
   input  logic [1:0]  bridge_channel,
+  input  logic        bridge_broadcast,
   input  logic [7:0]  bridge_index,
   input  logic [31:0] bridge_wdata,
   output logic        bridge_done,
@@ -45,6 +46,7 @@ module lrx_bus_bridge (
 
   state_t     state;
   logic [1:0] channel;
+  logic [3:0] awaiting;
   logic       take;
 
   // clk_cfg launches in the cycle after cfg_phase, so each request is taken once
@@ -55,6 +57,7 @@ module lrx_bus_bridge (
     if (!rst_n) begin
       state        <= IDLE;
       channel      <= '0;
+      awaiting     <= '0;
       table_valid  <= 1'b0;
       table_write  <= 1'b0;
       table_addr   <= '0;
@@ -81,8 +84,16 @@ module lrx_bus_bridge (
               table_addr  <= bridge_index;
               table_wdata <= bridge_wdata;
               state       <= TABLE_ACCESS;
+            end else if (bridge_broadcast) begin
+              cfg_valid <= 4'b1111;
+              awaiting  <= 4'b1111;
+              cfg_write <= 1'b1;
+              cfg_addr  <= bridge_index[3:0];
+              cfg_wdata <= bridge_wdata;
+              state     <= CHANNEL_REQUEST;
             end else begin
               cfg_valid[bridge_channel] <= 1'b1;
+              awaiting[bridge_channel]  <= 1'b1;
               cfg_write                 <= bridge_write;
               cfg_addr                  <= bridge_index[3:0];
               cfg_wdata                 <= bridge_wdata;
@@ -102,15 +113,18 @@ module lrx_bus_bridge (
           end
         end
 
+        // A broadcast write waits for every partition to take it
         CHANNEL_REQUEST: begin
-          if (cfg_ready[channel]) begin
-            cfg_valid <= '0;
-            state     <= CHANNEL_RESPONSE;
+          cfg_valid <= cfg_valid & ~cfg_ready;
+          awaiting  <= awaiting & ~cfg_rvalid;
+          if ((cfg_valid & ~cfg_ready) == 4'b0000) begin
+            state <= CHANNEL_RESPONSE;
           end
         end
 
         CHANNEL_RESPONSE: begin
-          if (cfg_rvalid[channel]) begin
+          awaiting <= awaiting & ~cfg_rvalid;
+          if ((awaiting & ~cfg_rvalid) == 4'b0000) begin
             bridge_done  <= 1'b1;
             bridge_rdata <= cfg_rdata[channel];
             state        <= IDLE;

@@ -37,6 +37,7 @@ module lrx_register_file (
   output logic        bridge_write,
   output logic        bridge_table,
   output logic [1:0]  bridge_channel,
+  output logic        bridge_broadcast,
   output logic [7:0]  bridge_index,
   output logic [31:0] bridge_wdata,
   input  logic        bridge_done,
@@ -49,6 +50,7 @@ module lrx_register_file (
   logic        local_hit;
   logic        table_hit;
   logic        channel_hit;
+  logic        broadcast_hit;
   logic [5:0]  word;
   logic [31:0] local_rdata;
   logic        waiting;
@@ -61,6 +63,9 @@ module lrx_register_file (
   assign local_hit   = req_addr[15:8] == 8'h00 && word <= 6'd10;
   assign table_hit   = req_addr[15:10] == 6'b000001;
   assign channel_hit = req_addr[15:10] == 6'b000100 && req_addr[7:6] == 2'b00;
+
+  // Write-only copy of the partition registers that reaches all four
+  assign broadcast_hit = req_addr[15:6] == 10'b0001_0100_00 && req_write;
 
   // Local read data
   always_comb begin
@@ -116,24 +121,26 @@ module lrx_register_file (
       bridge_write   <= 1'b0;
       bridge_table   <= 1'b0;
       bridge_channel <= '0;
+      bridge_broadcast <= 1'b0;
       bridge_index   <= '0;
       bridge_wdata   <= '0;
     end else begin
       resp_valid   <= 1'b0;
       bridge_valid <= 1'b0;
       if (req_valid) begin
-        if ((table_hit || channel_hit) && req_whole_word) begin
+        if ((table_hit || channel_hit || broadcast_hit) && req_whole_word) begin
           bridge_valid   <= 1'b1;
           bridge_write   <= req_write;
           bridge_table   <= table_hit;
           bridge_channel <= req_addr[9:8];
+          bridge_broadcast <= broadcast_hit;
           bridge_index   <= table_hit ? req_addr[9:2] : {4'd0, req_addr[5:2]};
           bridge_wdata   <= req_wdata;
           waiting        <= 1'b1;
         end else begin
           resp_valid <= 1'b1;
           resp_rdata <= local_hit && !req_write ? local_rdata : '0;
-          resp_error <= !(local_hit || table_hit || channel_hit) || !req_whole_word;
+          resp_error <= !(local_hit || table_hit || channel_hit || broadcast_hit) || !req_whole_word;
         end
       end
       if (waiting && bridge_done) begin
