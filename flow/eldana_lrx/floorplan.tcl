@@ -1,0 +1,110 @@
+# ============================================================================
+# floorplan.tcl : top outline, partitions, SRAMs and pins
+# ============================================================================
+
+# Outline from the partition's abstract: four partitions with their
+# channels set the width, and the 3:1 aspect sets the height
+set partitions [find_instances lrx_channel]
+set partition_master [[lindex $partitions 0] getMaster]
+set partition_width  [um [$partition_master getWidth]]
+set partition_height [um [$partition_master getHeight]]
+set partition_count  [llength $partitions]
+
+set row_height 3.78
+set site_width 0.48
+set die_width [expr {$partition_count * $partition_width + ($partition_count - 1) * $partition_channel \
+                     + 2 * $edge_margin}]
+set die_width [expr {ceil($die_width / $site_width) * $site_width}]
+set rows [expr {int(floor(($die_width / $die_aspect - 2 * $core_margin) / $row_height))}]
+set die_height [expr {$rows * $row_height + 2 * $core_margin}]
+puts [format "floorplan: partitions %.2f x %.2f um, die %.2f x %.2f um, aspect %.4f, strip %.2f um" \
+  $partition_width $partition_height $die_width $die_height [expr {$die_width / $die_height}] \
+  [expr {$die_height - $partition_gap - $partition_height}]]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin \
+                   [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
+  -site CoreSite
+source $flow_dir/tracks.tcl
+
+set core [[ord::get_db_block] getCoreArea]
+set core_top [um [$core yMax]]
+
+# Partitions in a row on the south edge, u_channel0 in the west, each above
+# its own ADC pins
+set partition_x {}
+set index 0
+foreach partition $partitions {
+  set x [expr {$edge_margin + $index * ($partition_width + $partition_channel)}]
+  place_macro -macro_name [$partition getName] -location [list $x $partition_gap] -orientation R0 -exact
+  $partition setPlacementStatus FIRM
+  lappend partition_x [um [[$partition getBBox] xMin]]
+  incr index
+}
+set strip_bottom [expr {$partition_gap + $partition_height}]
+
+# Point buffers at the centre of the north edge, pins down towards the
+# logic, with the north pins and clk_core between them
+set centre [expr {$die_width / 2.0}]
+set point_buffers [find_instances RM_IHPSG13_1P_512x64*]
+set buffer_width  [um [[[lindex $point_buffers 0] getMaster] getWidth]]
+set buffer_height [um [[[lindex $point_buffers 0] getMaster] getHeight]]
+set buffer_y [expr {$core_top - $buffer_height}]
+place_macro -macro_name [[lindex $point_buffers 0] getName] \
+  -location [list [expr {$centre - $pin_window / 2.0 - $buffer_width}] $buffer_y] -orientation R0
+place_macro -macro_name [[lindex $point_buffers 1] getName] \
+  -location [list [expr {$centre + $pin_window / 2.0}] $buffer_y] -orientation R0
+
+# Flag table west of the point buffers, beside the hop sequencer's logic
+set flag_table [lindex [find_instances RM_IHPSG13_1P_256x32* *u_flag_table*] 0]
+set flag_width  [um [[$flag_table getMaster] getWidth]]
+set flag_height [um [[$flag_table getMaster] getHeight]]
+place_macro -macro_name [$flag_table getName] \
+  -location [list [expr {$centre - $pin_window / 2.0 - $buffer_width - 2 * $macro_halo - $flag_width}] \
+                  [expr {$core_top - $flag_height}]] -orientation R0
+
+foreach inst [find_instances RM_IHPSG13_*] {
+  $inst setPlacementStatus FIRM
+}
+
+# Rows stop short of the SRAMs, and no cell sits in the partitions' row:
+# the channels and the gap below are left to the wires
+cut_rows -halo_width_x $macro_halo -halo_width_y $pin_side_halo
+set block [ord::get_db_block]
+odb::dbBlockage_create $block 0 0 [dbu $die_width] [dbu [expr {$strip_bottom + $pin_side_halo}]]
+
+# Pins: the frame bus across the strip from west to east, each ADC under its
+# partition, and all other ports at the centre of the north edge
+set west_ports {}
+set east_ports {}
+set north_ports {}
+set south_ports {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {[regexp {^fb_in_} $name]} {
+    lappend west_ports $name
+  } elseif {[regexp {^fb_out_} $name]} {
+    lappend east_ports $name
+  } elseif {[regexp {^(clk_rx|rx)([0-9])_?(adc_data|adc_marker)?} $name match prefix channel kind]} {
+    if {$prefix eq "clk_rx" || $kind ne ""} {
+      dict lappend south_ports $channel $name
+    } else {
+      lappend north_ports $name
+    }
+  } else {
+    lappend north_ports $name
+  }
+}
+set strip_low  [format %.2f [expr {$strip_bottom + 20.0}]]
+set strip_high [format %.2f [expr {$die_height - 20.0}]]
+set_io_pin_constraint -pin_names $west_ports -region left:$strip_low-$strip_high
+set_io_pin_constraint -pin_names $east_ports -region right:$strip_low-$strip_high
+set_io_pin_constraint -pin_names $north_ports \
+  -region top:[format %.2f [expr {$centre - $pin_window / 2.0 + 10.0}]]-[format %.2f [expr {$centre + $pin_window / 2.0 - 10.0}]]
+dict for {channel names} $south_ports {
+  set x [lindex $partition_x $channel]
+  set_io_pin_constraint -pin_names $names \
+    -region bottom:[format %.2f [expr {$x + $partition_width / 2.0 - 150.0}]]-[format %.2f [expr {$x + $partition_width / 2.0 + 150.0}]]
+}
+place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance 2 -min_distance_in_tracks

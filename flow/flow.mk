@@ -1,0 +1,168 @@
+# ============================================================================
+# flow.mk : synthesis and layout stages of both levels
+# ============================================================================
+
+ROOT   ?= $(CURDIR)
+BUILD  ?= $(ROOT)/build
+FLOW   := $(ROOT)/flow
+
+include $(ROOT)/tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Process kit
+# ----------------------------------------------------------------------------
+
+KIT       ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TECH_LEF  ?= $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF  ?= $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+RC_TCL    ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+cell_lib   = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(cell_corner_$1).lib
+sram_lib   = $(KIT)/sg13g2_sram/lib/$1_$(sram_corner_$2).lib
+sram_lef   = $(KIT)/sg13g2_sram/lef/$1.lef
+
+cell_corner_slow := slow_1p08V_125C
+cell_corner_typ  := typ_1p20V_25C
+cell_corner_fast := fast_1p32V_m40C
+sram_corner_slow := slow_1p08V_125C
+sram_corner_typ  := typ_1p20V_25C
+sram_corner_fast := fast_1p32V_m55C
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+LEVELS := lrx_channel eldana_lrx
+
+RTL_SOURCES ?= $(ROOT)/rtl/lrx_pkg.sv $(filter-out %/lrx_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
+
+lrx_channel_SOURCES  ?= $(RTL_SOURCES)
+lrx_channel_SDC      ?= $(ROOT)/constraints/lrx_channel.func.sdc
+lrx_channel_MACROS   := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+lrx_channel_BLACKBOX :=
+
+eldana_lrx_SOURCES   ?= $(RTL_SOURCES)
+eldana_lrx_SDC       ?= $(ROOT)/constraints/eldana_lrx.func.sdc
+eldana_lrx_MACROS    := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+eldana_lrx_BLACKBOX  := lrx_channel
+
+# The partition enters the top through its placed abstract and timing views
+PARTITION_VIEWS      := $(BUILD)/lrx_channel/views
+eldana_lrx_BLOCK_LEFS = $(PARTITION_VIEWS)/lrx_channel.lef
+eldana_lrx_BLOCK_LIBS = $(PARTITION_VIEWS)/lrx_channel_$1.lib
+
+block_libs = $(if $(value $1_BLOCK_LIBS),$(call $1_BLOCK_LIBS,$2))
+level_libs = $(call cell_lib,$2) $(foreach m,$($1_MACROS),$(call sram_lib,$m,$2)) $(call block_libs,$1,$2)
+level_lefs = $(foreach m,$($1_MACROS),$(call sram_lef,$m)) $($1_BLOCK_LEFS)
+
+# ----------------------------------------------------------------------------
+# Stage runner
+# ----------------------------------------------------------------------------
+
+# A stage runs again only when the content of its inputs or settings has
+# changed; dates are ignored, so a fresh checkout or a touched file reruns
+# nothing. $(call stage,LEVEL,NAME,INPUT FILES,SETTINGS,COMMAND)
+define stage
+	@mkdir -p $(BUILD)/$1/stamps $(BUILD)/$1/logs
+	@sum=$$( { cat $3; echo '$4'; } | sha256sum | cut -c1-40 ); \
+	stamp=$(BUILD)/$1/stamps/$2; \
+	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$sum" ]; then \
+	  echo "$1 $2: inputs unchanged"; \
+	else \
+	  rm -f $$stamp; start=$$(date +%s); echo "$1 $2: running"; \
+	  if ( $5 ) > $(BUILD)/$1/logs/$2.log 2>&1; then \
+	    echo "$1 $2: done in $$(( $$(date +%s) - start )) s"; echo $$sum > $$stamp; \
+	  else \
+	    tail -20 $(BUILD)/$1/logs/$2.log; echo "$1 $2: failed, see $(BUILD)/$1/logs/$2.log"; exit 1; \
+	  fi; \
+	fi
+endef
+
+# Environment of the synthesis runs
+synth_env = SYNTH_TOP=$1 SYNTH_OUT_DIR=$(BUILD)/$1/1_synth SYNTH_SOURCES="$($1_SOURCES)" \
+            SYNTH_LIBS="$(call cell_lib,slow) $(foreach m,$($1_MACROS),$(call sram_lib,$m,slow))" \
+            SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_SDC=$($1_SDC) SYNTH_BLACKBOX="$($1_BLACKBOX)" \
+            SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(TOOL_THREADS)
+
+# Environment of the layout sessions
+flow_env = FLOW_LEVEL=$1 FLOW_BUILD=$(BUILD)/$1 FLOW_DIR=$(FLOW) \
+           FLOW_TECH_LEF=$(TECH_LEF) FLOW_CELL_LEF=$(CELL_LEF) \
+           FLOW_LEFS="$(call level_lefs,$1)" FLOW_LIBS="$(call level_libs,$1,slow)" \
+           FLOW_SDC=$($1_SDC) FLOW_RC_TCL=$(RC_TCL)
+
+# ----------------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------------
+
+define level_rules
+
+.PHONY: synth-$1 floorplan-$1 scan-$1 pdn-$1 place-$1 picture-$1
+
+synth-$1:
+	$$(call stage,$1,1_synth,$$($1_SOURCES) $$($1_SDC) $$(SYNTH_SCRIPT) $(ROOT)/tools/tools.mk \
+	  $(ROOT)/tools/unit_counts.py,\
+	  $$(SYNTH_DONT_USE) $$($1_BLACKBOX) $$(call level_libs,$1,slow),\
+	  mkdir -p $(BUILD)/$1/1_synth $(BUILD)/$1/synth && \
+	  $$(call synth_env,$1) $$(SYNTH_RUN) && \
+	  cp $(BUILD)/$1/1_synth/$1.v $(BUILD)/$1/synth/$1.v && \
+	  $$(call synth_env,$1) SYNTH_UNITS=1 $$(SYNTH_RUN) && \
+	  $$(UNIT_COUNTS) $(BUILD)/$1/1_synth/cells_by_unit.rpt $1 > $(BUILD)/$1/1_synth/units.txt)
+
+floorplan-$1: synth-$1 $(if $($1_BLOCK_LEFS),views-lrx_channel)
+	$$(call stage,$1,2_floorplan,$(BUILD)/$1/synth/$1.v $$($1_SDC) $(FLOW)/common.tcl $(FLOW)/tracks.tcl \
+	  $(FLOW)/floorplan.tcl $(FLOW)/$1/floorplan.tcl $(FLOW)/$1/settings.tcl $$($1_BLOCK_LEFS),\
+	  $$(call level_lefs,$1) $$(call level_libs,$1,slow),\
+	  $$(call flow_env,$1) $$(PNR_RUN) $(FLOW)/floorplan.tcl)
+
+scan-$1: floorplan-$1
+	$$(call stage,$1,2_scan,$(BUILD)/$1/2_floorplan.odb $(FLOW)/common.tcl $(FLOW)/scan.tcl,,\
+	  $$(call flow_env,$1) $$(PNR_RUN) $(FLOW)/scan.tcl)
+
+pdn-$1: scan-$1
+	$$(call stage,$1,2_pdn,$(BUILD)/$1/2_scan.odb $(FLOW)/common.tcl $(FLOW)/pdn.tcl $(FLOW)/$1/pdn.tcl,,\
+	  $$(call flow_env,$1) $$(PNR_RUN) $(FLOW)/pdn.tcl)
+
+place-$1: pdn-$1
+	$$(call stage,$1,3_place,$(BUILD)/$1/2_pdn.odb $$($1_SDC) $(FLOW)/common.tcl $(FLOW)/place.tcl \
+	  $(FLOW)/$1/settings.tcl $$(call block_libs,$1,slow),,\
+	  $$(call flow_env,$1) $$(PNR_RUN) $(FLOW)/place.tcl && \
+	  awk '/^Total /{overflow = $$$$NF} END {print "overflow                 " overflow}' \
+	    $(BUILD)/$1/logs/3_place.log >> $(BUILD)/$1/3_place.figures)
+
+picture-$1: place-$1
+	$$(call stage,$1,3_picture,$(BUILD)/$1/3_place.def $(FLOW)/picture.tcl,,\
+	  $$(call flow_env,$1) FLOW_IMAGE=$(BUILD)/$1/$1_place.png $$(IMAGE_RUN) $(FLOW)/picture.tcl)
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Partition views for the top
+# ----------------------------------------------------------------------------
+
+# Each corner is written in a session of its own, so that no view takes
+# another corner's delays
+define view_rules
+
+.PHONY: views-lrx_channel-$1
+views-lrx_channel-$1: place-lrx_channel
+	$$(call stage,lrx_channel,4_views_$1,$(BUILD)/lrx_channel/3_place.odb $$(lrx_channel_SDC) \
+	  $(FLOW)/common.tcl $(FLOW)/views.tcl,$$(call level_libs,lrx_channel,$1),\
+	  $$(call flow_env,lrx_channel) FLOW_LIBS="$$(call level_libs,lrx_channel,$1)" \
+	  FLOW_CORNER=$1 $$(PNR_RUN) $(FLOW)/views.tcl)
+
+endef
+
+$(foreach corner,slow typ fast,$(eval $(call view_rules,$(corner))))
+
+# The corners run one after another, never in one session
+.PHONY: views-lrx_channel
+views-lrx_channel: views-lrx_channel-slow
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-lrx_channel-typ
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-lrx_channel-fast
+
+.PHONY: synth place pictures
+synth: $(addprefix synth-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+pictures: $(addprefix picture-,$(LEVELS))

@@ -1,0 +1,95 @@
+# ============================================================================
+# scan.tcl : scan flops in place of plain ones, clock gate test enables
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+load_design 2_floorplan
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set scan_master [$db findMaster sg13g2_sdfrbpq_1]
+
+# Scan enable net, made if the port drives nothing yet
+set scan_enable_port [$block findBTerm scan_en]
+set scan_enable [$scan_enable_port getNet]
+if {$scan_enable eq "NULL"} {
+  set scan_enable [odb::dbNet_create $block scan_en]
+  $scan_enable_port connect $scan_enable
+}
+
+# Each sg13g2_dfrbpq_1 becomes an sg13g2_sdfrbpq_1 of the same name, pins
+# and place. Until the chains are stitched by location after placement, each
+# scan input reads its own flop's output, which keeps the functional paths
+# as they are and loads each output as the chain will.
+set swapped 0
+foreach flop [find_instances sg13g2_dfrbpq_1] {
+  set name [$flop getName]
+  set nets {}
+  foreach pin {D CLK RESET_B Q} {
+    dict set nets $pin [[$flop findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $flop
+  set scan_flop [odb::dbInst_create $block $scan_master $name]
+  foreach pin {D CLK RESET_B Q} {
+    set net [dict get $nets $pin]
+    if {$net ne "NULL"} {
+      [$scan_flop findITerm $pin] connect $net
+    }
+  }
+  set q_net [dict get $nets Q]
+  if {$q_net eq "NULL"} {
+    set q_net [odb::dbNet_create $block ${name}_scan_q]
+    [$scan_flop findITerm Q] connect $q_net
+  }
+  [$scan_flop findITerm SCD] connect $q_net
+  [$scan_flop findITerm SCE] connect $scan_enable
+  incr swapped
+}
+
+# Flops that no rule above swapped
+set plain {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_(dfrbp|dfrbpq|dllr|dlhr|dlhq|dllrq|dlhrq)_} $master]} {
+    lappend plain "[$inst getName] ($master)"
+  }
+}
+
+# Clock gates: each gate's test enable must come from test_mode, so that the
+# shift clock passes every gate
+set gates [find_instances sg13g2_slgcp_1]
+set open_gates {}
+foreach gate $gates {
+  set net [[$gate findITerm SCE] getNet]
+  if {$net eq "NULL"} {
+    lappend open_gates [$gate getName]
+    continue
+  }
+  set driven_by_test 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "test_mode"} {
+      set driven_by_test 1
+    }
+  }
+  if {!$driven_by_test} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        lappend open_gates "[$gate getName] (SCE from [[$driver getMaster] getName] [$driver getName])"
+      }
+    }
+  }
+}
+
+puts "scan: $swapped flops swapped to sg13g2_sdfrbpq_1, [llength $plain] left plain"
+foreach flop $plain {
+  puts "scan: plain flop $flop"
+}
+puts "scan: [llength $gates] clock gates, [llength $open_gates] with a test enable not straight from test_mode"
+foreach gate $open_gates {
+  puts "scan: clock gate $gate"
+}
+write_figures $build_dir/2_scan.figures [list scan_flops $swapped plain_flops [llength $plain] \
+  clock_gates [llength $gates] gates_not_from_test_mode [llength $open_gates]]
+
+write_db $build_dir/2_scan.odb

@@ -1,0 +1,15 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,die_um,utilization_pct,note
+r01,lrx_channel,3_place,0.943,0.000,-0.638,4,,1070.40 x 1141.56,62.4,first placement; outline from the plan
+r01,eldana_lrx,3_place,-0.118,-0.139,-0.647,36436,,4361.76 x 1451.52,58.8,strip 296 um; SRAM grid over whole macros
+r02,eldana_lrx,3_place,-0.586,-1.620,-0.656,13133,,4361.76 x 1451.52,59.0,SRAM straps over supply pins only; lower layer adjustment; routability-driven
+r03,lrx_channel,3_place,1.038,0.000,-0.638,4,,1104.00 x 1107.54,64.6,partition wider than tall
+r03,eldana_lrx,3_place,0.554,0.000,-0.633,33,,4496.16 x 1496.88,44.7,strip 379 um
+r04,lrx_channel,3_place,0.449,0.000,-0.581,26,,1104.00 x 1130.22,63.5,outline re-derived from 26824 cells
+r04,eldana_lrx,3_place,0.359,0.000,-0.655,1195,,4496.16 x 1496.88,47.6,strip 357 um
+r05,lrx_channel,3_place,0.916,0.000,-0.571,22,,1116.00 x 1118.88,63.4,same area; strip restored to 383 um
+r05,eldana_lrx,3_place,-0.099,-0.099,-0.637,76,,4544.16 x 1512.00,44.0,worst path core reset to u_channel3 (max delay 4 ns)
+r06,eldana_lrx,3_place,-0.163,-0.581,-0.642,1118,,4544.16 x 1512.00,43.9,regions: channel stages over pin columns (400 um) and frame stages 1 mm in; rejected
+r06b,eldana_lrx,3_place,0.131,0.000,-0.636,2385,,4544.16 x 1512.00,43.9,regions 600 um wide; rejected
+r06c,eldana_lrx,3_place,-1.259,-11.520,-0.447,6597,,4544.16 x 1512.00,43.9,regions over whole partition width; rejected
+r07,lrx_channel,3_place,0.881,0.000,-0.571,22,,1116.00 x 1118.88,63.4,26789 cells at synthesis; current
+r07,eldana_lrx,3_place,0.670,0.000,-0.608,111,,4544.16 x 1512.00,43.9,16690 cells at synthesis; no regions; current
