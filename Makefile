@@ -1,0 +1,110 @@
+# ============================================================================
+# Makefile : tests, layout flow and sign-off of Eldana-LRX
+# ============================================================================
+
+ROOT  := $(CURDIR)
+BUILD := $(ROOT)/build
+
+include $(ROOT)/tools/tools.mk
+include $(ROOT)/flow/flow.mk
+
+SIGNOFF      ?= signoff
+PYTHON       ?= python3
+SIGNOFF_WORK := $(BUILD)/signoff_work
+
+# The partition comes first: the top reads its views
+SIGNOFF_LEVELS := lrx_channel eldana_lrx
+
+.DEFAULT_GOAL := test
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Every step runs, and the target fails if any of them failed
+CI_STEPS := model-test bench mutants flow early check-floorplan
+
+.PHONY: test
+test:
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "=== failed:$$failed"; exit 1; fi; \
+	echo "=== all steps passed"
+
+# ----------------------------------------------------------------------------
+# Reference model
+# ----------------------------------------------------------------------------
+
+.PHONY: model-test
+model-test:
+	$(PYTHON) -m pytest -q model/tests
+
+# ----------------------------------------------------------------------------
+# Testbench and mutants
+# ----------------------------------------------------------------------------
+
+# Each run of the command gets its own folder, which it empties first
+.PHONY: bench $(addprefix bench-,$(SIGNOFF_LEVELS))
+bench: $(addprefix bench-,$(SIGNOFF_LEVELS))
+
+$(addprefix bench-,$(SIGNOFF_LEVELS)): bench-%:
+	@mkdir -p $(SIGNOFF_WORK)
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(SIGNOFF_WORK)/$*.bench
+
+.PHONY: mutants $(addprefix mutants-,$(SIGNOFF_LEVELS))
+mutants: $(addprefix mutants-,$(SIGNOFF_LEVELS))
+
+$(addprefix mutants-,$(SIGNOFF_LEVELS)): mutants-%:
+	@mkdir -p $(SIGNOFF_WORK)
+	$(SIGNOFF) run signoff/$*.toml --only mutants --out $(SIGNOFF_WORK)/$*.mutants
+
+# ----------------------------------------------------------------------------
+# Layout, as far as the flow goes
+# ----------------------------------------------------------------------------
+
+.PHONY: flow
+flow: place
+
+# Constraints and taps of each placed level
+.PHONY: early $(addprefix early-,$(SIGNOFF_LEVELS))
+early: $(addprefix early-,$(SIGNOFF_LEVELS))
+
+$(addprefix early-,$(SIGNOFF_LEVELS)): early-%:
+	@mkdir -p $(SIGNOFF_WORK)
+	@test -f $(BUILD)/$*/3_place.def || { echo "early: $(BUILD)/$*/3_place.def is missing"; exit 1; }
+	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/3_place.def --out $(SIGNOFF_WORK)/$*.early
+
+# Placed levels against the floorplan and scan targets. The misplaced case
+# must fail, which shows that the check can.
+.PHONY: check-floorplan
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py lrx_channel
+	$(PYTHON) scripts/check_floorplan.py eldana_lrx
+	@if $(PYTHON) scripts/check_floorplan.py lrx_channel \
+	     --def tests/cases/floorplan/lrx_channel_misplaced.def \
+	     --figures tests/cases/floorplan/lrx_channel_scan.figures --pending /dev/null; then \
+	  echo "check-floorplan: the misplaced case passed"; exit 1; \
+	else \
+	  echo "check-floorplan: the misplaced case failed, as it must"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Hand-off views and sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: views
+views: views-lrx_channel
+
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_LEVELS))
+signoff: flow
+	@failed=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-$$level || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
+
+$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
+	$(SIGNOFF) run signoff/$*.toml

@@ -1,0 +1,132 @@
+# ============================================================================
+# eldana_lrx.func.sdc : top constraints, functional mode
+# ============================================================================
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+create_clock -name clk_core -period 8.0 [get_ports clk_core]
+foreach channel {0 1 2 3} {
+  create_clock -name clk_rx$channel -period 8.0 [get_ports clk_rx$channel]
+}
+
+# Configuration gate output, flat in the layout and still in its modules
+# during synthesis
+set cfg_gate [get_pins -quiet {u_clock_reset.u_cfg_gate.u_gate/GCLK}]
+if {[llength $cfg_gate] == 0} {
+  set cfg_gate [get_pins {u_clock_reset/u_cfg_gate/u_gate/GCLK}]
+}
+
+# The gate opens on alternate clk_core cycles, so its output carries every
+# other clk_core pulse. The gate has no timing arc from its enable, so the
+# generated clock follows clk_core's own tree.
+create_generated_clock -name clk_cfg -source [get_ports clk_core] -edges {1 2 5} $cfg_gate
+
+set_clock_uncertainty -setup 0.24 [get_clocks {clk_core clk_rx*}]
+set_clock_uncertainty -setup 0.48 [get_clocks clk_cfg]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Functional mode: scan chains off
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode: every asynchronous clear live and the configuration
+# clock gate following its enable
+set_case_analysis 0 [get_ports test_mode]
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+
+set_load 0.010 [all_outputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+source /opt/signoff/sdc.tcl
+
+# ============================================================================
+# ADC interfaces, clk_rx0 to clk_rx3
+# ============================================================================
+
+# Sample window counts from the forwarded clock at the pin
+foreach channel {0 1 2 3} {
+  set adc_inputs [get_ports "rx${channel}_adc_data[*] rx${channel}_adc_marker"]
+  set_input_delay -clock clk_rx$channel -max 3.6 $adc_inputs
+  set_input_delay -clock clk_rx$channel -min 0.8 $adc_inputs
+}
+
+# ============================================================================
+# SoC interfaces, clk_core
+# ============================================================================
+
+set core_clock [at_mean_arrival clk_core]
+
+# Frame bus pass-through
+set_input_delay  {*}$core_clock -max 4.4 [get_ports {fb_in_data[*] fb_in_side[*]}]
+set_input_delay  {*}$core_clock -min 0.0 [get_ports {fb_in_data[*] fb_in_side[*]}]
+set_output_delay {*}$core_clock -max 4.4 [get_ports {fb_out_data[*] fb_out_side[*]}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {fb_out_data[*] fb_out_side[*]}]
+
+# Point stream and hop code
+set_input_delay  {*}$core_clock -max 3.2 [get_ports pt_ready]
+set_input_delay  {*}$core_clock -min 0.0 [get_ports pt_ready]
+set_output_delay {*}$core_clock -max 3.6 [get_ports {pt_valid pt_data[*] hop_valid hop_code[*]}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {pt_valid pt_data[*] hop_valid hop_code[*]}]
+
+# Blanking handshake and configuration phase
+set_input_delay  {*}$core_clock -max 3.2 [get_ports {rx*_blank_req}]
+set_input_delay  {*}$core_clock -min 0.0 [get_ports {rx*_blank_req}]
+set_output_delay {*}$core_clock -max 3.6 [get_ports {rx*_blank_ack cfg_phase}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {rx*_blank_ack cfg_phase}]
+
+# Scan ports stay timed in this mode, because the stitched chains share their
+# flops. Each chain keeps to one clock, and a partition's chains may be on its
+# clk_rx, so their ports are timed against that clock as well.
+set_input_delay  {*}$core_clock -max 4.0 [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_clock -max 4.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
+foreach channel {0 1 2 3} {
+  set rx_clock [at_mean_arrival clk_rx$channel]
+  foreach chain {0 1 2 3} {
+    set index [expr {4 * $channel + $chain}]
+    set_input_delay  {*}$rx_clock -add_delay -max 4.0 [get_ports "scan_in\[$index\]"]
+    set_input_delay  {*}$rx_clock -add_delay -min 0.0 [get_ports "scan_in\[$index\]"]
+    set_output_delay {*}$rx_clock -add_delay -max 4.0 [get_ports "scan_out\[$index\]"]
+    set_output_delay {*}$rx_clock -add_delay -min 0.0 [get_ports "scan_out\[$index\]"]
+  }
+}
+
+# ============================================================================
+# AXI4-Lite, clk_cfg
+# ============================================================================
+
+set cfg_clock [at_mean_arrival clk_cfg]
+set_input_delay  {*}$cfg_clock -max 6.4 [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
+set_input_delay  {*}$cfg_clock -min 0.0 [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
+set_output_delay {*}$cfg_clock -max 6.4 [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
+set_output_delay {*}$cfg_clock -min 0.0 [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
+
+# ============================================================================
+# Resets
+# ============================================================================
+
+# The core reset is asynchronous at the pin and enters a two-flop
+# synchronizer, so only its wire is bounded.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_core_n]
+# Asynchronous assertion has no hold requirement
+set_false_path -hold -from [get_ports rst_core_n]
+
+# Each partition synchronizes its channel reset on its own clocks. The top's
+# wiring to the partition gets half a core cycle, the partition the other half.
+set_max_delay 4.0 -ignore_clock_latency -to [get_pins {u_channel*/rx_rst_n}]
+# The channel resets are asynchronous all the way, so no hold requirement
+set_false_path -hold -to [get_pins {u_channel*/rx_rst_n}]

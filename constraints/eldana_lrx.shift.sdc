@@ -1,0 +1,104 @@
+# ============================================================================
+# eldana_lrx.shift.sdc : top constraints, scan shift
+# ============================================================================
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+# The configuration gate is held open, so clk_cfg is clk_core itself here
+create_clock -name clk_core -period 40.0 [get_ports clk_core]
+foreach channel {0 1 2 3} {
+  create_clock -name clk_rx$channel -period 40.0 [get_ports clk_rx$channel]
+}
+
+set_clock_uncertainty -setup 1.2  [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Scan shift: every flop takes its scan input
+set_case_analysis 1 [get_ports scan_en]
+# Scan shift: clears held inactive and the configuration gate open
+set_case_analysis 1 [get_ports test_mode]
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+
+set_load 0.010 [all_outputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+source /opt/signoff/sdc.tcl
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+# The tester drives a fifth of the shift period on each side of the pins.
+# Each chain keeps to one clock, and a partition's chains may be on its
+# clk_rx, so their ports are timed against that clock as well.
+set core_clock [at_mean_arrival clk_core]
+set_input_delay  {*}$core_clock -max 8.0 [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_clock -max 8.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
+foreach channel {0 1 2 3} {
+  set rx_clock [at_mean_arrival clk_rx$channel]
+  foreach chain {0 1 2 3} {
+    set index [expr {4 * $channel + $chain}]
+    set_input_delay  {*}$rx_clock -add_delay -max 8.0 [get_ports "scan_in\[$index\]"]
+    set_input_delay  {*}$rx_clock -add_delay -min 0.0 [get_ports "scan_in\[$index\]"]
+    set_output_delay {*}$rx_clock -add_delay -max 8.0 [get_ports "scan_out\[$index\]"]
+    set_output_delay {*}$rx_clock -add_delay -min 0.0 [get_ports "scan_out\[$index\]"]
+  }
+}
+
+# ============================================================================
+# ADC interfaces, clk_rx0 to clk_rx3
+# ============================================================================
+
+# The ADC keeps its window. Every register of these clocks is inside a
+# partition, so the mean arrival is the clock pin itself.
+foreach channel {0 1 2 3} {
+  set adc_inputs [get_ports "rx${channel}_adc_data[*] rx${channel}_adc_marker"]
+  set rx_clock [at_mean_arrival clk_rx$channel]
+  set_input_delay {*}$rx_clock -max 3.6 $adc_inputs
+  set_input_delay {*}$rx_clock -min 0.8 $adc_inputs
+}
+
+# ============================================================================
+# SoC interfaces, clk_core
+# ============================================================================
+
+# Functional ports hold still during shift, at the same fifth of the period
+set core_inputs [get_ports {fb_in_data[*] fb_in_side[*] pt_ready rx*_blank_req axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
+set core_outputs [get_ports {fb_out_data[*] fb_out_side[*] pt_valid pt_data[*] hop_valid hop_code[*] rx*_blank_ack cfg_phase axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
+set_input_delay  {*}$core_clock -max 8.0 $core_inputs
+set_input_delay  {*}$core_clock -min 0.0 $core_inputs
+set_output_delay {*}$core_clock -max 8.0 $core_outputs
+set_output_delay {*}$core_clock -min 0.0 $core_outputs
+
+# ============================================================================
+# Resets
+# ============================================================================
+
+# The core reset is asynchronous at the pin and enters a two-flop
+# synchronizer, so only its wire is bounded.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_core_n]
+# Asynchronous assertion has no hold requirement
+set_false_path -hold -from [get_ports rst_core_n]
+
+# Each partition synchronizes its channel reset on its own clocks. The top's
+# wiring to the partition gets half a core cycle, the partition the other half.
+set_max_delay 4.0 -ignore_clock_latency -to [get_pins {u_channel*/rx_rst_n}]
+# The channel resets are asynchronous all the way, so no hold requirement
+set_false_path -hold -to [get_pins {u_channel*/rx_rst_n}]

@@ -1,0 +1,173 @@
+# ============================================================================
+# lrx_channel.toml : sign-off of the channel partition
+# ============================================================================
+
+include = "signoff/lrx_channel.limits.toml"
+design  = "designs/lrx_channel.json"
+
+# The routed layout; an earlier one can stand in, by -D layout=PATH
+[vars]
+layout = "build/lrx_channel/final.def"
+
+[files]
+synth = "build/lrx_channel/synth/lrx_channel.v"
+def   = "$layout"
+gds   = "build/lrx_channel/final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/lrx_channel.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lrx_channel.shift.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Used only by the top's RTL, which the bench around the partition simulates
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# The ADC's data valid window, as at the top's pins
+[[timing.port]]
+name     = "adc_*"
+modes    = ["func"]
+input_ns = [0.8, 3.6]
+against  = "pin"
+
+# Ports to the top's register stages. Both sides are registered, and the
+# top's stage sits above the partition's north edge, so each side takes half
+# of the core period.
+[[timing.port]]
+name      = "hop_*"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "res_*"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "flag_*"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# The core reset leaves the top's synchronizer on clk_core
+[[timing.port]]
+name      = "rst_core_n"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name      = "buf_free*"
+modes     = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "blank_*"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Scan ports, timed in functional mode too since the chains share the
+# functional flops
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 4.0]
+
+# Scan shift: the ADC keeps its window, and the tester drives every other
+# port within a fifth of the shift period
+[[timing.port]]
+name     = "adc_*"
+modes    = ["shift"]
+input_ns = [0.8, 3.6]
+against  = "pin"
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+# Driven and loaded as at the top's pins
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rx_rst_n"]
+modes  = ["func"]
+reason = "the channel reset is asynchronous and is released through the clk_rx reset synchronizer and the clk_core status synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.stage"]
+modes  = ["func"]
+reason = "the retimed core reset joins the channel reset ahead of the clk_rx reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_hop_crossing.request", "u_record_fifo.write_gray", "u_record_fifo.read_gray"]
+reason = "hop command toggle and the FIFO's Gray pointers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_front_end.u_nco.ready"]
+reason = "front-end ready status returned to clk_core for the live decision"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_hop_crossing.held_*"]
+reason = "hop fields held on clk_core and loaded on clk_rx only after the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_record_fifo.storage*"]
+reason = "FIFO words written before the synchronized write pointer makes them visible"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after the floorplan"
