@@ -44,22 +44,22 @@ source /opt/signoff/sdc.tcl
 # ============================================================================
 
 # The tester drives a fifth of the shift period on each side of the pins.
-# Each chain keeps to one clock, and a partition's chains may be on its
-# clk_rx, so their ports are timed against that clock as well.
+# Chain 4 N + 3 of partition N holds its clk_rx flops. Every other chain,
+# the top's own included, is on clk_core (clk_cfg follows clk_core here).
 set core_clock [at_mean_arrival clk_core]
-set_input_delay  {*}$core_clock -max 8.0 [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max 8.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
+foreach index {0 1 2 4 5 6 8 9 10 12 13 14 16 17 18 19} {
+  set_input_delay  {*}$core_clock -max 8.0 [get_ports "scan_in\[$index\]"]
+  set_input_delay  {*}$core_clock -min 0.0 [get_ports "scan_in\[$index\]"]
+  set_output_delay {*}$core_clock -max 8.0 [get_ports "scan_out\[$index\]"]
+  set_output_delay {*}$core_clock -min 0.0 [get_ports "scan_out\[$index\]"]
+}
 foreach channel {0 1 2 3} {
   set rx_clock [at_mean_arrival clk_rx$channel]
-  foreach chain {0 1 2 3} {
-    set index [expr {4 * $channel + $chain}]
-    set_input_delay  {*}$rx_clock -add_delay -max 8.0 [get_ports "scan_in\[$index\]"]
-    set_input_delay  {*}$rx_clock -add_delay -min 0.0 [get_ports "scan_in\[$index\]"]
-    set_output_delay {*}$rx_clock -add_delay -max 8.0 [get_ports "scan_out\[$index\]"]
-    set_output_delay {*}$rx_clock -add_delay -min 0.0 [get_ports "scan_out\[$index\]"]
-  }
+  set index [expr {4 * $channel + 3}]
+  set_input_delay  {*}$rx_clock -max 8.0 [get_ports "scan_in\[$index\]"]
+  set_input_delay  {*}$rx_clock -min 0.0 [get_ports "scan_in\[$index\]"]
+  set_output_delay {*}$rx_clock -max 8.0 [get_ports "scan_out\[$index\]"]
+  set_output_delay {*}$rx_clock -min 0.0 [get_ports "scan_out\[$index\]"]
 }
 
 # ============================================================================

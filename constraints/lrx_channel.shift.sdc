@@ -40,17 +40,21 @@ source /opt/signoff/sdc.tcl
 # Scan chains
 # ============================================================================
 
-# Each chain keeps to one clock, which the layout chooses, so the ports are
-# timed against both. The tester drives a fifth of the shift period on each
-# side of the pins.
+# Chains 0 to 2 hold the clk_core flops and chain 3 the clk_rx flops, in the
+# order in which the stitch stage sorts the clock domains. The tester drives
+# a fifth of the shift period on each side of the pins.
 set core_clock [at_mean_arrival clk_core]
 set rx_clock [at_mean_arrival clk_rx]
-foreach clock [list $core_clock $rx_clock] {
-  set_input_delay  {*}$clock -add_delay -max 8.0 [get_ports {scan_in[*]}]
-  set_input_delay  {*}$clock -add_delay -min 0.0 [get_ports {scan_in[*]}]
-  set_output_delay {*}$clock -add_delay -max 8.0 [get_ports {scan_out[*]}]
-  set_output_delay {*}$clock -add_delay -min 0.0 [get_ports {scan_out[*]}]
-}
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_input_delay  {*}$core_clock -max 8.0 $core_scan_in
+set_input_delay  {*}$core_clock -min 0.0 $core_scan_in
+set_output_delay {*}$core_clock -max 8.0 $core_scan_out
+set_output_delay {*}$core_clock -min 0.0 $core_scan_out
+set_input_delay  {*}$rx_clock -max 8.0 [get_ports {scan_in[3]}]
+set_input_delay  {*}$rx_clock -min 0.0 [get_ports {scan_in[3]}]
+set_output_delay {*}$rx_clock -max 8.0 [get_ports {scan_out[3]}]
+set_output_delay {*}$rx_clock -min 0.0 [get_ports {scan_out[3]}]
 
 # ============================================================================
 # ADC interface, clk_rx
