@@ -666,11 +666,18 @@ module eldana_lrx_tb;
     end while (data[0] !== 1'b1);
   endtask
 
-  task automatic program_channel(int ch);
-    u_axi.write_ok(channel_reg(ch, CH_SETTLE), settle);
-    u_axi.write_ok(channel_reg(ch, CH_SEARCH_K0), K0_TABLE[ch]);
-    u_axi.write_ok(channel_reg(ch, CH_SEARCH_K1), K1_VALUE);
-    u_axi.write_ok(channel_reg(ch, CH_FLAG_THRESHOLD), THRESHOLD);
+  function automatic logic [15:0] broadcast_reg(int r);
+    return REG_BROADCAST + 16'(r * 4);
+  endfunction
+
+  // Shared settings by broadcast, the wavenumbers per channel
+  task automatic program_channels();
+    u_axi.write_ok(broadcast_reg(CH_SETTLE), settle);
+    u_axi.write_ok(broadcast_reg(CH_SEARCH_K1), K1_VALUE);
+    u_axi.write_ok(broadcast_reg(CH_FLAG_THRESHOLD), THRESHOLD);
+    for (int ch = 0; ch < 4; ch++) begin
+      u_axi.write_ok(channel_reg(ch, CH_SEARCH_K0), K0_TABLE[ch]);
+    end
   endtask
 
   task automatic program_top();
@@ -682,11 +689,19 @@ module eldana_lrx_tb;
     u_axi.write_ok(REG_AGE_INTERVAL, 0);
   endtask
 
+  // One table for all channels when shared, else one per channel
+  bit           cal_shared = 1'b0;
+
   function automatic void make_calibration();
     for (int ch = 0; ch < 4; ch++) begin
       for (int f = 0; f < 256; f++) begin
-        cal_offset[ch][f] = rng32() % 65536;
-        cal_gain[ch][f] = rng_range(GAIN_MIN, GAIN_MAX);
+        if (cal_shared && ch > 0) begin
+          cal_offset[ch][f] = cal_offset[0][f];
+          cal_gain[ch][f] = cal_gain[0][f];
+        end else begin
+          cal_offset[ch][f] = rng32() % 65536;
+          cal_gain[ch][f] = rng_range(GAIN_MIN, GAIN_MAX);
+        end
         cal_ready[ch][f] = 1'b0;
       end
     end
@@ -700,6 +715,16 @@ module eldana_lrx_tb;
 
   // Whole tables, using the address increment
   task automatic program_calibration();
+    if (cal_shared) begin
+      u_axi.write_ok(broadcast_reg(CH_CAL_ADDR), 0);
+      for (int f = 0; f < 256; f++) begin
+        u_axi.write_ok(broadcast_reg(CH_CAL_DATA), {cal_offset[0][f][15:0], cal_gain[0][f][15:0]});
+        for (int ch = 0; ch < 4; ch++) begin
+          cal_ready[ch][f] = 1'b1;
+        end
+      end
+      return;
+    end
     for (int ch = 0; ch < 4; ch++) begin
       u_axi.write_ok(channel_reg(ch, CH_CAL_ADDR), 0);
       for (int f = 0; f < 256; f++) begin
@@ -716,15 +741,15 @@ module eldana_lrx_tb;
     u_axi.write_ok(REG_CONTROL, 1);
   endtask
 
+  // Registers and calibration need not wait for the flag-table clear, so
+  // they are loaded while it runs.
   task automatic configure(bit with_calibration);
-    wait_table_ready();
     program_top();
-    for (int ch = 0; ch < 4; ch++) begin
-      program_channel(ch);
-    end
+    program_channels();
     if (with_calibration) begin
       program_calibration();
     end
+    wait_table_ready();
   endtask
 
   // ==========================================================================
@@ -848,6 +873,15 @@ module eldana_lrx_tb;
       end
     end
 
+    // Top STATUS shows the acknowledge, which holds while the request is high
+    begin
+      logic [31:0] status;
+      u_axi.read_ok(REG_STATUS, status);
+      if (status[4 + ch] !== 1'b1) begin
+        tb_error($sformatf("channel %0d: STATUS 0x%08h with blank_ack high, expected bit %0d set", ch, status, 4 + ch));
+      end
+    end
+
     // A calibration write while the channel is blanked
     if (cal_write) begin
       int f;
@@ -878,6 +912,14 @@ module eldana_lrx_tb;
         tb_error($sformatf("channel %0d: blank_ack still high %0d cycles after the request dropped",
                            ch, 3 * hop_period + 200));
         break;
+      end
+    end
+    begin
+      logic [31:0] status;
+      u_axi.read_ok(REG_STATUS, status);
+      if (status[4 + ch] !== 1'b0) begin
+        tb_error($sformatf("channel %0d: STATUS 0x%08h after blank_ack fell, expected bit %0d clear", ch, status,
+                           4 + ch));
       end
     end
   endtask
@@ -1128,6 +1170,72 @@ module eldana_lrx_tb;
     end
   endtask
 
+  // Aging: every count halves after the last hop of every interval-th
+  // pixel. The halving sweeps the table among the other updates, with a
+  // read and a write per entry, so a use issued from that hop to
+  // AGE_SWEEP_CYCLES (four cycles an entry) later may land on either side.
+  localparam int AGE_SWEEP_CYCLES = 4 * 256;
+
+  task automatic check_aged_table(string label, int interval, int unsigned start_value [256]);
+    longint halving [$];
+    logic [31:0] data;
+    for (int n = 8 * interval - 1; n < hops_issued; n += 8 * interval) begin
+      halving.push_back(hop_cycle_list[n]);
+    end
+    if (halving.size() < 2) begin
+      tb_error($sformatf("%s: only %0d halvings in the run", label, halving.size()));
+    end
+    for (int f = 0; f < 256; f++) begin
+      longint uses [$];
+      int flags;
+      int low;
+      int high;
+      int i;
+      for (int n = 0; n < hops_issued; n++) begin
+        if (hop_freq[n] == f) begin
+          uses.push_back(hop_cycle_list[n]);
+        end
+      end
+      flags = int'(start_value[f] >> 16);
+
+      // Uses inside a sweep before the halving for the low bound, after it for the high
+      low = int'(start_value[f] & 32'hFFFF);
+      i = 0;
+      foreach (halving[k]) begin
+        while (i < uses.size() && uses[i] <= halving[k] + AGE_SWEEP_CYCLES) begin
+          low = low < 65535 ? low + 1 : low;
+          i++;
+        end
+        low = low / 2;
+      end
+      low += uses.size() - i;
+      high = int'(start_value[f] & 32'hFFFF);
+      i = 0;
+      foreach (halving[k]) begin
+        while (i < uses.size() && uses[i] < halving[k]) begin
+          high = high < 65535 ? high + 1 : high;
+          i++;
+        end
+        high = high / 2;
+        flags = flags / 2;
+      end
+      high += uses.size() - i;
+      high = high > 65535 ? 65535 : high;
+      low = low > 65535 ? 65535 : low;
+
+      u_axi.read_ok(REG_FLAG_TABLE + 16'(4 * f), data);
+      if (int'(data[31:16]) != flags) begin
+        tb_error($sformatf("%s: FLAG_TABLE[%0d] flag count %0d, expected %0d from 0x%04h after %0d halvings",
+                           label, f, data[31:16], flags, start_value[f] >> 16, halving.size()), 2);
+      end
+      if (int'(data[15:0]) < low || int'(data[15:0]) > high) begin
+        tb_error($sformatf("%s: FLAG_TABLE[%0d] use count %0d, expected %0d to %0d (start %0d, %0d uses, %0d halvings)",
+                           label, f, data[15:0], low, high, start_value[f] & 32'hFFFF, uses.size(),
+                           halving.size()), 2);
+      end
+    end
+  endtask
+
   function automatic real pixel_cycles_figure(output int halves);
     real total;
     total = 0.0;
@@ -1148,8 +1256,33 @@ module eldana_lrx_tb;
   task automatic run_workload();
     int halves;
     real figure;
+    int age_interval;
+    int unsigned table_start [256];
+    logic [31:0] status;
     configure(1'b1);
+
+    // Aging over preloaded counts; no count reaches the flag limit
+    age_interval = rng_range(9, 15);
+    u_axi.write_ok(REG_AGE_INTERVAL, age_interval);
+    for (int f = 0; f < 256; f++) begin
+      table_start[f] = 0;
+    end
+    for (int i = 0; i < 16; i++) begin
+      int f;
+      f = rng_range(0, 255);
+      table_start[f] = rng32() & 32'h7FFF_7FFF;
+      u_axi.write_ok(REG_FLAG_TABLE + 16'(4 * f), table_start[f]);
+    end
     start_run();
+
+    // Pixel in progress between its hops
+    wait_hops(8 * 3 + 3);
+    u_axi.read_ok(REG_STATUS, status);
+    if (status[1] !== 1'b1 || status[7:4] !== 4'b0000) begin
+      tb_error($sformatf("workload: STATUS 0x%08h after hop 2 of a pixel, expected pixel in progress and no blank_ack",
+                         status));
+    end
+
     wait_points(4 * 64, 64 * 8 * hop_period + 60000);
     for (int ch = 0; ch < 4; ch++) begin
       logic [31:0] results;
@@ -1160,7 +1293,23 @@ module eldana_lrx_tb;
                            points_expected_next / 4, hops_issued / 8));
       end
     end
-    check_flag_counts_zero("workload");
+
+    // Stop, then the counts against the aging model
+    u_axi.write_ok(REG_CONTROL, 0);
+    wait_cycles(10 * hop_period);
+    begin
+      int issued;
+      issued = hops_issued;
+      wait_cycles(2 * hop_period);
+      if (hops_issued != issued || issued % 8 != 0) begin
+        tb_error($sformatf("workload: %0d hops after CONTROL.run was cleared, %0d later", issued, hops_issued));
+      end
+    end
+    u_axi.read_ok(REG_STATUS, status);
+    if (status[1] !== 1'b0) begin
+      tb_error($sformatf("workload: STATUS 0x%08h with the run stopped, expected no pixel in progress", status));
+    end
+    check_aged_table("workload aging", age_interval, table_start);
     figure = pixel_cycles_figure(halves);
     if (halves == 0) begin
       tb_error("workload: no complete buffer half of results to measure");
@@ -1174,15 +1323,12 @@ module eldana_lrx_tb;
     end
   endtask
 
-  task automatic run_blanking();
-    longint start;
-    longint traffic_cycles;
+  // The whole blanking run, configuration included, stays under this length
+  localparam longint BLANKING_CYCLES_MAX = 50000;
 
-    // The calibration load is configuration and is not counted in the
-    // 50,000-cycle window, which runs from the start to the last point.
+  task automatic run_blanking();
     configure(1'b1);
     start_run();
-    start = core_cycle;
 
     fork
       begin
@@ -1211,16 +1357,12 @@ module eldana_lrx_tb;
       end
     join
 
-    wait_points(4 * 32, 50000 - (core_cycle - start));
-    traffic_cycles = core_cycle - start;
+    wait_points(4 * 32, BLANKING_CYCLES_MAX - core_cycle);
+    $display("blanking: %0d points, %0d blanked, %0d ranges checked, last point at core cycle %0d",
+             points_checked, blanked_points, range_checked, core_cycle);
     check_blanked_flag_counts();
     if (blanked_points < 8) begin
       tb_error($sformatf("blanking: only %0d blanked points seen", blanked_points));
-    end
-    $display("blanking: %0d points, %0d blanked, %0d ranges checked, %0d core cycles from start to the last point",
-             points_checked, blanked_points, range_checked, traffic_cycles);
-    if (traffic_cycles >= 50000) begin
-      tb_error($sformatf("blanking: the first 32 pixels took %0d core cycles, not under 50,000", traffic_cycles));
     end
   endtask
 
@@ -1485,6 +1627,70 @@ module eldana_lrx_tb;
       end
     end
 
+    // Broadcast writes reach every channel
+    begin
+      int regs [4];
+      logic [31:0] cmask [4];
+      regs = '{CH_SETTLE, CH_SEARCH_K0, CH_SEARCH_K1, CH_FLAG_THRESHOLD};
+      cmask = '{32'hFF, 32'hFFFF, 32'hFFFF, 32'hFFFF};
+      for (int i = 0; i < 4; i++) begin
+        logic [31:0] value;
+        value = rng32();
+        u_axi.write(broadcast_reg(regs[i]), value, resp);
+        if (resp !== RESP_OKAY) begin
+          tb_error($sformatf("broadcast write of register %0d answered %0d, expected OKAY", regs[i], resp));
+        end
+        for (int ch = 0; ch < 4; ch++) begin
+          u_axi.read_expect(channel_reg(ch, regs[i]), value & cmask[i], 32'hFFFF_FFFF,
+                            $sformatf("channel %0d register %0d after a broadcast write", ch, regs[i]));
+        end
+      end
+    end
+
+    // Broadcast calibration load: each channel's CAL_ADDR increments
+    begin
+      logic [31:0] values [4];
+      u_axi.write_ok(channel_reg(2, CH_CAL_ADDR), 77);
+      u_axi.write_ok(broadcast_reg(CH_CAL_ADDR), 130);
+      for (int i = 0; i < 4; i++) begin
+        values[i] = rng32();
+        u_axi.write_ok(broadcast_reg(CH_CAL_DATA), values[i]);
+      end
+      for (int ch = 0; ch < 4; ch++) begin
+        u_axi.read_expect(channel_reg(ch, CH_CAL_ADDR), 134, 32'hFFFF_FFFF,
+                          $sformatf("channel %0d CAL_ADDR after four broadcast CAL_DATA writes from 130", ch));
+        u_axi.write_ok(channel_reg(ch, CH_CAL_ADDR), 130);
+        for (int i = 0; i < 4; i++) begin
+          u_axi.read_expect(channel_reg(ch, CH_CAL_DATA), values[i], 32'hFFFF_FFFF,
+                            $sformatf("channel %0d calibration entry %0d after a broadcast write", ch, 130 + i));
+        end
+      end
+    end
+
+    // Broadcast reads, partial strobes and read-only targets
+    for (int r = 0; r < 16; r++) begin
+      u_axi.read(broadcast_reg(r), data, resp);
+      if (resp !== RESP_SLVERR || data !== 32'd0) begin
+        tb_error($sformatf("broadcast read of register %0d: 0x%08h response %0d, expected 0 SLVERR", r, data,
+                           resp));
+      end
+    end
+    u_axi.write_ok(broadcast_reg(CH_SEARCH_K1), 32'h0000_0321);
+    u_axi.write_strb(broadcast_reg(CH_SEARCH_K1), 32'hFFFF_FFFF, 4'b0111, resp);
+    if (resp !== RESP_SLVERR) begin
+      tb_error($sformatf("broadcast write with WSTRB 0111 answered %0d, expected SLVERR", resp));
+    end
+    u_axi.write(broadcast_reg(CH_RESULT_COUNT), 32'hFFFF_FFFF, resp);
+    if (resp !== RESP_OKAY) begin
+      tb_error($sformatf("broadcast write to RESULT_COUNT answered %0d, expected OKAY", resp));
+    end
+    for (int ch = 0; ch < 4; ch++) begin
+      u_axi.read_expect(channel_reg(ch, CH_SEARCH_K1), 32'h0000_0321, 32'hFFFF_FFFF,
+                        $sformatf("channel %0d SEARCH_K1 after a broadcast write with a partial strobe", ch));
+      u_axi.read_expect(channel_reg(ch, CH_RESULT_COUNT), 0, 32'hFFFF_FFFF,
+                        $sformatf("channel %0d RESULT_COUNT after a broadcast write", ch));
+    end
+
     // Read-only registers answer OKAY and keep their value
     u_axi.write(REG_ID, 32'h0, resp);
     if (resp !== RESP_OKAY) begin
@@ -1528,8 +1734,8 @@ module eldana_lrx_tb;
     u_axi.read_expect(REG_FLAG_TABLE + 16'd40, 0, 32'hFFFF_FFFF, "FLAG_TABLE[10] after a partial strobe");
 
     // Unmapped addresses
-    unmapped = {16'h002C, 16'h0100, 16'h03FC, 16'h0800, 16'h0FFC, 16'h1040, 16'h10FC, 16'h1340, 16'h1400,
-                 16'h2000, 16'h8000, 16'hFFFC};
+    unmapped = {16'h002C, 16'h0100, 16'h03FC, 16'h0800, 16'h0FFC, 16'h1040, 16'h10FC, 16'h1340, 16'h1440,
+                 16'h14FC, 16'h2000, 16'h8000, 16'hFFFC};
     foreach (unmapped[i]) begin
       u_axi.read(unmapped[i], data, resp);
       if (resp !== RESP_SLVERR || data !== 32'd0) begin
@@ -1796,6 +2002,9 @@ module eldana_lrx_tb;
     source_setup(1, core_period * 0.995, 1.3 + rng_range(0, 700) / 100.0);
     source_setup(2, core_period * 1.003, 2.1 + rng_range(0, 700) / 100.0);
     source_setup(3, core_period * 0.991, 0.4 + rng_range(0, 700) / 100.0);
+
+    // The runs on resets and blanking load one table for all channels
+    cal_shared = test_name == "blanking" || test_name.substr(0, 5) == "reset_";
     make_calibration();
     $display("run %s, seed %0d, clk_core %0.3f ns, L = %0d", test_name, seed, core_period, SEARCH_LANES);
 
@@ -1835,6 +2044,15 @@ module eldana_lrx_tb;
   task automatic finish_run();
     if (u_frame.checked < 100) begin
       tb_error("frame bus checked in fewer than 100 cycles");
+    end
+
+    // Length of the whole simulation, from time zero
+    if (test_name == "blanking") begin
+      $display("FIGURE blanking_cycles %0d", core_cycle);
+      if (core_cycle >= BLANKING_CYCLES_MAX) begin
+        tb_error($sformatf("blanking: the simulation took %0d core cycles, not under %0d", core_cycle,
+                           BLANKING_CYCLES_MAX));
+      end
     end
     $display("run %s: %0d points checked, %0d frame bus cycles checked, %0d AXI transfers, %0d core cycles",
              test_name, points_checked, u_frame.checked, u_axi.transfers, core_cycle);

@@ -21,6 +21,7 @@ package lrx_tb_pkg;
   localparam logic [15:0] REG_POINT_COUNT  = 16'h0028;
   localparam logic [15:0] REG_FLAG_TABLE   = 16'h0400;
   localparam logic [15:0] REG_CHANNEL      = 16'h1000;
+  localparam logic [15:0] REG_BROADCAST    = 16'h1400;
 
   localparam int CH_SETTLE         = 0;
   localparam int CH_SEARCH_K0      = 1;
