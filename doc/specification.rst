@@ -340,7 +340,9 @@ Flag table. Entry f holds the flag count in bits 31:16 and the use count in
 bits 15:0, both saturating. Each hop adds one to its frequency's use count and
 each interference flag adds one to the flag count. When AGE_INTERVAL is not
 zero, all counts are halved after the last hop of every AGE_INTERVAL-th pixel
-issued. AGE_INTERVAL = 0 disables aging. A 256-bit over-threshold vector is
+issued. The halving pass updates one entry at a time, in the same arbitration
+as the other updates, and ends within 4,096 core cycles. AGE_INTERVAL = 0
+disables aging. A 256-bit over-threshold vector is
 updated on every write of an entry, so a change of FLAG_LIMIT takes effect for
 each entry at its next write. An AXI access to the table and an update are
 served one at a time, in arrival order, and neither is lost.
