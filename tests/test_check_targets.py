@@ -1,0 +1,174 @@
+# ============================================================================
+# test_check_targets.py : each target check fails once on a bad input
+# ============================================================================
+
+import os
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases", "targets")
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+
+import check_targets  # noqa: E402
+
+
+def case(name):
+    return os.path.join(CASES, name)
+
+
+def run(capsys, tmp_path, timing_edit=None, **changes):
+    inputs = {
+        "top_def": case("top.def"),
+        "partition_def": case("partition.def"),
+        "top_report": case("top_report.json"),
+        "partition_report": case("partition_report.json"),
+        "flat_timing": case("flat_timing.txt"),
+    }
+    inputs.update(changes)
+
+    # Flat timing variants are edits of the good report
+    if timing_edit is not None:
+        with open(inputs["flat_timing"]) as handle:
+            text = handle.read()
+        edited = timing_edit(text)
+        assert edited != text
+        inputs["flat_timing"] = str(tmp_path / "flat_timing.txt")
+        with open(inputs["flat_timing"], "w") as handle:
+            handle.write(edited)
+
+    argv = ["--lef", case("cells.lef"), "--pending", os.devnull]
+    for key, value in inputs.items():
+        argv += ["--" + key.replace("_", "-"), value]
+    status = check_targets.main(argv)
+
+    states = {}
+    for line in capsys.readouterr().out.splitlines():
+        words = line.split()
+        states[words[0]] = words[1]
+    return status, states
+
+
+def replace(key, value):
+    def edit(text):
+        lines = []
+        for line in text.splitlines(keepends=True):
+            if line.split()[0] == key:
+                line = f"{key:<48} {value}\n"
+            lines.append(line)
+        return "".join(lines)
+    return edit
+
+
+def drop(key):
+    return lambda text: "".join(line for line in text.splitlines(keepends=True) if not line.startswith(key))
+
+
+# ----------------------------------------------------------------------------
+# Good inputs
+# ----------------------------------------------------------------------------
+
+def test_good_inputs_pass(capsys, tmp_path):
+    status, states = run(capsys, tmp_path)
+    failed = {key: state for key, state in states.items() if state != "pass"}
+    assert status == 0, failed
+    assert failed == {}
+    assert "check_targets/utilization/lrx_channel" in states
+    assert "check_targets/flat/func/fast/removal" in states
+
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("changes, key", [
+    ({"partition_def": case("partition_crowded.def")}, "check_targets/utilization/lrx_channel"),
+    ({"top_def": case("top_wide_channel.def")}, "check_targets/partition_channels"),
+    ({"top_def": case("top_unplaced.def")}, "check_targets/partition_channels"),
+    ({"top_def": case("top_aspect.def")}, "check_targets/outline/aspect"),
+    ({"top_def": case("top_large.def")}, "check_targets/outline/area"),
+    ({"top_def": case("missing.def")}, "check_targets/layout"),
+])
+def test_layout_failures(capsys, tmp_path, changes, key):
+    status, states = run(capsys, tmp_path, **changes)
+    assert status == 1
+    assert states[key] == "FAIL"
+
+
+def test_top_utilization_leaves_out_the_partitions(capsys, tmp_path):
+    top = check_targets.read_def(case("top.def"))
+    partition = check_targets.read_def(case("partition.def"))
+    sizes = check_targets.read_lef_sizes([case("cells.lef")])
+    sizes["lrx_channel"] = (75.0, 80.0)
+    value = check_targets.utilization(top, sizes, {"lrx_channel"})
+    assert value == pytest.approx(100.0 * 3000.0 / (360.0 * 120.0 - 4 * 75.0 * 80.0))
+    assert check_targets.utilization(partition, sizes, set()) == pytest.approx(60.0)
+
+
+# ----------------------------------------------------------------------------
+# Static drop
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("changes, keys", [
+    ({"partition_report": case("partition_report_drop.json")},
+     ["check_targets/ir_drop/partition", "check_targets/ir_drop/sum"]),
+    ({"top_report": case("top_report_no_drop.json")},
+     ["check_targets/ir_drop/top", "check_targets/ir_drop/sum"]),
+    ({"top_report": case("missing_report.json")},
+     ["check_targets/ir_drop/top", "check_targets/ir_drop/sum"]),
+])
+def test_ir_drop_failures(capsys, tmp_path, changes, keys):
+    status, states = run(capsys, tmp_path, **changes)
+    assert status == 1
+    for key in keys:
+        assert states[key] == "FAIL"
+
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("edit, key", [
+    (replace("func.slow.insertion_ns.clk_core.u_channel2", "5.320"), "check_targets/clock/clk_core/insertion/u_channel2"),
+    (replace("func.slow.skew_ns.clk_core.partitions", "0.845"), "check_targets/clock/clk_core/skew"),
+    (replace("func.slow.insertion_ns.clk_cfg", "5.150"), "check_targets/clock/clk_cfg/insertion"),
+    (replace("func.slow.insertion_ns.clk_rx2", "3.610"), "check_targets/clock/clk_rx2/insertion"),
+    (replace("func.slow.skew_ns.clk_rx1", "0.520"), "check_targets/clock/clk_rx1/skew"),
+    (drop("func.slow.skew_ns.clk_rx3"), "check_targets/clock/clk_rx3/skew"),
+    (replace("func.fast.recovery_wns_ns.clk_core", "-0.031"), "check_targets/flat/func/fast/recovery"),
+    (replace("func.slow.recovery_wns_ns.clk_core.u_channel2", "-0.050"), "check_targets/flat/func/slow/recovery"),
+    (replace("shift.slow.removal_wns_ns.clk_rx0", "-0.004"), "check_targets/flat/shift/slow/removal"),
+    (replace("func.slow.removal_wns_ns.clk_rx3", "none"), "check_targets/flat/func/slow/removal"),
+    (replace("func.fast.hold_wns_ns.clk_cfg", "-0.012"), "check_targets/flat/func/fast/hold"),
+    (replace("shift.slow.setup_wns_ns.clk_core", "-0.210"), "check_targets/flat/shift/slow/setup"),
+    (replace("func.fast.unannotated_drivers", "12"), "check_targets/flat/func/fast/parasitics"),
+    (drop("shift.fast."), "check_targets/flat/shift/fast"),
+])
+def test_flat_timing_failures(capsys, tmp_path, edit, key):
+    status, states = run(capsys, tmp_path, timing_edit=edit)
+    assert status == 1
+    assert states[key] == "FAIL"
+
+
+def test_unparsed_line_fails(capsys, tmp_path):
+    status, states = run(capsys, tmp_path, timing_edit=lambda text: text + "func.slow.skew_ns.clk_rx0 0.3 ns\n")
+    assert status == 1
+    assert states["check_targets/flat"] == "FAIL"
+
+
+def test_missing_flat_timing_fails(capsys, tmp_path):
+    status, states = run(capsys, tmp_path, flat_timing=case("missing_flat_timing.txt"))
+    assert status == 1
+    assert states["check_targets/flat"] == "FAIL"
+
+
+def test_pending_miss_does_not_fail(capsys, tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("check_targets/utilization/lrx_channel   70.0% in a test\n")
+    argv = ["--lef", case("cells.lef"), "--pending", str(pending),
+            "--top-def", case("top.def"), "--partition-def", case("partition_crowded.def"),
+            "--top-report", case("top_report.json"), "--partition-report", case("partition_report.json"),
+            "--flat-timing", case("flat_timing.txt")]
+    assert check_targets.main(argv) == 0
+    assert "pending" in capsys.readouterr().out
