@@ -7,6 +7,8 @@ BUILD := $(ROOT)/build
 
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/flow/flow.mk
+include $(ROOT)/scripts/checks.mk
+include $(ROOT)/tools/four_state.mk
 
 SIGNOFF      ?= signoff
 PYTHON       ?= python3
@@ -22,7 +24,7 @@ SIGNOFF_LEVELS := lrx_channel eldana_lrx
 # ----------------------------------------------------------------------------
 
 # Every step runs, and the target fails if any of them failed
-CI_STEPS := model-test bench mutants flow early check-floorplan
+CI_STEPS := model-test script-test bench mutants coverage four-state flow early check-floorplan equiv
 
 .PHONY: test
 test:
@@ -42,6 +44,11 @@ test:
 model-test:
 	$(PYTHON) -m pytest -q model/tests
 
+# The project's own checks, each against cases that must fail
+.PHONY: script-test
+script-test:
+	$(PYTHON) -m pytest -q tests/test_check_targets.py
+
 # ----------------------------------------------------------------------------
 # Testbench and mutants
 # ----------------------------------------------------------------------------
@@ -53,6 +60,13 @@ bench: $(addprefix bench-,$(SIGNOFF_LEVELS))
 $(addprefix bench-,$(SIGNOFF_LEVELS)): bench-%:
 	@mkdir -p $(SIGNOFF_WORK)
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(SIGNOFF_WORK)/$*.bench
+
+.PHONY: coverage $(addprefix coverage-,$(SIGNOFF_LEVELS))
+coverage: $(addprefix coverage-,$(SIGNOFF_LEVELS))
+
+$(addprefix coverage-,$(SIGNOFF_LEVELS)): coverage-%:
+	@mkdir -p $(SIGNOFF_WORK)
+	$(SIGNOFF) run signoff/$*.toml --only coverage --out $(SIGNOFF_WORK)/$*.coverage
 
 .PHONY: mutants $(addprefix mutants-,$(SIGNOFF_LEVELS))
 mutants: $(addprefix mutants-,$(SIGNOFF_LEVELS))
