@@ -12,8 +12,21 @@ read_lef $::env(FLOW_CELL_LEF)
 foreach lef $::env(FLOW_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(FLOW_LIBS) {
-  read_liberty $lib
+
+# The stages from the clock tree on time the slow and fast corners together,
+# so that hold is repaired where it is tightest
+if {[info exists ::env(FLOW_FAST_LIBS)] && $::env(FLOW_FAST_LIBS) ne ""} {
+  define_corners slow fast
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FLOW_FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty $lib
+  }
 }
 
 source $flow_dir/$level/settings.tcl
@@ -29,6 +42,14 @@ proc load_design {from} {
   }
   read_sdc $::env(FLOW_SDC)
   source $::env(FLOW_RC_TCL)
+}
+
+# Constraints once the clock tree stands: port budgets then count from the
+# mean clock arrival at the registers, and every clock is propagated
+proc read_constraints_after_tree {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
 }
 
 # Instances of a master, by master and instance name patterns, in name order
@@ -60,6 +81,9 @@ proc level_utilization {} {
   set partition_top 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match sg13g2_fill_* [$master getName]]} {
+      continue
+    }
     if {[lsearch -exact $partition_masters [$master getName]] >= 0} {
       set partition_top [expr {max($partition_top, [um [[$inst getBBox] yMax]])}]
     } else {
@@ -79,4 +103,89 @@ proc write_figures {file figures} {
     puts $out [format "%-24s %s" $name $value]
   }
   close $out
+}
+
+# Setup and hold of each clock, the worst of all corners loaded, with the
+# setup TNS of each clock counted over its failing endpoints
+proc timing_figures {} {
+  set figures {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set setup [sta::worst_slack_cmd max]
+    with_output_to_variable ends {report_checks -path_delay max -path_group $name -group_path_count 1000000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint -format end -digits 4}
+    set worst 1e9
+    set total 0.0
+    foreach line [split $ends \n] {
+      regsub {\s*\((VIOLATED|MET)\)\s*$} $line {} line
+      if {[llength $line] >= 4 && [string is double -strict [lindex $line end]]} {
+        set slack [lindex $line end]
+        set worst [expr {min($worst, $slack)}]
+        if {$slack < 0} {
+          set total [expr {$total + $slack}]
+        }
+      }
+    }
+    with_output_to_variable ends {report_checks -path_delay min -path_group $name -group_path_count 1 -format end -digits 4}
+    set hold 1e9
+    foreach line [split $ends \n] {
+      regsub {\s*\((VIOLATED|MET)\)\s*$} $line {} line
+      if {[llength $line] >= 4 && [string is double -strict [lindex $line end]]} {
+        set hold [expr {min($hold, [lindex $line end])}]
+      }
+    }
+    if {$worst == 1e9} { set worst 0.0 }
+    if {$hold == 1e9} { set hold 0.0 }
+    puts [format "timing: clock %-10s WNS %8.3f  TNS %10.3f  hold %8.3f" $name $worst $total $hold]
+    lappend figures wns_${name}_ns [format %.3f $worst] tns_${name}_ns [format %.3f $total] \
+      hold_${name}_ns [format %.3f $hold]
+  }
+  lappend figures \
+    wns_ns  [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
+    tns_ns  [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
+    hold_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  return $figures
+}
+
+# Placed standard cells and their area, without fill
+proc cell_figures {} {
+  set count 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match sg13g2_fill_* [$master getName]]} {
+      set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      incr count
+    }
+  }
+  return [list cells $count cell_area_um2 [format %.0f $area] utilization_pct [format %.1f [level_utilization]]]
+}
+
+# Parasitics extracted from the routed wires and read back into every corner,
+# since the timer keeps its estimates until a SPEF is read
+proc extract_for_timing {spef} {
+  extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES)
+  write_spef $spef
+  if {[info exists ::env(FLOW_FAST_LIBS)] && $::env(FLOW_FAST_LIBS) ne ""} {
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+  } else {
+    read_spef $spef
+  }
+}
+
+# Detailed route, then diodes and reroutes while long nets still break the
+# antenna ratios, a few rounds at most
+proc detailed_route_with_antennas {drc_report} {
+  global route_top_layer antenna_rounds diode_cell
+  detailed_route -output_drc $drc_report -top_routing_layer $route_top_layer -verbose 1
+  for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    set violations [check_antennas]
+    if {$violations == 0} {
+      break
+    }
+    puts "route: round $round, $violations nets over the antenna ratios"
+    repair_antennas $diode_cell -ratio_margin 10
+    detailed_route -output_drc $drc_report -top_routing_layer $route_top_layer -verbose 1
+  }
 }

@@ -12,14 +12,23 @@ include $(ROOT)/tools/tools.mk
 # Process kit
 # ----------------------------------------------------------------------------
 
-KIT       ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
-TECH_LEF  ?= $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-CELL_LEF  ?= $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-RC_TCL    ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# The technology and cell LEFs are the flow platform's, which sign-off reads
+# the layout with: the kit's own name their via rules differently
+KIT          ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM     ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF     ?= $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF     ?= $(PLATFORM)/lef/sg13g2_stdcell.lef
+RC_TCL       ?= $(PLATFORM)/setRC.tcl
+RCX_RULES    ?= $(PLATFORM)/IHP_rcx_patterns.rules
+KLAYOUT_TECH ?= $(PLATFORM)/sg13g2.lyt
+LAYER_MAP    ?= $(PLATFORM)/sg13g2.map
+KLAYOUT      ?= klayout
 
 cell_lib   = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(cell_corner_$1).lib
 sram_lib   = $(KIT)/sg13g2_sram/lib/$1_$(sram_corner_$2).lib
 sram_lef   = $(KIT)/sg13g2_sram/lef/$1.lef
+sram_gds   = $(KIT)/sg13g2_sram/gds/$1.gds
+CELL_GDS  ?= $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
 cell_corner_slow := slow_1p08V_125C
 cell_corner_typ  := typ_1p20V_25C
@@ -38,18 +47,29 @@ RTL_SOURCES ?= $(ROOT)/rtl/lrx_pkg.sv $(filter-out %/lrx_pkg.sv,$(sort $(wildcar
 
 lrx_channel_SOURCES  ?= $(RTL_SOURCES)
 lrx_channel_SDC      ?= $(ROOT)/constraints/lrx_channel.func.sdc
+lrx_channel_MODE_SDCS ?= $(ROOT)/constraints/lrx_channel.shift.sdc
 lrx_channel_MACROS   := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 lrx_channel_BLACKBOX :=
 
 eldana_lrx_SOURCES   ?= $(RTL_SOURCES)
 eldana_lrx_SDC       ?= $(ROOT)/constraints/eldana_lrx.func.sdc
+eldana_lrx_MODE_SDCS ?= $(ROOT)/constraints/eldana_lrx.shift.sdc
 eldana_lrx_MACROS    := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 eldana_lrx_BLACKBOX  := lrx_channel
 
-# The partition enters the top through its placed abstract and timing views
+# The partition enters the top through its routed abstract, timing views and GDS
 PARTITION_VIEWS      := $(BUILD)/lrx_channel/views
 eldana_lrx_BLOCK_LEFS = $(PARTITION_VIEWS)/lrx_channel.lef
 eldana_lrx_BLOCK_LIBS = $(PARTITION_VIEWS)/lrx_channel_$1.lib
+eldana_lrx_BLOCK_GDS  = $(BUILD)/lrx_channel/final.gds
+
+# Global route overflow, in tracks over the derated capacity, that the judge
+# before detailed routing accepts. The partition keeps a few tracks at the
+# north-east corner of buffer 1, and the top some hundreds in the band under
+# the point buffers; every such edge still has free tracks, and the detailed
+# route's violations decide.
+lrx_channel_OVERFLOW_LIMIT := 15
+eldana_lrx_OVERFLOW_LIMIT  := 1000
 
 block_libs = $(if $(value $1_BLOCK_LIBS),$(call $1_BLOCK_LIBS,$2))
 level_libs = $(call cell_lib,$2) $(foreach m,$($1_MACROS),$(call sram_lib,$m,$2)) $(call block_libs,$1,$2)
@@ -88,7 +108,16 @@ synth_env = SYNTH_TOP=$1 SYNTH_OUT_DIR=$(BUILD)/$1/1_synth SYNTH_SOURCES="$($1_S
 flow_env = FLOW_LEVEL=$1 FLOW_BUILD=$(BUILD)/$1 FLOW_DIR=$(FLOW) \
            FLOW_TECH_LEF=$(TECH_LEF) FLOW_CELL_LEF=$(CELL_LEF) \
            FLOW_LEFS="$(call level_lefs,$1)" FLOW_LIBS="$(call level_libs,$1,slow)" \
-           FLOW_SDC=$($1_SDC) FLOW_RC_TCL=$(RC_TCL)
+           FLOW_SDC=$($1_SDC) FLOW_RC_TCL=$(RC_TCL) FLOW_RCX_RULES=$(RCX_RULES)
+
+# From the clock tree on, the slow and fast corners are timed together
+flow_env_corners = $(call flow_env,$1) FLOW_FAST_LIBS="$(call level_libs,$1,fast)"
+
+# GDS merge of the routed DEF with the layouts of cells, SRAMs and partitions
+gds_env = -rd def_file=$(BUILD)/$1/final.def -rd top=$1 -rd tech=$(KLAYOUT_TECH) -rd layer_map=$(LAYER_MAP) \
+          -rd lefs="$(TECH_LEF) $(CELL_LEF) $(call level_lefs,$1)" \
+          -rd cells="$(CELL_GDS) $(foreach m,$($1_MACROS),$(call sram_gds,$m))" \
+          -rd blocks="$($1_BLOCK_GDS)" -rd out=$(BUILD)/$1/final.gds
 
 # ----------------------------------------------------------------------------
 # Stages of one level
@@ -96,7 +125,8 @@ flow_env = FLOW_LEVEL=$1 FLOW_BUILD=$(BUILD)/$1 FLOW_DIR=$(FLOW) \
 
 define level_rules
 
-.PHONY: synth-$1 floorplan-$1 scan-$1 pdn-$1 place-$1 picture-$1
+.PHONY: synth-$1 floorplan-$1 scan-$1 pdn-$1 place-$1 picture-$1 stitch-$1 cts-$1 grt-$1 route-$1 \
+        eco-$1 final-$1 picture-final-$1 modes-$1
 
 synth-$1:
 	$$(call stage,$1,1_synth,$$($1_SOURCES) $$($1_SDC) $$(SYNTH_SCRIPT) $(ROOT)/tools/tools.mk \
@@ -111,7 +141,7 @@ synth-$1:
 floorplan-$1: synth-$1 $(if $($1_BLOCK_LEFS),views-lrx_channel)
 	$$(call stage,$1,2_floorplan,$(BUILD)/$1/synth/$1.v $$($1_SDC) $(FLOW)/common.tcl $(FLOW)/tracks.tcl \
 	  $(FLOW)/floorplan.tcl $(FLOW)/$1/floorplan.tcl $(FLOW)/$1/settings.tcl $$($1_BLOCK_LEFS),\
-	  $$(call level_lefs,$1) $$(call level_libs,$1,slow),\
+	  $(TECH_LEF) $(CELL_LEF) $$(call level_lefs,$1) $$(call level_libs,$1,slow),\
 	  $$(call flow_env,$1) $$(PNR_RUN) $(FLOW)/floorplan.tcl)
 
 scan-$1: floorplan-$1
@@ -131,7 +161,52 @@ place-$1: pdn-$1
 
 picture-$1: place-$1
 	$$(call stage,$1,3_picture,$(BUILD)/$1/3_place.def $(FLOW)/picture.tcl,,\
-	  $$(call flow_env,$1) FLOW_IMAGE=$(BUILD)/$1/$1_place.png $$(IMAGE_RUN) $(FLOW)/picture.tcl)
+	  $$(call flow_env,$1) FLOW_PICTURE_DEF=$(BUILD)/$1/3_place.def FLOW_IMAGE=$(BUILD)/$1/$1_place.png \
+	  $$(IMAGE_RUN) $(FLOW)/picture.tcl)
+
+picture-final-$1: final-$1
+	$$(call stage,$1,6_picture,$(BUILD)/$1/final.def $(FLOW)/picture.tcl,,\
+	  $$(call flow_env,$1) FLOW_PICTURE_DEF=$(BUILD)/$1/final.def FLOW_IMAGE=$(BUILD)/$1/$1_final.png \
+	  $$(IMAGE_RUN) $(FLOW)/picture.tcl)
+
+stitch-$1: place-$1
+	$$(call stage,$1,3_stitch,$(BUILD)/$1/3_place.odb $(FLOW)/common.tcl $(FLOW)/stitch.tcl \
+	  $(wildcard $(FLOW)/scan_stitch.tcl) $(FLOW)/$1/settings.tcl,,\
+	  $$(call flow_env,$1) $$(PNR_RUN) $(FLOW)/stitch.tcl)
+
+cts-$1: stitch-$1
+	$$(call stage,$1,4_cts,$(BUILD)/$1/3_stitch.odb $$($1_SDC) $(FLOW)/common.tcl $(FLOW)/cts.tcl \
+	  $(FLOW)/$1/settings.tcl $$(call block_libs,$1,slow) $$(call block_libs,$1,fast),,\
+	  $$(call flow_env_corners,$1) $$(PNR_RUN) $(FLOW)/cts.tcl)
+
+modes-$1: cts-$1
+	$$(call stage,$1,4_modes,$(BUILD)/$1/4_cts.odb $$($1_MODE_SDCS) $(FLOW)/common.tcl $(FLOW)/modes.tcl \
+	  $(FLOW)/$1/settings.tcl,,\
+	  $$(call flow_env_corners,$1) FLOW_MODE_SDCS="$$($1_MODE_SDCS)" $$(PNR_RUN) $(FLOW)/modes.tcl)
+
+grt-$1: modes-$1
+	$$(call stage,$1,5_1_grt,$(BUILD)/$1/4_modes.odb $$($1_SDC) $(FLOW)/common.tcl $(FLOW)/grt.tcl \
+	  $(FLOW)/$1/settings.tcl,,\
+	  $$(call flow_env_corners,$1) $$(PNR_RUN) $(FLOW)/grt.tcl && \
+	  awk '/^Total /{overflow = $$$$NF} /GRT-9010/{overflow = $$$$(NF-5)} \
+	    END {print "overflow                 " overflow; exit (overflow > $$($1_OVERFLOW_LIMIT))}' \
+	    $(BUILD)/$1/logs/5_1_grt.log >> $(BUILD)/$1/5_1_grt.figures)
+
+route-$1: grt-$1
+	$$(call stage,$1,5_2_route,$(BUILD)/$1/5_1_grt.odb $(FLOW)/common.tcl $(FLOW)/route.tcl \
+	  $(FLOW)/$1/settings.tcl,,\
+	  $$(call flow_env_corners,$1) $$(PNR_RUN) $(FLOW)/route.tcl)
+
+eco-$1: route-$1
+	$$(call stage,$1,5_3_eco,$(BUILD)/$1/5_2_route.odb $$($1_SDC) $(FLOW)/common.tcl $(FLOW)/eco.tcl \
+	  $(FLOW)/$1/settings.tcl,,\
+	  $$(call flow_env_corners,$1) $$(PNR_RUN) $(FLOW)/eco.tcl)
+
+final-$1: eco-$1
+	$$(call stage,$1,6_final,$(BUILD)/$1/5_3_eco.odb $$($1_SDC) $(FLOW)/common.tcl $(FLOW)/final.tcl \
+	  $(FLOW)/gds_merge.py $(FLOW)/$1/settings.tcl $$($1_BLOCK_GDS),$(call gds_env,$1),\
+	  $$(call flow_env_corners,$1) $$(PNR_RUN) $(FLOW)/final.tcl && \
+	  $(KLAYOUT) -zz -r $(FLOW)/gds_merge.py $$(call gds_env,$1))
 
 endef
 
@@ -146,8 +221,8 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 define view_rules
 
 .PHONY: views-lrx_channel-$1
-views-lrx_channel-$1: place-lrx_channel
-	$$(call stage,lrx_channel,4_views_$1,$(BUILD)/lrx_channel/3_place.odb $$(lrx_channel_SDC) \
+views-lrx_channel-$1: final-lrx_channel
+	$$(call stage,lrx_channel,7_views_$1,$(BUILD)/lrx_channel/final.odb $$(lrx_channel_SDC) \
 	  $(FLOW)/common.tcl $(FLOW)/views.tcl,$$(call level_libs,lrx_channel,$1),\
 	  $$(call flow_env,lrx_channel) FLOW_LIBS="$$(call level_libs,lrx_channel,$1)" \
 	  FLOW_CORNER=$1 $$(PNR_RUN) $(FLOW)/views.tcl)
@@ -162,7 +237,10 @@ views-lrx_channel: views-lrx_channel-slow
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-lrx_channel-typ
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-lrx_channel-fast
 
-.PHONY: synth place pictures
+.PHONY: synth place cts route final pictures
 synth: $(addprefix synth-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
-pictures: $(addprefix picture-,$(LEVELS))
+cts: $(addprefix cts-,$(LEVELS))
+route: $(addprefix route-,$(LEVELS))
+final: $(addprefix final-,$(LEVELS))
+pictures: $(addprefix picture-,$(LEVELS)) $(addprefix picture-final-,$(LEVELS))

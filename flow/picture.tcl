@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl : picture of a placed level from its DEF
+# picture.tcl : picture of a placed or routed level from its DEF
 # ============================================================================
 
 read_lef $::env(FLOW_TECH_LEF)
@@ -10,8 +10,9 @@ foreach lef $::env(FLOW_LEFS) {
 
 # The grid's straps would hide the cells, so the picture is drawn from a
 # copy of the DEF without its special nets
-set def_in [open $::env(FLOW_BUILD)/3_place.def]
-set def_out [open $::env(FLOW_BUILD)/3_place_picture.def w]
+set def [file rootname $::env(FLOW_PICTURE_DEF)]
+set def_in [open $def.def]
+set def_out [open ${def}_picture.def w]
 set in_special 0
 while {[gets $def_in line] >= 0} {
   if {[regexp {^SPECIALNETS} $line]} {
@@ -26,6 +27,6 @@ while {[gets $def_in line] >= 0} {
 }
 close $def_in
 close $def_out
-read_def $::env(FLOW_BUILD)/3_place_picture.def
+read_def ${def}_picture.def
 
 save_image -width 1000 $::env(FLOW_IMAGE)

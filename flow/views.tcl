@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl : abstract and timing view of the placed partition
+# views.tcl : abstract and timing view of the routed partition
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
@@ -20,12 +20,22 @@ while {[gets $sdc_in line] >= 0} {
 close $sdc_in
 close $sdc_out
 
-read_db $build_dir/3_place.odb
+read_db $build_dir/final.odb
+set ::clock_tree_built 1
 read_sdc $view_dir/$level.views.sdc
+set_propagated_clock [all_clocks]
 source $::env(FLOW_RC_TCL)
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES)
+write_spef $view_dir/${level}_$corner.spef
+read_spef $view_dir/${level}_$corner.spef
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
+# The routing obstructions of the partition's own flow, its edge band among
+# them, would shut the top's wires out of the pins, so the abstract is
+# written without them
 if {$corner eq "slow"} {
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+  }
   write_abstract_lef $view_dir/$level.lef
 }

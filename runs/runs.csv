@@ -13,3 +13,11 @@ r06b,eldana_lrx,3_place,0.131,0.000,-0.636,2385,,4544.16 x 1512.00,43.9,regions 
 r06c,eldana_lrx,3_place,-1.259,-11.520,-0.447,6597,,4544.16 x 1512.00,43.9,regions over whole partition width; rejected
 r07,lrx_channel,3_place,0.881,0.000,-0.571,22,,1116.00 x 1118.88,63.4,26789 cells at synthesis; current
 r07,eldana_lrx,3_place,0.670,0.000,-0.608,111,,4544.16 x 1512.00,43.9,16690 cells at synthesis; no regions; current
+r08a,lrx_channel,5_1_grt,0.853,0.000,0.101,38,,1116.00 x 1118.88,64.9,first global route; overflow west of the SRAMs and at buffer 1's north-east corner
+r08e,lrx_channel,6_final,0.726,0.000,0.144,8,0,1116.00 x 1118.88,65.5,west strip closed and cells thinned beside buffer 1; routed with GDS
+r08,lrx_channel,6_final,1.016,0.000,0.143,7,0,1116.00 x 1118.88,65.2,port buffers and a pin-edge band
+r09a,eldana_lrx,5_1_grt,-2.549,,-0.354,16945,,4544.16 x 1512.00,,kit derating; clk_rx buffers in the strip; stopped at global route
+r09c,eldana_lrx,6_final,-0.478,-6.389,0.115,412,0,4544.16 x 1512.00,46.4,no clk_rx tree at the top; strip derating; routed with GDS
+r09,eldana_lrx,6_final,-0.188,-0.870,0.138,305,0,4544.16 x 1512.00,45.8,port buffers; antenna rounds; only scan ports and one skid path miss
+r10,lrx_channel,6_final,1.028,0.000,0.139,11,0,1116.00 x 1118.88,65.2,shift-mode hold stage; 10% slew and load margin; partial sign-off passes; current
+r10,eldana_lrx,6_final,-0.199,-0.966,0.131,278,0,4544.16 x 1512.00,46.0,shift-mode hold stage; gated clk_cfg tree built first; setup margin 0.5; only scan ports miss; current

@@ -24,12 +24,58 @@ set place_density     0.60
 set routability       1
 
 # Cells that repair may not use
-set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl*
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*
                     sg13g2_ebufn_* sg13g2_einvn_*}
 
 # Global route capacity. The strip's wires run east to west on Metal3 and
 # Metal5 alone, so those keep most of their tracks.
 set layer_adjustments {Metal2 0.4 Metal3 0.25 Metal4 0.15 Metal5 0.1 TopMetal1 0.1}
+
+# Clock trees. The clk_core trunk runs from the north centre to the four
+# partitions' clock pins, whose own trees the tree builder reads from their
+# timing views. Each clk_rx port sits under its partition's clock pin and
+# feeds nothing else, so it gets no tree here: a buffer could stand only in
+# the strip, over a millimetre away.
+set cts_skip_clocks      {clk_rx0 clk_rx1 clk_rx2 clk_rx3}
+set cts_root_buffer      sg13g2_buf_16
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size     8
+set cts_cluster_diameter 60.0
+set cts_max_skew         0.2
+set reset_wire_length    400.0
+
+# Repair. Hold into the SRAMs needs 0.1 ns beyond the library's figure.
+# Setup is repaired 0.5 ns beyond zero. The frame bus outputs and the
+# sequencer lost 0.15 ns to the detailed route, and sign-off's slow
+# extraction read the 1.7 mm path from the bridge to channel 0's stage
+# 0.54 ns later than the flow's.
+set setup_margin         0.5
+set hold_margin          0.1
+
+# Slew and load are repaired 10% inside their limits, for the routed wires
+set design_margin        10
+
+# Edge band closed to the level's own wires but around its pins
+set edge_keepout         0.0
+set edge_pin_gap         0.6
+set edge_keepout_layers  {Metal2 Metal3 Metal4 Metal5}
+
+# Routing: up to TopMetal1, TopMetal2 being the SoC's supply
+set route_top_layer      TopMetal1
+# The kit's derating (0.65 Metal2, 0.5 Metal3, 0.15 above) overflowed the
+# strip by 16,945 tracks at global route, although every edge still had free
+# tracks. The strip's own placement derating is kept instead, and the
+# detailed route judges what is left.
+set route_adjustments    $layer_adjustments
+# What misses at global route is the scan ports' paths to the partitions:
+# 4.0 ns outside and 4.0 ns inside the partition leave nothing for the wire
+# across the strip, which the constraints must give back. Detailed routing
+# goes on while those alone miss by under 1.2 ns.
+set grt_wns_limit        -1.2
+set route_closed_regions {}
+set diode_cell           sg13g2_antennanp
+set antenna_rounds       3
+set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Hardened blocks, left out of the top's own utilization
 set partition_masters {lrx_channel}

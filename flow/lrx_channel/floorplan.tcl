@@ -44,6 +44,13 @@ foreach inst [find_instances RM_IHPSG13_*] {
 # the capture flops sit close to them
 cut_rows -halo_width_x $macro_halo -halo_width_y $pin_side_halo
 
+# Wires between the south band and the search lanes pass east of buffer 1
+# and crowd its north-east corner, so the cells beside it are thinned out
+set buffer_right [expr {$core_left + $buffer_width}]
+set thinned [odb::dbBlockage_create [ord::get_db_block] [dbu $buffer_right] [dbu [expr {$buffer1_y - $macro_halo}]] \
+  [dbu [expr {$buffer_right + $corner_band}]] [dbu [expr {$buffer1_y + $buffer_height + $macro_halo}]]]
+$thinned setMaxDensity $corner_density
+
 # Pins: the ADC and its clock enter at the south edge beside the front end,
 # all else at the north edge over the east column, clear of buffer 0
 set south_ports {}

@@ -14,6 +14,8 @@ set core_margin_y  3.78
 set search_gap     400.0
 set macro_halo     10.0
 set pin_side_halo  6.0
+set corner_band    100.0
+set corner_density 40.0
 
 # Routing
 set signal_layers  Metal2-Metal5
@@ -22,14 +24,50 @@ set pin_layer_v    Metal4
 
 # Placement
 set place_density  0.70
-set routability    0
+set routability    1
 
 # Cells that repair may not use
-set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl*
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*
                     sg13g2_ebufn_* sg13g2_einvn_*}
 
 # Global route capacity, reduced on the crowded lower layers
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Clock trees, from every clock source
+set cts_skip_clocks      {}
+set cts_root_buffer      sg13g2_buf_16
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size     8
+set cts_cluster_diameter 60.0
+set cts_max_skew         0.15
+set reset_wire_length    400.0
+
+# Repair. Hold into the SRAMs needs 0.1 ns beyond the library's figure.
+set setup_margin         0.0
+set hold_margin          0.1
+
+# Slew and load are repaired 10% inside their limits, for the routed wires
+set design_margin        10
+
+# Routing: Metal1 to Metal5, capacity as the kit's tracks allow
+set route_top_layer      Metal5
+set route_adjustments    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set grt_wns_limit        -0.3
+
+# Edge band closed to the partition's own wires but around its pins. An
+# ADC input entered its pin along the edge, and the top's wire to that pin
+# then broke spacing to it.
+set edge_keepout         1.0
+set edge_pin_gap         0.6
+set edge_keepout_layers  {Metal2 Metal3 Metal4 Metal5}
+
+# The strip between the west edge and the SRAMs holds ten vertical tracks a
+# layer. Wires between the south band and the search lanes took it as the
+# shortest way and overflowed it, so it is closed to signal wires.
+set route_closed_regions {{0.0 0.0 4.8 1118.88 {Metal2 Metal3 Metal4}}}
+set diode_cell           sg13g2_antennanp
+set antenna_rounds       3
+set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Hardened blocks, left out of the utilization
 set partition_masters {}

@@ -1,0 +1,173 @@
+# ============================================================================
+# cts.tcl : clock trees, reset trees and timing repair after them
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+load_design 3_stitch
+
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reset trees
+# ----------------------------------------------------------------------------
+
+# Every reset leaves one synchronizer or retiming flop and reaches thousands
+# of clears. The nets are buffered to the fanout limit here, ahead of the
+# clock tree, so that the tree builder and the recovery repair see them.
+repair_design -max_wire_length $reset_wire_length
+
+# A buffer at every switching port, so that no port meets logic directly.
+# Ports wired straight to a partition, the ADC under it, are left alone: the
+# only rows for their buffers lie in the strip, a millimetre away.
+set block_ports {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set blocks_only 1
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set blocks_only 0
+    }
+  }
+  if {$blocks_only} {
+    lappend block_ports [$net getName]
+  }
+}
+if {[llength $block_ports] > 0} {
+  set_dont_touch [get_nets $block_ports]
+}
+buffer_ports -inputs -outputs
+if {[llength $block_ports] > 0} {
+  unset_dont_touch [get_nets $block_ports]
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# Net driven by a clock's source port or pin
+proc source_net {source} {
+  set block [ord::get_db_block]
+  set name [get_full_name $source]
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL"} {
+    return [$bterm getNet]
+  }
+  set iterm [$block findITerm $name]
+  if {$iterm ne "NULL"} {
+    return [$iterm getNet]
+  }
+  return NULL
+}
+
+# Trees on the nets of every clock source but the skipped clocks. Leaves of
+# at most eight sinks, for the library's fanout limit of 8, and a bound on
+# skew so that the builder does not spend it on data paths. A clock made by
+# a gate inside another clock's tree is built first, so that the outer tree
+# sees the gated branch's insertion and drives the gate early enough.
+set port_nets {}
+set gate_nets {}
+foreach clock [all_clocks] {
+  if {[lsearch -exact $cts_skip_clocks [get_name $clock]] >= 0} {
+    continue
+  }
+  foreach source [get_property $clock sources] {
+    set net [source_net $source]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[[ord::get_db_block] findBTerm [get_full_name $source]] ne "NULL"} {
+      lappend port_nets [$net getName]
+    } else {
+      lappend gate_nets [$net getName]
+    }
+  }
+}
+set tree_options [list -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -max_skew $cts_max_skew]
+if {[llength $gate_nets] > 0} {
+  puts "cts: gated trees on $gate_nets, then $port_nets"
+  clock_tree_synthesis -clk_nets $gate_nets {*}$tree_options
+  clock_tree_synthesis -clk_nets $port_nets {*}$tree_options
+} elseif {[llength $cts_skip_clocks] > 0} {
+  puts "cts: trees on $port_nets"
+  clock_tree_synthesis -clk_nets $port_nets {*}$tree_options
+} else {
+  clock_tree_synthesis {*}$tree_options
+}
+
+# A clock with a handful of registers can be left without a tree, which
+# sign-off rejects: such a net gets one buffer of its own. A clock that
+# only enters hardened blocks has its tree inside them.
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set net [source_net $source]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads 0
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[lsearch -exact $partition_masters [$master getName]] >= 0} {
+        continue
+      }
+      incr loads
+      if {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+        set buffered 1
+      }
+    }
+    if {$loads > 0 && !$buffered} {
+      set stem [regsub -all {[^A-Za-z0-9_]} [get_name $clock] _]
+      insert_buffer -net [$net getName] -buffer_cell $cts_root_buffer \
+        -buffer_name ${stem}_clock_root -net_name ${stem}_clock_root
+      puts "cts: clock [get_name $clock] had $loads loads and no tree, buffered"
+    }
+  }
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Timing repair on the built tree
+# ----------------------------------------------------------------------------
+
+read_constraints_after_tree
+estimate_parasitics -placement
+
+report_clock_skew -digits 3
+report_clock_latency -digits 3
+
+repair_design -slew_margin $design_margin -cap_margin $design_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+write_db $build_dir/4_cts.odb
+write_def $build_dir/4_cts.def
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report $build_dir/4_cts_timing.rpt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $report
+report_checks -path_delay min -group_path_count 3 -digits 3 >> $report
+report_checks -path_group asynchronous -path_delay min_max -group_path_count 5 -format end -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+foreach corner {slow fast} {
+  report_clock_skew -corner $corner -include_internal_latency -digits 3 >> $report
+  report_clock_latency -corner $corner -include_internal_latency -digits 3 >> $report
+}
+
+write_figures $build_dir/4_cts.figures [concat [timing_figures] [cell_figures]]

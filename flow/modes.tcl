@@ -1,0 +1,28 @@
+# ============================================================================
+# modes.tcl : hold repair in the test modes after the clock tree
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+read_db $build_dir/4_cts.odb
+source $::env(FLOW_RC_TCL)
+
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use_cells
+
+# The clock tree stage repairs the functional mode. Scan shift times the
+# chains' own paths and clocks every register from clk_core, so its hold
+# misses are repaired here with that mode's constraints alone. Its setup at
+# 40 ns has room for the cells added.
+foreach sdc $::env(FLOW_MODE_SDCS) {
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement -verbose
+  report_checks -path_delay min -group_path_count 3 -digits 3 > $build_dir/4_modes_[file rootname [file tail $sdc]].rpt
+  puts [format "modes: %s hold %.3f ns" [file tail $sdc] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+write_db $build_dir/4_modes.odb
