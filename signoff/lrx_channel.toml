@@ -171,3 +171,8 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after the floorplan"
+
+# Register pairing
+[[retimed]]
+registers = ["u_search.u_reduce.*"]
+reason = "The reduce tree's control delay line is an ascending unpacked array (level_first, level_last, level_valid [0:LEVELS]), and the register-by-register comparison pairs its elements one index apart. The equivalence job of the partition proves the synthesized and routed netlists equal to the RTL, these registers included."
