@@ -80,7 +80,7 @@ $(addprefix mutants-,$(SIGNOFF_LEVELS)): mutants-%:
 # ----------------------------------------------------------------------------
 
 .PHONY: flow
-flow: place
+flow: final
 
 # Constraints and taps of each placed level
 .PHONY: early $(addprefix early-,$(SIGNOFF_LEVELS))
