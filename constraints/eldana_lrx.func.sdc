@@ -88,21 +88,24 @@ set_output_delay {*}$core_clock -max 3.6 [get_ports {rx*_blank_ack cfg_phase}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {rx*_blank_ack cfg_phase}]
 
 # Scan ports stay timed in this mode, because the stitched chains share their
-# flops. Each chain keeps to one clock, and a partition's chains may be on its
-# clk_rx, so their ports are timed against that clock as well.
-set_input_delay  {*}$core_clock -max 4.0 [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max 4.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
+# flops. Chain 4 N + 3 of partition N holds its clk_rx flops and every other
+# chain is on clk_core. The test controller drives and samples them at the
+# block's edge, so they keep 1.0 ns outside and the wire across the strip
+# has the rest of the cycle.
+set core_clock [at_mean_arrival clk_core]
+foreach index {0 1 2 4 5 6 8 9 10 12 13 14 16 17 18 19} {
+  set_input_delay  {*}$core_clock -max 1.0 [get_ports "scan_in\[$index\]"]
+  set_input_delay  {*}$core_clock -min 0.0 [get_ports "scan_in\[$index\]"]
+  set_output_delay {*}$core_clock -max 1.0 [get_ports "scan_out\[$index\]"]
+  set_output_delay {*}$core_clock -min 0.0 [get_ports "scan_out\[$index\]"]
+}
 foreach channel {0 1 2 3} {
   set rx_clock [at_mean_arrival clk_rx$channel]
-  foreach chain {0 1 2 3} {
-    set index [expr {4 * $channel + $chain}]
-    set_input_delay  {*}$rx_clock -add_delay -max 4.0 [get_ports "scan_in\[$index\]"]
-    set_input_delay  {*}$rx_clock -add_delay -min 0.0 [get_ports "scan_in\[$index\]"]
-    set_output_delay {*}$rx_clock -add_delay -max 4.0 [get_ports "scan_out\[$index\]"]
-    set_output_delay {*}$rx_clock -add_delay -min 0.0 [get_ports "scan_out\[$index\]"]
-  }
+  set index [expr {4 * $channel + 3}]
+  set_input_delay  {*}$rx_clock -max 1.0 [get_ports "scan_in\[$index\]"]
+  set_input_delay  {*}$rx_clock -min 0.0 [get_ports "scan_in\[$index\]"]
+  set_output_delay {*}$rx_clock -max 1.0 [get_ports "scan_out\[$index\]"]
+  set_output_delay {*}$rx_clock -min 0.0 [get_ports "scan_out\[$index\]"]
 }
 
 # ============================================================================

@@ -60,15 +60,18 @@ set_output_delay {*}$core_clock -max 4.0 $core_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_outputs
 
 # Scan ports stay timed in this mode, because the stitched chains share their
-# flops. Each chain keeps to one clock, which the layout chooses, so the ports
-# are timed against both.
+# flops. Chains 0 to 2 hold the clk_core flops and chain 3 the clk_rx flops.
 set rx_clock [at_mean_arrival clk_rx]
-foreach clock [list $core_clock $rx_clock] {
-  set_input_delay  {*}$clock -add_delay -max 4.0 [get_ports {scan_in[*]}]
-  set_input_delay  {*}$clock -add_delay -min 0.0 [get_ports {scan_in[*]}]
-  set_output_delay {*}$clock -add_delay -max 4.0 [get_ports {scan_out[*]}]
-  set_output_delay {*}$clock -add_delay -min 0.0 [get_ports {scan_out[*]}]
-}
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_input_delay  {*}$core_clock -max 4.0 $core_scan_in
+set_input_delay  {*}$core_clock -min 0.0 $core_scan_in
+set_output_delay {*}$core_clock -max 4.0 $core_scan_out
+set_output_delay {*}$core_clock -min 0.0 $core_scan_out
+set_input_delay  {*}$rx_clock -max 4.0 [get_ports {scan_in[3]}]
+set_input_delay  {*}$rx_clock -min 0.0 [get_ports {scan_in[3]}]
+set_output_delay {*}$rx_clock -max 4.0 [get_ports {scan_out[3]}]
+set_output_delay {*}$rx_clock -min 0.0 [get_ports {scan_out[3]}]
 
 # ============================================================================
 # Resets
