@@ -68,16 +68,17 @@ modes     = ["func"]
 output_ns = [0.0, 3.6]
 
 # Scan ports, timed in functional mode too since the chains share the
-# functional flops, half the core period outside
+# functional flops. The test controller sits at the block's edge, so 1.0 ns
+# is kept outside and the wire across the strip has the rest of the cycle.
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [0.0, 4.0]
+input_ns  = [0.0, 1.0]
 
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 1.0]
 
 # Scan shift: the tester drives every port within a fifth of the shift
 # period, and the ADC keeps its window
