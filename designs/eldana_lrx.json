@@ -114,7 +114,8 @@
       "+test=reset_sweep +seed=1",
       "+test=axi +seed=1",
       "+test=backpressure +seed=1",
-      "+test=interference +seed=1"
+      "+test=interference +seed=1",
+      "+test=restart +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -235,8 +235,8 @@ module eldana_lrx_tb;
   int           hop_period = (PIXEL_CYCLES + 7) / 8;
   int           hop_dwell = 32;
   int           settle = 8;
-  int unsigned  step_base = 16'h0A00;
-  int unsigned  step_delta = 16'h0400;
+  int unsigned  step_base = 16'h0C00;
+  int unsigned  step_delta = 16'h0800;
   int           flag_limit = 16'hFFFF;
   int           a8_expected = 5;
   int           epoch = 0;
@@ -253,6 +253,15 @@ module eldana_lrx_tb;
     return int'(hash3(seed, ch + 8 * epoch, pixel) % 1024);
   endfunction
 
+  // Phase of each hop's tone off the true range, so that the cost and the
+  // interference flags of the winning candidate depend on every phase bit.
+  // Only hops whose records are known to the bit carry it.
+  int           dither_span = 4096;
+
+  function automatic int unsigned dither_of(int ch, int pixel, int h);
+    return (hash3(seed + 32'h5A5A, ch + 8 * h + 64 * epoch, pixel) % dither_span + 65536 - dither_span / 2) % 65536;
+  endfunction
+
   function automatic int unsigned step_of(int f);
     return (step_base + f * step_delta) % 65536;
   endfunction
@@ -266,6 +275,9 @@ module eldana_lrx_tb;
   int           hop_freq [$];
   logic [3:0]   hop_bad [$];
   logic [3:0]   hop_unsure [$];
+  logic [63:0]  hop_exact_phase [$];
+  logic [31:0]  hop_exact_a8 [$];
+  logic [3:0]   hop_exact_ok [$];
   int           hops_issued = 0;
   longint       core_cycle = 0;
   longint       last_hop_cycle = -1;
@@ -326,6 +338,9 @@ module eldana_lrx_tb;
       int h;
       int pixel;
       logic [3:0] bad;
+      logic [63:0] exact_phase;
+      logic [31:0] exact_a8;
+      logic [3:0] exact_ok;
       n = hops_issued;
       f = int'(hop_code);
       h = n % 8;
@@ -371,11 +386,31 @@ module eldana_lrx_tb;
       rotation[h] = ((f % 32) + 1) % 32;
 
       bad = '0;
+      exact_phase = '0;
+      exact_a8 = '0;
+      exact_ok = '0;
       for (int ch = 0; ch < 4; ch++) begin
+        int unsigned tone_phase;
+        int unsigned record_phase;
+        int record_amp;
+        int unsigned phase;
+        int a8;
+        // The record this hop must give when it is live, known to the bit
+        // when the dwell covers whole NCO periods
         bad[ch] = jam_enable && jam_freq[f];
-        source_tone(ch, step_of(f),
-                    truth_range(ch, pixel) * wavenumber(ch, f) + cal_offset[ch][f] + (bad[ch] ? 32768 : 0));
+        exact_ok[ch] = record_exact(step_of(f), hop_dwell);
+        tone_phase = truth_range(ch, pixel) * wavenumber(ch, f) + cal_offset[ch][f] + (bad[ch] ? 32768 : 0)
+                   + (exact_ok[ch] ? dither_of(ch, pixel, h) : 0);
+        source_tone(ch, step_of(f), tone_phase);
+
+        front_end_record(step_of(f), tone_phase % 65536, hop_dwell, TONE_AMPLITUDE, record_phase, record_amp);
+        correct_record(record_phase, record_amp, cal_offset[ch][f], cal_gain[ch][f], phase, a8);
+        exact_phase[16 * ch +: 16] = 16'(phase);
+        exact_a8[8 * ch +: 8] = 8'(a8);
       end
+      hop_exact_phase.push_back(exact_phase);
+      hop_exact_a8.push_back(exact_a8);
+      hop_exact_ok.push_back(exact_ok);
 
       hop_time.push_back($realtime);
       hop_cycle_list.push_back(core_cycle);
@@ -490,6 +525,7 @@ module eldana_lrx_tb;
   int           points_expected_next = 0;
   int           range_checked = 0;
   int           range_unchecked = 0;
+  int           exact_checked = 0;
   int           blanked_points = 0;
   int           class_count [3] = '{0, 0, 0};
   int           flag_seen [256];
@@ -509,7 +545,11 @@ module eldana_lrx_tb;
     logic [7:0] present;
     logic [7:0] bad_mask;
     logic [7:0] unsure_mask;
+    logic [7:0] exact_mask;
+    int unsigned exact_phase [8];
+    int exact_a8 [8];
     search_result_t model;
+    exact_result_t exact;
     string where;
 
     point = point_t'(data);
@@ -567,7 +607,10 @@ module eldana_lrx_tb;
       k[h] = wavenumber(ch, hop_freq[n]);
       bad_mask[h] = hop_bad[n][ch];
       unsure_mask[h] = hop_unsure[n][ch];
-      phase[h] = (truth * k[h] + (bad_mask[h] ? 32768 : 0)) % 65536;
+      exact_mask[h] = hop_exact_ok[n][ch];
+      exact_phase[h] = hop_exact_phase[n][16 * ch +: 16];
+      exact_a8[h] = int'(hop_exact_a8[n][8 * ch +: 8]);
+      phase[h] = (truth * k[h] + (bad_mask[h] ? 32768 : 0) + (exact_mask[h] ? dither_of(ch, pixel, h) : 0)) % 65536;
       if (point.interference[h]) begin
         flag_seen[hop_freq[n]]++;
         flag_point_cycle[hop_freq[n]].push_back(cycle);
@@ -586,6 +629,21 @@ module eldana_lrx_tb;
       if (point.range !== 0 || point.cost !== 0 || point.amplitude !== 0 || point.interference !== 0) begin
         tb_error($sformatf("%s: every hop missing, expected range 0, cost 0, amplitude 0, no flags; seen range %0d cost %0d amplitude %0d interference 0x%02h",
                            where, point.range, point.cost, point.amplitude, point.interference));
+      end
+      return;
+    end
+
+    // Every field exact when each present record is known to the bit
+    if (unsure_mask == 0 && (present & ~exact_mask) == 0) begin
+      int cost;
+      exact = search_exact(k, exact_phase, exact_a8, present, THRESHOLD);
+      cost = exact.best_cost > 131071 ? 131071 : exact.best_cost;
+      exact_checked++;
+      if (int'(point.range) != exact.best || int'(point.cost) != cost || point.interference !== exact.flags ||
+          int'(point.amplitude) != exact.amplitude) begin
+        tb_error($sformatf("%s: range %0d cost %0d interference 0x%02h amplitude %0d, expected %0d %0d 0x%02h %0d (truth %0d, missing 0x%02h, bad 0x%02h)",
+                           where, point.range, point.cost, point.interference, point.amplitude, exact.best, cost,
+                           exact.flags, exact.amplitude, truth, point.missing, bad_mask), 1);
       end
       return;
     end
@@ -773,6 +831,9 @@ module eldana_lrx_tb;
     hop_freq.delete();
     hop_bad.delete();
     hop_unsure.delete();
+    hop_exact_phase.delete();
+    hop_exact_a8.delete();
+    hop_exact_ok.delete();
     hops_issued = 0;
     last_hop_cycle = -1;
     points_expected_next = 0;
@@ -1172,9 +1233,9 @@ module eldana_lrx_tb;
 
   // Aging: every count halves after the last hop of every interval-th
   // pixel. The halving sweeps the table among the other updates, with a
-  // read and a write per entry, so a use issued from that hop to
-  // AGE_SWEEP_CYCLES (four cycles an entry) later may land on either side.
-  localparam int AGE_SWEEP_CYCLES = 4 * 256;
+  // read and a write per entry, and ends within AGE_SWEEP_CYCLES, so a use
+  // issued from that hop to that many cycles later may land on either side.
+  localparam int AGE_SWEEP_CYCLES = 4096;
 
   task automatic check_aged_table(string label, int interval, int unsigned start_value [256]);
     longint halving [$];
@@ -1446,6 +1507,11 @@ module eldana_lrx_tb;
   endtask
 
   task automatic run_reset_channel();
+    // Odd multiples of 512, so a sample count that is wrong in any of its
+    // low seven bits turns the phase; the dwell then covers half an NCO
+    // period and the ranges are checked within one candidate
+    step_base = 16'h0A00;
+    step_delta = 16'h0400;
     configure(1'b1);
     u_points.ready_mode = 1;
     start_run();
@@ -1612,17 +1678,26 @@ module eldana_lrx_tb;
           u_axi.read_expect(address[i], value & mask[i], 32'hFFFF_FFFF, $sformatf("register 0x%04h", address[i]));
         end
       end
-      for (int ch = 0; ch < 4; ch++) begin
+      // Written values, then read a second time: reads change nothing
+      begin
         int regs [4];
         logic [31:0] cmask [4];
+        logic [31:0] written [4][4];
         regs = '{CH_SETTLE, CH_SEARCH_K0, CH_SEARCH_K1, CH_FLAG_THRESHOLD};
         cmask = '{32'hFF, 32'hFFFF, 32'hFFFF, 32'hFFFF};
-        for (int i = 0; i < 4; i++) begin
-          logic [31:0] value;
-          value = rng32();
-          u_axi.write_ok(channel_reg(ch, regs[i]), value);
-          u_axi.read_expect(channel_reg(ch, regs[i]), value & cmask[i], 32'hFFFF_FFFF,
-                            $sformatf("channel %0d register %0d", ch, regs[i]));
+        for (int ch = 0; ch < 4; ch++) begin
+          for (int i = 0; i < 4; i++) begin
+            written[ch][i] = rng32() & cmask[i];
+            u_axi.write_ok(channel_reg(ch, regs[i]), written[ch][i] | ~cmask[i]);
+            u_axi.read_expect(channel_reg(ch, regs[i]), written[ch][i], 32'hFFFF_FFFF,
+                              $sformatf("channel %0d register %0d", ch, regs[i]));
+          end
+        end
+        for (int ch = 0; ch < 4; ch++) begin
+          for (int i = 0; i < 4; i++) begin
+            u_axi.read_expect(channel_reg(ch, regs[i]), written[ch][i], 32'hFFFF_FFFF,
+                              $sformatf("channel %0d register %0d read again", ch, regs[i]));
+          end
         end
       end
     end
@@ -1876,8 +1951,8 @@ module eldana_lrx_tb;
     hop_period = 64;
     hop_dwell = 16;
     settle = 4;
-    step_base = 16'h1400;
-    step_delta = 16'h0800;
+    step_base = 16'h1800;
+    step_delta = 16'h1000;
     a8_expected = 2;
     configure(1'b1);
     u_points.ready_mode = 2;
@@ -1966,6 +2041,123 @@ module eldana_lrx_tb;
              flag_total());
   endtask
 
+  // Counters of every channel once the run is stopped and the last deadline
+  // has passed: each hop written once, no record late
+  task automatic check_settled_counters(string label, int records_min, int records_max, int missing_min,
+                                        int late_min = 0, int late_max = 0);
+    for (int ch = 0; ch < 4; ch++) begin
+      logic [31:0] records;
+      logic [31:0] missing;
+      logic [31:0] late;
+      u_axi.read_ok(channel_reg(ch, CH_RECORD_COUNT), records);
+      u_axi.read_ok(channel_reg(ch, CH_MISSING_COUNT), missing);
+      u_axi.read_ok(channel_reg(ch, CH_LATE_COUNT), late);
+      if (int'(records[15:0]) + int'(missing[15:0]) != hops_issued || int'(late[15:0]) < late_min ||
+          int'(late[15:0]) > late_max) begin
+        tb_error($sformatf("%s: channel %0d RECORD_COUNT %0d + MISSING_COUNT %0d against %0d hops, LATE_COUNT %0d, expected %0d to %0d",
+                           label, ch, records[15:0], missing[15:0], hops_issued, late[15:0], late_min, late_max));
+      end
+      if (int'(records[15:0]) < records_min || int'(records[15:0]) > records_max ||
+          int'(missing[15:0]) < missing_min) begin
+        tb_error($sformatf("%s: channel %0d RECORD_COUNT %0d MISSING_COUNT %0d, expected %0d to %0d records and at least %0d placeholders",
+                           label, ch, records[15:0], missing[15:0], records_min, records_max, missing_min));
+      end
+    end
+  endtask
+
+  // Hops that restart a busy front end
+  task automatic run_restart();
+    int hops;
+    hop_period = 64;
+    hop_dwell = 100;
+    settle = 200;
+    // Odd multiples of 256 reach every entry of the NCO table
+    step_base = 16'h0100;
+    step_delta = 16'h0200;
+    configure(1'b1);
+
+    // Each command restarts the one before, so five live hops are
+    // outstanding at once until their deadlines, and only the last hop
+    // completes. Every channel then finishes its half in the same cycle,
+    // so all four results of a pixel meet at the assembler.
+    for (int ch = 0; ch < 4; ch++) begin
+      void'(add_window(ch, 0.0, 0.0));
+    end
+    start_run();
+    wait_hops(8 * 32 + 1);
+    u_axi.write_ok(REG_CONTROL, 0);
+    wait_cycles(8 * hop_period + settle + hop_dwell + DEADLINE_MARGIN + 20);
+    check_settled_counters("restart", 1, 1, hops_issued - 1);
+    wait_points(4 * 32, 32 * PIXEL_CYCLES + 4000);
+    if (blanked_points != 4 * 32) begin
+      tb_error($sformatf("restart: %0d of %0d points blanked", blanked_points, 4 * 32));
+    end
+
+    // The busy time swept across the hop period: a record that just
+    // escapes the next command is written, never late
+    u_axi.write_ok(REG_CONTROL, 0);
+    core_reset_pulse(CORE_RESET_NS);
+    hop_dwell = 16;
+    settle = 64;
+    configure(1'b0);
+    start_run();
+    for (int value = 64; value >= 4; value--) begin
+      hops = hops_issued;
+      wait_hops(hops + 3);
+      u_axi.write_ok(broadcast_reg(CH_SETTLE), value);
+    end
+    u_axi.write_ok(REG_CONTROL, 0);
+    wait_cycles(8 * hop_period + 64 + hop_dwell + DEADLINE_MARGIN + 20);
+    check_settled_counters("settle sweep", 40, hops_issued, 20);
+    $display("restart: %0d hops in the settle sweep", hops_issued);
+
+    // A long settle, restarted, then a short one that completes. The second
+    // hop's record is written when it reaches the writer at or after the
+    // first hop's deadline, and is dropped as late before it, because the
+    // restarted hop is still the oldest outstanding. At the largest gaps
+    // it always comes before.
+    core_reset_pulse(CORE_RESET_NS);
+    settle = 8;
+    configure(1'b0);
+    start_run();
+    for (int gap = 28; gap <= 64; gap++) begin
+      repeat (2) begin
+        wait_hops(hops_issued + 1);
+        u_axi.write_ok(broadcast_reg(CH_SETTLE), settle + gap);
+        wait_hops(hops_issued + 1);
+        u_axi.write_ok(broadcast_reg(CH_SETTLE), settle);
+      end
+    end
+    u_axi.write_ok(REG_CONTROL, 0);
+    wait_cycles(8 * hop_period + settle + 64 + hop_dwell + DEADLINE_MARGIN + 20);
+    check_settled_counters("settle alternating", 4, hops_issued, hops_issued / 2 - 2, 2, hops_issued / 2 + 2);
+
+    // One pixel at the longest dwell in use, whose amplitude passes 8192
+    // before correction, one at dwell zero, whose records have amplitude
+    // zero and are flagged on phase alone, then ordinary pixels to fill the
+    // half. Each setting is changed with the run stopped.
+    core_reset_pulse(CORE_RESET_NS);
+    step_base = 16'h0C00;
+    step_delta = 16'h0800;
+    settle = 8;
+    hop_dwell = 992;
+    hop_period = 1100;
+    configure(1'b0);
+    for (int pixel = 0; pixel < 3; pixel++) begin
+      start_run();
+      wait_hops(8 * pixel + 1);
+      u_axi.write_ok(REG_CONTROL, 0);
+      wait_hops(8 * pixel + 8);
+      hop_dwell = pixel == 0 ? 0 : 32;
+      hop_period = 64;
+      u_axi.write_ok(REG_HOP_DWELL, hop_dwell);
+      u_axi.write_ok(REG_HOP_PERIOD, hop_period);
+      wait_cycles(2 * 1100);
+    end
+    start_run();
+    wait_points(4 * 32, 32 * 8 * hop_period + 32 * PIXEL_CYCLES + 4000);
+  endtask
+
   function automatic int flag_total();
     int total;
     total = 0;
@@ -2004,7 +2196,7 @@ module eldana_lrx_tb;
     source_setup(3, core_period * 0.991, 0.4 + rng_range(0, 700) / 100.0);
 
     // The runs on resets and blanking load one table for all channels
-    cal_shared = test_name == "blanking" || test_name.substr(0, 5) == "reset_";
+    cal_shared = test_name == "blanking" || test_name == "restart" || test_name.substr(0, 5) == "reset_";
     make_calibration();
     $display("run %s, seed %0d, clk_core %0.3f ns, L = %0d", test_name, seed, core_period, SEARCH_LANES);
 
@@ -2035,6 +2227,7 @@ module eldana_lrx_tb;
       "axi":           run_axi();
       "backpressure":  run_backpressure();
       "interference":  run_interference();
+      "restart":       run_restart();
       default:         tb_error($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2056,8 +2249,8 @@ module eldana_lrx_tb;
     end
     $display("run %s: %0d points checked, %0d frame bus cycles checked, %0d AXI transfers, %0d core cycles",
              test_name, points_checked, u_frame.checked, u_axi.transfers, core_cycle);
-    $display("run %s: %0d ranges checked, %0d left unchecked for lack of a margin", test_name, range_checked,
-             range_unchecked);
+    $display("run %s: %0d points exact in every field, %0d ranges checked, %0d left unchecked for lack of a margin",
+             test_name, exact_checked, range_checked, range_unchecked);
     $display("run %s: hops at the stream %0d valid, %0d either, %0d placeholders by rule", test_name,
              class_count[0], class_count[1], class_count[2]);
     $display("run %s: %0d point stream errors, %0d table errors, %0d other errors", test_name,

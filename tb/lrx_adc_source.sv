@@ -29,20 +29,8 @@ module lrx_adc_source (
   event        marker_edge;
   realtime     last_marker_ns = 0.0;
 
-  localparam real TWO_PI = 6.283185307179586;
-
   function automatic logic [11:0] sample(int unsigned number);
-    real angle;
-    int  value;
-    angle = TWO_PI * real'((number * tone_step + tone_phase) % 65536) / 65536.0;
-    value = $rtoi(amplitude * $cos(angle) + (amplitude * $cos(angle) >= 0.0 ? 0.5 : -0.5));
-    if (value > 2047) begin
-      value = 2047;
-    end
-    if (value < -2048) begin
-      value = -2048;
-    end
-    return value[11:0];
+    return tone_sample(number, tone_step, tone_phase, amplitude);
   endfunction
 
   task automatic set_tone(int unsigned step, int unsigned phase);

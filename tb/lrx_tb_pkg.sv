@@ -128,6 +128,161 @@ package lrx_tb_pkg;
     return signed_residual < 0 ? -signed_residual : signed_residual;
   endfunction
 
+  // ==========================================================================
+  // Front end as the block specification defines it
+  // ==========================================================================
+
+  // ADC sample of a tone, shared with the ADC source
+  function automatic logic [11:0] tone_sample(int unsigned number, int unsigned step, int unsigned phase,
+                                              real amplitude);
+    real angle;
+    real level;
+    int  value;
+    angle = 6.283185307179586 * real'((number * step + phase) % 65536) / 65536.0;
+    level = amplitude * $cos(angle);
+    value = $rtoi(level + (level >= 0.0 ? 0.5 : -0.5));
+    if (value > 2047) begin
+      value = 2047;
+    end
+    if (value < -2048) begin
+      value = -2048;
+    end
+    return value[11:0];
+  endfunction
+
+  // NCO tables and CORDIC angles
+  int  cos_table [256];
+  int  sin_table [256];
+  int  cordic_angle [14];
+  bit  tables_built = 1'b0;
+
+  function automatic int round_real(real value);
+    return $rtoi(value + (value >= 0.0 ? 0.5 : -0.5));
+  endfunction
+
+  function automatic void build_tables();
+    for (int k = 0; k < 256; k++) begin
+      cos_table[k] = round_real(2047.0 * $cos(6.283185307179586 * k / 256.0));
+      sin_table[k] = round_real(2047.0 * $sin(6.283185307179586 * k / 256.0));
+    end
+    for (int i = 0; i < 14; i++) begin
+      cordic_angle[i] = round_real($atan(2.0 ** (-i)) / 6.283185307179586 * 65536.0);
+    end
+    tables_built = 1'b1;
+  endfunction
+
+  // The dwell covers whole periods of the NCO, so the record does not depend
+  // on the sample number at which the integration starts.
+  function automatic bit record_exact(int unsigned step, int dwell);
+    int unsigned divisor;
+    divisor = 1;
+    while (divisor < 65536 && (step % (2 * divisor)) == 0) begin
+      divisor *= 2;
+    end
+    return ((2 * dwell) % (65536 / divisor)) == 0;
+  endfunction
+
+  // Phase and amplitude of one hop's record before correction
+  function automatic void front_end_record(int unsigned step, int unsigned phase, int dwell, real amplitude,
+                                           output int unsigned record_phase, output int record_amp);
+    longint in_phase;
+    longint quadrature;
+    longint x;
+    longint y;
+    longint x_next;
+    longint z;
+    if (!tables_built) begin
+      build_tables();
+    end
+    in_phase = 0;
+    quadrature = 0;
+    for (int s = 0; s < 2 * dwell; s++) begin
+      logic [11:0] raw;
+      int sample;
+      int k;
+      raw = tone_sample(s, step, phase, amplitude);
+      sample = int'($signed(raw));
+      k = int'(((s * step) % 65536) >> 8);
+      in_phase += longint'(sample) * cos_table[k];
+      quadrature -= longint'(sample) * sin_table[k];
+    end
+    x = in_phase >>> 14;
+    y = quadrature >>> 14;
+    z = 0;
+    if (x < 0) begin
+      x = -x;
+      y = -y;
+      z = 32768;
+    end
+    for (int i = 0; i < 14; i++) begin
+      if (y >= 0) begin
+        x_next = x + (y >>> i);
+        y = y - (x >>> i);
+        z += cordic_angle[i];
+      end else begin
+        x_next = x - (y >>> i);
+        y = y + (x >>> i);
+        z -= cordic_angle[i];
+      end
+      x = x_next;
+    end
+    record_phase = int'(z & 64'hFFFF);
+    record_amp = (x >>> 5) > 65535 ? 65535 : int'(x >>> 5);
+  endfunction
+
+  // Record after the calibration correction
+  function automatic void correct_record(int unsigned record_phase, int record_amp, int unsigned offset,
+                                         int unsigned gain, output int unsigned phase, output int a8);
+    longint amp;
+    phase = (record_phase + 65536 - offset % 65536) % 65536;
+    amp = (longint'(record_amp) * gain) >> 14;
+    a8 = int'((amp > 65535 ? 65535 : amp) >> 8);
+  endfunction
+
+  // Search over exact records: range, cost, flags and amplitude sum
+  typedef struct {
+    int best;
+    int best_cost;
+    logic [7:0] flags;
+    int amplitude;
+  } exact_result_t;
+
+  function automatic exact_result_t search_exact(
+    input int unsigned k [8],
+    input int unsigned phase [8],
+    input int a8 [8],
+    input logic [7:0] present,
+    input int threshold
+  );
+    exact_result_t result;
+    result.best = 0;
+    result.best_cost = 32'h7FFF_FFFF;
+    result.amplitude = 0;
+    for (int c = 0; c < 1024; c++) begin
+      int cost;
+      cost = 0;
+      for (int h = 0; h < 8; h++) begin
+        if (present[h]) begin
+          cost += a8[h] * e8_of(phase[h] - (c * k[h]) % 65536 + 65536);
+        end
+      end
+      if (cost < result.best_cost) begin
+        result.best_cost = cost;
+        result.best = c;
+      end
+    end
+    result.flags = '0;
+    for (int h = 0; h < 8; h++) begin
+      if (present[h]) begin
+        result.amplitude += a8[h];
+        if (e_of(phase[h] - (result.best * k[h]) % 65536 + 65536) > threshold) begin
+          result.flags[h] = 1'b1;
+        end
+      end
+    end
+    return result;
+  endfunction
+
   // Range search as the block specification defines it
   typedef struct {
     int best;
