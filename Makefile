@@ -91,12 +91,12 @@ $(addprefix early-,$(SIGNOFF_LEVELS)): early-%:
 	@test -f $(BUILD)/$*/3_place.def || { echo "early: $(BUILD)/$*/3_place.def is missing"; exit 1; }
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/3_place.def --out $(SIGNOFF_WORK)/$*.early
 
-# Placed levels against the floorplan and scan targets. The misplaced case
+# Routed levels against the floorplan and scan targets. The misplaced case
 # must fail, which shows that the check can.
 .PHONY: check-floorplan
 check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py lrx_channel
-	$(PYTHON) scripts/check_floorplan.py eldana_lrx
+	$(PYTHON) scripts/check_floorplan.py lrx_channel --def $(BUILD)/lrx_channel/final.def
+	$(PYTHON) scripts/check_floorplan.py eldana_lrx --def $(BUILD)/eldana_lrx/final.def
 	@if $(PYTHON) scripts/check_floorplan.py lrx_channel \
 	     --def tests/cases/floorplan/lrx_channel_misplaced.def \
 	     --figures tests/cases/floorplan/lrx_channel_scan.figures --pending /dev/null; then \

@@ -209,6 +209,9 @@ def touches(box, core, side, die, tolerance=1.0):
 # Checks
 # ----------------------------------------------------------------------------
 
+FILLER_PREFIXES = ("sg13g2_fill_", "sg13g2_decap_")
+
+
 def check(level, layout, sizes, settings, limits, figures):
     results = []
 
@@ -219,12 +222,13 @@ def check(level, layout, sizes, settings, limits, figures):
     if missing:
         raise InputError(f"no LEF size for {', '.join(missing[:5])}")
 
-    # Utilization of the level's own rows; hardened blocks stand outside them
+    # Utilization of the level's own rows; hardened blocks stand outside them,
+    # and filler cells of a routed layout are not logic
     core = core_box(layout, sizes)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
     for component in layout["components"].values():
-        if component["master"] == "lrx_channel":
+        if component["master"] == "lrx_channel" or component["master"].startswith(FILLER_PREFIXES):
             continue
         width, height = sizes[component["master"]]
         used += width * height
