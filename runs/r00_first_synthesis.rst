@@ -1,6 +1,6 @@
-==================================================
+===================================================
 r00: first synthesis and the number of search lanes
-==================================================
+===================================================
 
 1 Run
 =====
