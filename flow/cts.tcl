@@ -18,32 +18,10 @@ estimate_parasitics -placement
 # clock tree, so that the tree builder and the recovery repair see them.
 repair_design -max_wire_length $reset_wire_length
 
-# A buffer at every switching port, so that no port meets logic directly.
-# Ports wired straight to a partition, the ADC under it, are left alone: the
-# only rows for their buffers lie in the strip, a millimetre away.
-set block_ports {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
-    continue
-  }
-  set blocks_only 1
-  foreach iterm [$net getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      set blocks_only 0
-    }
-  }
-  if {$blocks_only} {
-    lappend block_ports [$net getName]
-  }
-}
-if {[llength $block_ports] > 0} {
-  set_dont_touch [get_nets $block_ports]
-}
+# A buffer at every switching port, so that no port meets logic or a
+# partition directly. At the top, those of the ports under the partitions
+# are legalized into the rows of the gap below them.
 buffer_ports -inputs -outputs
-if {[llength $block_ports] > 0} {
-  unset_dont_touch [get_nets $block_ports]
-}
 detailed_placement
 
 # ----------------------------------------------------------------------------

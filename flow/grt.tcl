@@ -80,8 +80,8 @@ if {$edge_keepout > 0} {
 # The partition's abstract may understate the gates behind its inputs and
 # the wire behind its outputs. A diode is placed beside each partition input
 # that the top's own cells drive and beside each gate that a partition output
-# drives. Inputs straight from a port under the partitions, the ADC and its
-# clock, have only the short wire across the gap and no row nearby.
+# drives. A pin on the partition's south edge gets its diode in the rows of
+# the gap below.
 if {[llength $partition_masters] > 0} {
   set diode_master [[ord::get_db] findMaster $diode_cell]
   set diode_count 0
@@ -110,7 +110,11 @@ if {[llength $partition_masters] > 0} {
       }
       if {[$iterm isInputSignal] && $top_driven} {
         set box [$iterm getBBox]
-        add_diode $net [$box xMin] [$box yMax]
+        if {[$box yMin] <= [[$inst getBBox] yMin]} {
+          add_diode $net [$box xMin] [expr {[$box yMin] - [dbu 12.0]}]
+        } else {
+          add_diode $net [$box xMin] [$box yMax]
+        }
       } elseif {[$iterm isOutputSignal]} {
         foreach load [$net getITerms] {
           set load_inst [$load getInst]

@@ -15,7 +15,7 @@ set site_width 0.48
 set die_width [expr {$partition_count * $partition_width + ($partition_count - 1) * $partition_channel \
                      + 2 * $edge_margin}]
 set die_width [expr {ceil($die_width / $site_width) * $site_width}]
-set rows [expr {int(floor(($die_width / $die_aspect - 2 * $core_margin) / $row_height))}]
+set rows [expr {int(round(($die_width / $die_aspect - 2 * $core_margin) / $row_height))}]
 set die_height [expr {$rows * $row_height + 2 * $core_margin}]
 puts [format "floorplan: partitions %.2f x %.2f um, die %.2f x %.2f um, aspect %.4f, strip %.2f um" \
   $partition_width $partition_height $die_width $die_height [expr {$die_width / $die_height}] \
@@ -69,10 +69,33 @@ foreach inst [find_instances RM_IHPSG13_*] {
 }
 
 # Rows stop short of the SRAMs, and no cell sits in the partitions' row:
-# the channels and the gap below are left to the wires
-cut_rows -halo_width_x $macro_halo -halo_width_y $pin_side_halo
+# the channels are left to the wires. The rows of the gap below hold the
+# buffers of the ports under the partitions.
 set block [ord::get_db_block]
-odb::dbBlockage_create $block 0 0 [dbu $die_width] [dbu [expr {$strip_bottom + $pin_side_halo}]]
+set gap_top [dbu [expr {$partition_gap - $pin_side_halo}]]
+set gap_rows {}
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] <= $gap_top} {
+    lappend gap_rows [list [$row getName] [$row getSite] {*}[$row getOrigin] [$row getOrient] \
+      [$row getDirection] [$row getSiteCount] [$row getSpacing]]
+  }
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $pin_side_halo
+
+# The row cutter also drops the rows of the gap, which no macro covers, so
+# they are made again
+set row_names {}
+foreach row [$block getRows] {
+  lappend row_names [$row getName]
+}
+foreach row $gap_rows {
+  lassign $row name site x y orient direction count spacing
+  if {[lsearch -exact $row_names $name] < 0} {
+    odb::dbRow_create $block $name $site $x $y $orient $direction $count $spacing
+  }
+}
+odb::dbBlockage_create $block 0 [dbu [expr {$partition_gap - $pin_side_halo}]] \
+  [dbu $die_width] [dbu [expr {$strip_bottom + $pin_side_halo}]]
 
 # Pins: the frame bus across the strip from west to east, each ADC under its
 # partition, and all other ports at the centre of the north edge

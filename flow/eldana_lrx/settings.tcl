@@ -2,9 +2,11 @@
 # settings.tcl : layout settings of the top eldana_lrx
 # ============================================================================
 
-# Outline: partitions in a row on the south edge, the top's strip above
+# Outline: partitions in a row on the south edge, the top's strip above.
+# The gap under the partitions holds two rows for the buffers of the ADC
+# ports, and two more rows' height, cut by the halo, for their wires up.
 set partition_channel 20.0
-set partition_gap     10.0
+set partition_gap     18.90
 set edge_margin       10.0
 set die_aspect        3.0
 set core_margin       3.78
@@ -34,8 +36,7 @@ set layer_adjustments {Metal2 0.4 Metal3 0.25 Metal4 0.15 Metal5 0.1 TopMetal1 0
 # Clock trees. The clk_core trunk runs from the north centre to the four
 # partitions' clock pins, whose own trees the tree builder reads from their
 # timing views. Each clk_rx port sits under its partition's clock pin and
-# feeds nothing else, so it gets no tree here: a buffer could stand only in
-# the strip, over a millimetre away.
+# feeds nothing else, so its only tree is the partition's own.
 set cts_skip_clocks      {clk_rx0 clk_rx1 clk_rx2 clk_rx3}
 set cts_root_buffer      sg13g2_buf_16
 set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -45,11 +46,11 @@ set cts_max_skew         0.2
 set reset_wire_length    400.0
 
 # Repair. Hold into the SRAMs needs 0.1 ns beyond the library's figure.
-# Setup is repaired 0.5 ns beyond zero. The frame bus outputs and the
+# Setup is repaired 0.8 ns beyond zero. The frame bus outputs and the
 # sequencer lost 0.15 ns to the detailed route, and sign-off's slow
-# extraction read the 1.7 mm path from the bridge to channel 0's stage
-# 0.54 ns later than the flow's.
-set setup_margin         0.5
+# extraction, at 1.12 times the flow's capacitance, read the long strip
+# paths from the bridge up to 0.57 ns later than the flow's.
+set setup_margin         0.8
 set hold_margin          0.1
 
 # Slew and load are repaired 10% inside their limits, for the routed wires
