@@ -110,12 +110,6 @@ from   = ["rx*_rst_n"]
 modes  = ["func"]
 reason = "channel resets pass straight to the partitions, which synchronize them on clk_rx and clk_core"
 
-[[crossing]]
-scheme = "other"
-from   = ["u_channel*.scan_out"]
-to     = ["scan_out"]
-reason = "partition scan outputs pass straight to the top's pins and switch only in shift"
-
 # ============================================================================
 # Scan
 # ============================================================================
@@ -125,3 +119,9 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after the floorplan"
+
+# Unread inputs
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset within the word selects nothing (the interface document, section 3.1)"
