@@ -1,6 +1,6 @@
-=====================================
+===================================
 r01: first placement of both levels
-=====================================
+===================================
 
 1 Run
 =====

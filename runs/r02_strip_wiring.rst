@@ -1,6 +1,6 @@
-==============================================
+===========================================
 r02: Metal5 over the SRAMs freed for wiring
-==============================================
+===========================================
 
 1 Change
 ========

@@ -1,6 +1,6 @@
-================================================
+===============================================
 r03 to r05: partition shape and the top's strip
-================================================
+===============================================
 
 1 Change
 ========

@@ -1,6 +1,6 @@
-=========================================
+====================================
 r06: regions for the register stages
-=========================================
+====================================
 
 1 Change
 ========

@@ -1,6 +1,6 @@
-=====================================
+=================================
 r07: placement of the current RTL
-=====================================
+=================================
 
 1 Run
 =====

@@ -1,6 +1,6 @@
-=========================================
+==========================================
 r08: clock tree and route of the partition
-=========================================
+==========================================
 
 1 Run
 =====

@@ -1,6 +1,6 @@
-=====================================
+====================================
 r09: clock tree and route of the top
-=====================================
+====================================
 
 1 Run
 =====

@@ -1,6 +1,6 @@
-============================================
+=========================================
 r10: scan shift hold and the clk_cfg tree
-============================================
+=========================================
 
 1 Run
 =====

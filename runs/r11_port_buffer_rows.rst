@@ -1,6 +1,6 @@
-=======================================
+==========================================
 r11: port buffer rows under the partitions
-=======================================
+==========================================
 
 1 Run
 =====

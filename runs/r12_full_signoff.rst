@@ -1,6 +1,6 @@
-==================================
+=================================
 r12: full sign-off of both levels
-==================================
+=================================
 
 1 Run
 =====
