@@ -23,13 +23,13 @@ The findings of the first review are listed in the following table.
 =====  ========  ==========================================  ==========================================  ==================================
 ID     Severity  Failing case                                Fix                                         Covered by
 =====  ========  ==========================================  ==========================================  ==================================
-DR-1   high      Channel 2 is held in reset across ten       The record writer, its buffer state and     blanking; axi (calibration write
-                 hops. The writer, also in reset, writes no  the calibration port are on the core reset  during a blank)
+DR-1   high      Channel 2 is held in reset across ten       The record writer, its buffer state and     blanking; restart; axi (calibration
+                 hops. The writer, also in reset, writes no  the calibration port are on the core reset  write during a blank)
                  placeholders, records from 64 pixels        only. Placeholders are written for hops
                  earlier are searched, and the buffer is     that are not live and for live hops past
                  never handed over.                          their deadline. Late records are dropped
                                                              by tag.
-DR-2   high      A core reset alone clears the FIFO read     The front end is reset by either the        reset_core
+DR-2   high      A core reset alone clears the FIFO read     The front end is reset by either the        reset_core; reset_sweep
                  pointer while the front end writes on,      channel or the core reset, joined ahead of
                  which leaves five stale entries.            its clk_rx synchronizer. Each minimum
                                                              reset length covers three cycles of every
@@ -78,8 +78,8 @@ SR-1   high      A channel restart gives the sample count a  Each ADC has a mark
                  new origin, so range shifts by a whole      laser phase. The count is loaded at the
                  number of samples and nothing is flagged.   first marker after each front-end reset,
                                                              and hops go live only after it.
-SR-2   high      An asynchronous channel reset clears the    The channel reset is used on clk_core only  reset_channel (assertion swept
-                 FIFO read side while the writer samples     after its synchronizer. The read side is    across a FIFO write)
+SR-2   high      An asynchronous channel reset clears the    The channel reset is used on clk_core only  reset_sweep (assertion swept
+                 FIFO read side while the writer samples     after its synchronizer. The read side is    across a FIFO write); reset_channel
                  it, so a mixed record can be stored.        cleared synchronously with reads blocked
                                                              first, and the synchronized write pointer
                                                              is delayed two more cycles. The storage is
