@@ -112,13 +112,41 @@ check-floorplan:
 .PHONY: views
 views: views-lrx_channel
 
+# Hand-off: each level's GDS, netlist and parasitics, the partition's
+# abstract and timing views, and the constraints of both modes
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: flow views
+	@mkdir -p $(HANDOFF)
+	@for level in $(SIGNOFF_LEVELS); do \
+	  for file in final.gds final.v final.spef final.def; do \
+	    test -f $(BUILD)/$$level/$$file || { echo "handoff: $(BUILD)/$$level/$$file is missing"; exit 1; }; \
+	    cp $(BUILD)/$$level/$$file $(HANDOFF)/$$level.$${file#final.}; \
+	  done; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/; \
+	done
+	cp $(BUILD)/lrx_channel/views/lrx_channel.lef $(BUILD)/lrx_channel/views/lrx_channel_*.lib $(HANDOFF)/
+	@ls $(HANDOFF)
+
+# Sign-off of both levels, then the project's own checks: flat timing, the
+# targets that the command does not measure and a shift through every chain
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff: flow
 	@failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory signoff-$$level || failed="$$failed $$level"; \
 	done; \
+	for step in flat-timing check-targets scan-shift; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml
+
+# Shift through every chain of the final netlists, and a cut chain that must
+# fail
+.PHONY: scan-shift
+scan-shift:
+	SCAN_BUILD=$(BUILD) $(PYTHON) -m pytest -q tests/scan
