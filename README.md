@@ -30,6 +30,11 @@ under keys without a colon: the partition's utilization and two figures of
 flat timing. The README's figures come from the runs named in the table,
 made on the layout of commit afdfc9a.
 
+The RTL is frozen at commit 36db518 (runs/r13_rtl_freeze.rst). The scan
+shift has been simulated through every chain of the netlists written at
+stitching, at each level and through the top, and not yet on the final
+netlists.
+
 ## Targets and results
 
 The targets of the requirements are compared with the measured results in
