@@ -15,7 +15,8 @@ FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 
 UTILIZATION_PCT = 62.0
 PARTITION_CHANNEL_UM = 30.0
-ADC_GAP_UM = 10.0
+# The gap under the partitions holds two rows of ADC port buffers
+ADC_GAP_UM = 19.0
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 # Pin sides, first match wins
