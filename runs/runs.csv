@@ -23,4 +23,4 @@ r10,lrx_channel,6_final,1.028,0.000,0.139,11,0,1116.00 x 1118.88,65.2,shift-mode
 r10,eldana_lrx,6_final,-0.199,-0.966,0.131,278,0,4544.16 x 1512.00,46.0,shift-mode hold stage; gated clk_cfg tree built first; setup margin 0.5; only scan ports miss
 r11,lrx_channel,6_final,1.105,0.000,0.143,10,0,1116.00 x 1118.88,65.3,rebuilt on the per-chain scan constraints; sign-off setup +1.364 and hold +0.137; current
 r11,eldana_lrx,6_final,0.547,0.000,0.132,593,0,4544.16 x 1515.78,46.5,two rows under the partitions hold the ADC port buffers; every switching port buffered; one bridge loop misses at sign-off
-r12,eldana_lrx,6_final,0.594,0.000,0.138,661,0,4544.16 x 1515.78,46.6,setup margin 0.8 for sign-off's slow extraction; current
+r12,eldana_lrx,6_final,0.594,0.000,0.138,661,0,4544.16 x 1515.78,46.6,setup margin 0.8 for sign-off's slow extraction; sign-off setup +0.247 and hold +0.091; current
