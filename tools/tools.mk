@@ -31,3 +31,8 @@ EQUIV             ?= eqcheck
 
 # Cells of each unit, from the synthesis report of kept modules
 UNIT_COUNTS       ?= python3 $(ROOT)/tools/unit_counts.py
+
+# Commands that CI checks for before it starts
+.PHONY: print-tools
+print-tools:
+	@echo $(SYNTH) $(PNR) $(SIM) $(EQUIV)
