@@ -3,12 +3,36 @@
 # ============================================================================
 
 # ============================================================================
+# Speed grade
+# ============================================================================
+
+# The grade is the clk_core frequency in MHz: 150 for release 1.2, the
+# default, and 125 for release 1.1. The flow takes it from the environment
+# and sign-off from its mode's variables. Periods, the crossing bounds and
+# the budgets between the levels follow it; the port budgets of the
+# specification stay in ns at both grades. Setup uncertainty stays at the
+# 125 MHz figures, 3% of that period, which are the locked floor and 3.6% of
+# the 150 MHz period.
+if {[info exists LRX_GRADE]} {
+  set grade $LRX_GRADE
+} elseif {[info exists ::env(LRX_GRADE)]} {
+  set grade $::env(LRX_GRADE)
+} else {
+  set grade 150
+}
+switch -- $grade {
+  125     { set period 8.000; set half_period 4.000 }
+  150     { set period 6.667; set half_period 3.333 }
+  default { error "speed grade $grade MHz is not defined: 125 or 150" }
+}
+
+# ============================================================================
 # Clocks
 # ============================================================================
 
-create_clock -name clk_core -period 8.0 [get_ports clk_core]
+create_clock -name clk_core -period $period [get_ports clk_core]
 foreach channel {0 1 2 3} {
-  create_clock -name clk_rx$channel -period 8.0 [get_ports clk_rx$channel]
+  create_clock -name clk_rx$channel -period $period [get_ports clk_rx$channel]
 }
 
 # Configuration gate output, flat in the layout and still in its modules
@@ -124,12 +148,12 @@ set_output_delay {*}$cfg_clock -min 0.0 [get_ports {axi_awready axi_wready axi_b
 
 # The core reset is asynchronous at the pin and enters a two-flop
 # synchronizer, so only its wire is bounded.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $period -ignore_clock_latency -from [get_ports rst_core_n]
 # Asynchronous assertion has no hold requirement
 set_false_path -hold -from [get_ports rst_core_n]
 
 # Each partition synchronizes its channel reset on its own clocks. The top's
 # wiring to the partition gets half a core cycle, the partition the other half.
-set_max_delay 4.0 -ignore_clock_latency -to [get_pins {u_channel*/rx_rst_n}]
+set_max_delay $half_period -ignore_clock_latency -to [get_pins {u_channel*/rx_rst_n}]
 # The channel resets are asynchronous all the way, so no hold requirement
 set_false_path -hold -to [get_pins {u_channel*/rx_rst_n}]

@@ -6,6 +6,11 @@ ROOT   ?= $(CURDIR)
 BUILD  ?= $(ROOT)/build
 FLOW   := $(ROOT)/flow
 
+# Speed grade, the clk_core frequency in MHz, which the constraints read from
+# the environment: 150 (release 1.2) or 125 (release 1.1)
+LRX_GRADE ?= 150
+export LRX_GRADE
+
 include $(ROOT)/tools/tools.mk
 
 # ----------------------------------------------------------------------------
@@ -83,7 +88,7 @@ level_lefs = $(foreach m,$($1_MACROS),$(call sram_lef,$m)) $($1_BLOCK_LEFS)
 # nothing. $(call stage,LEVEL,NAME,INPUT FILES,SETTINGS,COMMAND)
 define stage
 	@mkdir -p $(BUILD)/$1/stamps $(BUILD)/$1/logs
-	@sum=$$( { cat $3; echo '$4'; } | sha256sum | cut -c1-40 ); \
+	@sum=$$( { cat $3; echo '$4'; echo 'grade $(LRX_GRADE)'; } | sha256sum | cut -c1-40 ); \
 	stamp=$(BUILD)/$1/stamps/$2; \
 	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$sum" ]; then \
 	  echo "$1 $2: inputs unchanged"; \

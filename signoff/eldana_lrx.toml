@@ -7,6 +7,8 @@ design  = "designs/eldana_lrx.json"
 
 # The routed layout; an earlier one can stand in, by -D layout=PATH
 [vars]
+# Speed grade, the clk_core frequency in MHz: -D grade=125 for release 1.1's
+grade = "150"
 layout = "build/eldana_lrx/final.def"
 
 [files]
@@ -21,6 +23,8 @@ gds   = "build/eldana_lrx/final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/eldana_lrx.func.sdc"]
+# The speed grade in MHz, 150 or 125, which the constraints read
+vars = { LRX_GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
