@@ -28,7 +28,7 @@ SIGNOFF_LEVELS := lrx_channel eldana_lrx
 CI_STEPS := model-test script-test bench mutants bridge-monitor coverage four-state flow four-state-final early check-floorplan equiv
 
 .PHONY: test
-test:
+test: prereqs
 	@failed=""; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
@@ -36,6 +36,23 @@ test:
 	done; \
 	if [ -n "$$failed" ]; then echo "=== failed:$$failed"; exit 1; fi; \
 	echo "=== all steps passed"
+
+# ----------------------------------------------------------------------------
+# Prerequisites
+# ----------------------------------------------------------------------------
+
+# Everything that make test and make signoff call, checked before their first
+# step, so that a missing tool or module is named at once rather than at the
+# step that needs it
+PREREQ_COMMANDS := $(SIGNOFF) $(PYTHON) openroad verilator yosys klayout $(SYNTH) $(PNR) $(SIM) $(EQUIV)
+PREREQ_MODULES  := pytest numpy
+PREREQ_FOLDERS  := KIT=$(PDK_ROOT)/ihp-sg13g2 FLOW_PLATFORM=$(PLATFORM)
+
+.PHONY: prereqs
+prereqs:
+	@$(PYTHON) scripts/check_prereqs.py --target "make $(or $(MAKECMDGOALS),test)" \
+	  $(addprefix --command ,$(PREREQ_COMMANDS)) $(addprefix --module ,$(PREREQ_MODULES)) \
+	  $(addprefix --folder ,$(PREREQ_FOLDERS))
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -48,7 +65,7 @@ model-test:
 # The project's own checks, each against cases that must fail
 .PHONY: script-test
 script-test:
-	$(PYTHON) -m pytest -q tests/test_check_targets.py
+	$(PYTHON) -m pytest -q tests/test_check_targets.py tests/test_check_prereqs.py
 
 # ----------------------------------------------------------------------------
 # Testbench and mutants
@@ -118,7 +135,7 @@ views: views-lrx_channel
 # the four-state reset simulation of the final netlists, and the bridge
 # monitor that stands in for the proof of one mutant
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_LEVELS))
-signoff: flow
+signoff: prereqs flow
 	@failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory signoff-$$level || failed="$$failed $$level"; \
@@ -132,7 +149,7 @@ signoff: flow
 SIGNOFF_FLAGS ?=
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
-	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/$*.toml -D grade=$(LRX_GRADE) $(SIGNOFF_FLAGS)
 
 # Shift through every chain of the final netlists, and a cut chain that must
 # fail
