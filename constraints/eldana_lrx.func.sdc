@@ -143,6 +143,25 @@ set_output_delay {*}$cfg_clock -max 6.4 [get_ports {axi_awready axi_wready axi_b
 set_output_delay {*}$cfg_clock -min 0.0 [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
 
 # ============================================================================
+# Point buffer reads
+# ============================================================================
+
+# The 512x64 point buffers give their data up to 6.74 ns after the clock at
+# the slow corner with the late derate, more than a 150 MHz cycle. The
+# assembler captures it at the second edge after the read, and no access to
+# the buffer comes at the edge between, so that the output holds; the
+# monitor bound into the assembler checks this in every bench run.
+set point_buffers [get_cells -quiet {u_assembler.u_buffer0.u_macro u_assembler.u_buffer1.u_macro}]
+if {[llength $point_buffers] == 0} {
+  set point_buffers [get_cells {u_assembler/u_buffer0/u_macro u_assembler/u_buffer1/u_macro}]
+}
+# Two cycles from each point buffer's read to its capture flops, as above
+set_multicycle_path 2 -setup -from $point_buffers
+# Hold stays at the read's own edge: the capture flops hold their data until
+# the second edge
+set_multicycle_path 1 -hold -from $point_buffers
+
+# ============================================================================
 # Resets
 # ============================================================================
 

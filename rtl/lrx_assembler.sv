@@ -21,6 +21,17 @@ module lrx_assembler (
   output logic [15:0] point_count
 );
 
+  // Read pipeline: port registers, the macro's read, a cycle for its access
+  // time, and the capture
+  logic read_issued;
+  logic read_flight;
+  logic read_settle;
+  logic flight_buffer;
+  logic issued_buffer;
+  logic settle_buffer;
+  logic capture_valid;
+  logic capture_buffer;
+
   // Write arbitration, round robin over the channels
   logic [1:0]  last_written;
   logic [1:0]  write_channel;
@@ -30,17 +41,25 @@ module lrx_assembler (
   logic [63:0] write_point;
   logic        write_buffer;
   logic [8:0]  write_addr;
+  logic        write_want;
+  logic        write_block;
 
   always_comb begin
     write_channel = last_written;
-    write_go      = 1'b0;
+    write_want    = 1'b0;
     for (int k = 4; k >= 1; k--) begin
       if (res_valid[2'(last_written + 2'(k))]) begin
         write_channel = 2'(last_written + 2'(k));
-        write_go      = 1'b1;
+        write_want    = 1'b1;
       end
     end
   end
+
+  // A buffer takes no access at the edge after its read, so that its output
+  // holds until the capture two cycles after the read; the result waits a
+  // cycle in its channel's skid
+  assign write_block = read_issued && issued_buffer == write_buffer;
+  assign write_go    = write_want && !write_block;
 
   always_comb begin
     res_ready = '0;
@@ -138,9 +157,14 @@ module lrx_assembler (
       end
     end
 
-    // Capture at the macro, every cycle
+    // Capture at the macro, two cycles after the read: the macro's output
+    // changes only on a read of its own buffer (its read enable is low on
+    // writes), and none follows until the capture, which the constraints
+    // take as a two-cycle path
     always_ff @(posedge clk) begin
-      capture[b] <= port_rdata[b];
+      if (read_settle && settle_buffer == 1'(b)) begin
+        capture[b] <= port_rdata[b];
+      end
     end
   end
 
@@ -177,13 +201,6 @@ module lrx_assembler (
     .rdata  (port_rdata[1])
   );
 
-  // Read pipeline
-  logic read_issued;
-  logic read_flight;
-  logic flight_buffer;
-  logic issued_buffer;
-  logic capture_valid;
-  logic capture_buffer;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -191,6 +208,8 @@ module lrx_assembler (
       issued_buffer  <= 1'b0;
       read_flight    <= 1'b0;
       flight_buffer  <= 1'b0;
+      read_settle    <= 1'b0;
+      settle_buffer  <= 1'b0;
       capture_valid  <= 1'b0;
       capture_buffer <= 1'b0;
     end else begin
@@ -198,13 +217,16 @@ module lrx_assembler (
       issued_buffer  <= read_buffer;
       read_flight    <= read_issued;
       flight_buffer  <= issued_buffer;
-      capture_valid  <= read_flight;
-      capture_buffer <= flight_buffer;
+      read_settle    <= read_flight;
+      settle_buffer  <= flight_buffer;
+      capture_valid  <= read_settle;
+      capture_buffer <= settle_buffer;
     end
   end
 
-  // One read in flight keeps the skid from overflowing
-  assign pipe_busy = read_issued || read_flight || capture_valid;
+  // One read in flight keeps the skid from overflowing, and no read of a
+  // buffer comes between another read and its capture
+  assign pipe_busy = read_issued || read_flight || read_settle || capture_valid;
 
   lrx_skid #(
     .WIDTH (64)
