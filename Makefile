@@ -25,7 +25,7 @@ SIGNOFF_LEVELS := lrx_channel eldana_lrx
 # ----------------------------------------------------------------------------
 
 # Every step runs, and the target fails if any of them failed
-CI_STEPS := model-test script-test bench mutants bridge-monitor coverage four-state flow four-state-final early check-floorplan equiv
+CI_STEPS := model-test script-test bench mutants monitors coverage four-state flow four-state-final early check-floorplan equiv
 
 .PHONY: test
 test: prereqs
@@ -140,7 +140,7 @@ signoff: prereqs flow
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory signoff-$$level || failed="$$failed $$level"; \
 	done; \
-	for step in flat-timing check-targets scan-shift four-state-final bridge-monitor; do \
+	for step in flat-timing check-targets scan-shift four-state-final monitors; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi

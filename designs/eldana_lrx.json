@@ -41,28 +41,28 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 8.0,
-      "target_ns": 8.0
+      "period_ns": 6.667,
+      "target_ns": 6.667
     },
     {
       "port": "clk_rx0",
-      "period_ns": 8.0,
-      "target_ns": 8.0
+      "period_ns": 6.667,
+      "target_ns": 6.667
     },
     {
       "port": "clk_rx1",
-      "period_ns": 8.0,
-      "target_ns": 8.0
+      "period_ns": 6.667,
+      "target_ns": 6.667
     },
     {
       "port": "clk_rx2",
-      "period_ns": 8.0,
-      "target_ns": 8.0
+      "period_ns": 6.667,
+      "target_ns": 6.667
     },
     {
       "port": "clk_rx3",
-      "period_ns": 8.0,
-      "target_ns": 8.0
+      "period_ns": 6.667,
+      "target_ns": 6.667
     }
   ],
   "reset": {

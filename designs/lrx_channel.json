@@ -29,13 +29,13 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 8.0,
-      "target_ns": 8.0
+      "period_ns": 6.667,
+      "target_ns": 6.667
     },
     {
       "port": "clk_rx",
-      "period_ns": 8.0,
-      "target_ns": 8.0
+      "period_ns": 6.667,
+      "target_ns": 6.667
     }
   ],
   "reset": {

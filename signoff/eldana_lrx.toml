@@ -3,12 +3,18 @@
 # ============================================================================
 
 include = "signoff/eldana_lrx.limits.toml"
-design  = "designs/eldana_lrx.json"
+design  = "designs/eldana_lrx$variant.json"
+
+# Release 1.2's grade by default. The 125 MHz sign-off of the same layout is
+# a variant of its own, with its own design description, figures and record:
+# -D grade=125 -D variant=-125
+name    = "eldana_lrx$variant"
 
 # The routed layout; an earlier one can stand in, by -D layout=PATH
 [vars]
-# Speed grade, the clk_core frequency in MHz: -D grade=125 for release 1.1's
-grade = "150"
+# Speed grade, the clk_core frequency in MHz, and the variant's suffix
+grade   = "150"
+variant = ""
 layout = "build/eldana_lrx/final.def"
 
 [files]
@@ -48,6 +54,8 @@ name = "lrx_channel"
 lef  = "build/lrx_channel/views/lrx_channel.lef"
 gds  = "build/lrx_channel/final.gds"
 lib  = { slow = "build/lrx_channel/views/lrx_channel_slow.lib", typical = "build/lrx_channel/views/lrx_channel_typ.lib", fast = "build/lrx_channel/views/lrx_channel_fast.lib" }
+# The partition's sign-off at the same grade
+report = "build/signoff/lrx_channel$variant/report.json"
 
 # ============================================================================
 # Port budgets beyond the specification's table

@@ -3,12 +3,18 @@
 # ============================================================================
 
 include = "signoff/lrx_channel.limits.toml"
-design  = "designs/lrx_channel.json"
+design  = "designs/lrx_channel$variant.json"
+
+# Release 1.2's grade by default. The 125 MHz sign-off of the same layout is
+# a variant of its own, with its own design description, figures and record:
+# -D grade=125 -D variant=-125
+name    = "lrx_channel$variant"
 
 # The routed layout; an earlier one can stand in, by -D layout=PATH
 [vars]
-# Speed grade, the clk_core frequency in MHz: -D grade=125 for release 1.1's
-grade = "150"
+# Speed grade, the clk_core frequency in MHz, and the variant's suffix
+grade   = "150"
+variant = ""
 layout = "build/lrx_channel/final.def"
 
 [files]
