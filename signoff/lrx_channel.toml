@@ -63,58 +63,58 @@ against  = "pin"
 
 # Ports to the top's register stages. Both sides are registered, and the
 # top's stage sits above the partition's north edge, so each side takes half
-# of the core period.
+# of the core period, at either speed grade.
 [[timing.port]]
 name      = "hop_*"
 modes     = ["func"]
-input_ns  = [0.0, 4.0]
+input_pct  = [0.0, 50.0]
 
 [[timing.port]]
 name      = "cfg_*"
 modes     = ["func"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
 
 [[timing.port]]
 name      = "res_*"
 modes     = ["func"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
 
 [[timing.port]]
 name      = "flag_*"
 modes     = ["func"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
 
 # The core reset leaves the top's synchronizer on clk_core
 [[timing.port]]
 name      = "rst_core_n"
 modes     = ["func"]
-input_ns  = [0.0, 4.0]
+input_pct  = [0.0, 50.0]
 
 [[timing.port]]
 name      = "buf_free*"
 modes     = ["func"]
-output_ns = [0.0, 4.0]
+output_pct = [0.0, 50.0]
 
 [[timing.port]]
 name      = "blank_*"
 modes     = ["func"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
 
 # Scan ports, timed in functional mode too since the chains share the
 # functional flops
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [0.0, 4.0]
+input_pct  = [0.0, 50.0]
 
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [0.0, 4.0]
+output_pct = [0.0, 50.0]
 
 # Scan shift: the reset ports drive their trees through the test-mode
 # bypass, within half a core cycle like the core reset in func
