@@ -7,8 +7,10 @@
 // only if the macro takes no access at the edge between the read and the
 // capture. At every edge where a read is in flight, the monitor checks that
 // the read buffer's enable, as the macro samples it at that edge, is low.
-// The run fails on any such access, and when it saw no read at all, so that
-// a monitor that watches nothing cannot pass.
+// The run fails on any such access. Some runs (the reset sweeps) end before
+// the first point leaves, so the count of reads is printed for the caller,
+// which fails when the runs together saw none, so that a monitor that
+// watches nothing cannot pass.
 // +assembler_monitor_swap checks the edge of the read itself instead, where
 // the enable is always high: a bad input that must fail.
 
@@ -53,7 +55,7 @@ module lrx_assembler_read_monitor (
   end
 
   final begin
-    if (accesses == 0 && reads > 0) begin
+    if (accesses == 0) begin
       $display("assembler_monitor: PASS, %0d reads, no access between a read and its capture", reads);
     end else begin
       $display("assembler_monitor: FAIL, %0d reads, %0d accesses between a read and its capture",
