@@ -48,6 +48,10 @@ monitors:
 	    MONITOR_NAME=run$$index MONITOR_ARGS="$$plusargs" || failed=1; \
 	done < $(MONITOR_WORK)/runs.txt; \
 	test $$failed -eq 0 || { echo "monitors: a run failed"; exit 1; }
+	@reads=$$(sed -n 's/^assembler_monitor: PASS, \([0-9]*\) reads.*/\1/p' $(MONITOR_WORK)/run*.log | \
+	  awk '{ total += $$1 } END { print total + 0 }'); \
+	echo "monitors: $$reads point buffer reads checked in all runs"; \
+	test $$reads -gt 0 || { echo "monitors: the assembler monitor saw no read"; exit 1; }
 	@for swap in bridge_monitor_swap assembler_monitor_swap; do \
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) monitor-run \
 	       MONITOR_NAME=$$swap MONITOR_ARGS="+test=axi +seed=1 +$$swap" >/dev/null 2>&1; then \
@@ -59,4 +63,4 @@ monitors:
 
 .PHONY: monitor-run
 monitor-run:
-	$(call monitor_run,$(MONITOR_NAME),$(MONITOR_ARGS))
+	@$(call monitor_run,$(MONITOR_NAME),$(MONITOR_ARGS))
