@@ -41,7 +41,16 @@ proc load_design {from} {
     read_db $build_dir/$from.odb
   }
   read_sdc $::env(FLOW_SDC)
+  set_repair_slew
   set_estimate_rc
+}
+
+# A slew target of the level's own, tighter than the library's, that the
+# repair works to; sign-off holds the layout to the library's limits only
+proc set_repair_slew {} {
+  if {[info exists ::repair_max_slew]} {
+    set_max_transition $::repair_max_slew [current_design]
+  }
 }
 
 # Wire parasitics. Sign-off extracts once with the kit's rules and via
@@ -86,6 +95,7 @@ proc set_estimate_rc {} {
 proc read_constraints_after_tree {} {
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
+  set_repair_slew
   set_propagated_clock [all_clocks]
 }
 

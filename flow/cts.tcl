@@ -14,8 +14,33 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # Every reset leaves one synchronizer or retiming flop and reaches thousands
-# of clears. The nets are buffered to the fanout limit here, ahead of the
-# clock tree, so that the tree builder and the recovery repair see them.
+# of clears. Where the level's settings ask for it, each reset net of many
+# clears gets a balanced tree first: its loads grouped by place, eight to a
+# buffer, level by level up to the driver. Left to the repair below, such a
+# net became a chain of small buffers in series.
+source $flow_dir/trees.tcl
+
+if {[info exists reset_tree_min_loads] && $reset_tree_min_loads > 0} {
+  set index 0
+  foreach root [reset_roots $reset_tree_min_loads] {
+    lassign $root net_name buffers clears
+    # The driver's pin, since removing the buffers may rename its net
+    set driver [[[ord::get_db_block] findNet $net_name] getFirstOutput]
+    set driver_inst [[$driver getInst] getName]
+    set driver_pin [[$driver getMTerm] getName]
+    if {[llength $buffers] > 0} {
+      remove_buffers {*}$buffers
+    }
+    set net [[[[ord::get_db_block] findInst $driver_inst] findITerm $driver_pin] getNet]
+    lassign [build_buffer_tree [$net getName] 8 $reset_tree_cells reset_tree_$index] count depth
+    puts "cts: reset net $net_name, $clears clears: [llength $buffers] buffers removed, tree of $count buffers in $depth levels"
+    incr index
+  }
+}
+
+# The nets are buffered to the fanout limit and the wire limit here, ahead
+# of the clock tree, so that the tree builder and the recovery repair see
+# them
 repair_design -max_wire_length $reset_wire_length
 
 # ----------------------------------------------------------------------------

@@ -121,6 +121,47 @@ if {[info exists pinned_columns]} {
   }
 }
 
+# Planned repeaters on the long lines that the level's settings name: each
+# entry gives a pattern of registers, the spacing in um and the cell, and
+# every register's output gets repeaters on the way to its farthest load.
+# They go in before global placement, between the pinned registers, so that
+# the placer's own buffering does not take the line first, and they and
+# the nets they drive are kept from the repair's removal and resizing.
+set line_repeaters {}
+if {[info exists repeater_lines]} {
+  source $flow_dir/trees.tcl
+  set line_index 0
+  foreach line $repeater_lines {
+    lassign $line pattern spacing cell
+    set nets 0
+    set repeaters {}
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]]} {
+        continue
+      }
+      set output [$inst findITerm Q]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        error "place: [$inst getName] has no output net"
+      }
+      lappend repeaters {*}[place_repeaters [[$output getNet] getName] $spacing $cell line${line_index}_$nets]
+      incr nets
+    }
+    if {$nets == 0} {
+      error "place: no register matches $pattern"
+    }
+    lappend line_repeaters {*}$repeaters
+    if {[llength $repeaters] > 0} {
+      set_dont_touch $repeaters
+      # The nets that the repeaters drive; each register's own output net
+      # stays free, since scan stitching joins it later
+      set_dont_touch [get_nets -of_objects [get_pins -of_objects $repeaters -filter "direction == output"]]
+    }
+    puts [format "place: %d repeaters of %s every %.0f um on %d lines from %s" \
+      [llength $repeaters] $cell $spacing $nets $pattern]
+    incr line_index
+  }
+}
+
 # Placement
 if {$routability} {
   foreach {layer adjustment} $layer_adjustments {
@@ -132,9 +173,13 @@ if {$routability} {
 }
 estimate_parasitics -placement
 
-# The pinned registers may move again, as little as legalization needs
+# The pinned registers and repeaters may move again, as little as
+# legalization needs
 foreach inst $pinned {
   $inst setPlacementStatus PLACED
+}
+foreach inst $line_repeaters {
+  [sta::sta_to_db_inst $inst] setPlacementStatus PLACED
 }
 
 # A buffer at every switching port, so that no port meets logic or a

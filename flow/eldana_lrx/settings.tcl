@@ -37,9 +37,30 @@ set pinned_columns {
   {u_frame_pipe.east_stage* 3582.0}
 }
 
-# Cells that repair may not use
+# Repeaters planned on the frame bus's 2.7 mm middle line, from each first
+# stage register to its second stage register: sg13g2_buf_4 every 500 um
+# (the specification's budgets give the derivation)
+set repeater_lines {
+  {u_frame_pipe.west_stage* 500.0 sg13g2_buf_4}
+}
+# Repeaters stand fixed on the line during global placement where a row lies
+# within this distance (um); over the SRAMs, where none does, the placer
+# places them. Fixed in the rows under the SRAMs, they overflowed the
+# channel there (runs/r23).
+set repeater_site_reach 10.0
+
+# Cells that repair may not use. The strip's wires are long, and the
+# repair's smallest buffers strung them in series: sg13g2_buf_1 drove 100 fF
+# segments at 0.6 to 0.7 ns slew, 0.75 ns a stage (runs/r24, channel 3's
+# read data to its stage), and with those barred, sg13g2_inv_1 drove 210 fF
+# at 1.3 ns slew, 1.4 to 1.7 ns a stage (runs/r25, the hop broadcast to
+# stage 3). The repair buffers with sg13g2_buf_4 and sg13g2_inv_4 and larger.
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*
-                    sg13g2_ebufn_* sg13g2_einvn_*}
+                    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2}
+
+# Slew target of the repair, under the library's limits: a long wire's
+# driver is sized or repeated until its slew is at most this (ns)
+set repair_max_slew 0.5
 
 # Global route capacity. The strip's wires run east to west on Metal3 and
 # Metal5 alone, so those keep most of their tracks.
@@ -56,6 +77,10 @@ set cts_cluster_size     8
 set cts_cluster_diameter 60.0
 set cts_max_skew         0.2
 set reset_wire_length    400.0
+# Reset nets of at least this many clears get a balanced tree, eight loads
+# to a buffer, with these cells from the leaves up
+set reset_tree_min_loads 200
+set reset_tree_cells     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 
 # Repair. Hold into the SRAMs needs 0.1 ns beyond the library's figure.
 # Setup needs no margin beyond the clock uncertainty: the flow extracts as
