@@ -342,8 +342,9 @@ The minimum length of each reset is given in the following table.
 ==============  ================================================================
 Reset           Minimum length
 ==============  ================================================================
-rst_core_n      48 ns and 3 clk_cfg cycles (six clk_core cycles, the length of
-                three clk_cfg periods)
+rst_core_n      48 ns and 3 clk_cfg cycles: six clk_core cycles, three clk_cfg
+                periods, at 125 MHz; at 150 MHz 48 ns is 7.2 clk_core
+                cycles, more than the six that three clk_cfg periods take
 rxN_rst_n       3 cycles of clk_rxN and 3 of clk_core, counted after clk_rxN
                 runs
 ==============  ================================================================

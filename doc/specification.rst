@@ -121,17 +121,19 @@ A channel's pixel is blanked when its missing field is not zero.
 3.1 Clocks
 ----------
 
-The block has six clocks, listed in the following table.
+The block has six clocks, listed in the following table with their periods
+at the two speed grades: 150 MHz (release 1.2) and 125 MHz (release 1.1).
+The grade is one variable of the constraints and the flow (section 10.2).
 
-=============  ======================================================  ========
-Clock          Source                                                  Period
-=============  ======================================================  ========
-clk_core       port ``clk_core``, north edge                           8.0 ns
-clk_cfg        clk_core through a clock gate enabled on alternate      16.0 ns
-               cycles, in the top
-clk_rx0..3     port ``clk_rxN``, south edge, forwarded by ADC N,       8.0 ns
-               named ``clk_rx`` at the partition
-=============  ======================================================  ========
+=============  ================================================  =========  =========
+Clock          Source                                            150 MHz    125 MHz
+=============  ================================================  =========  =========
+clk_core       port ``clk_core``, north edge                     6.667 ns   8.0 ns
+clk_cfg        clk_core through a clock gate enabled on          13.333 ns  16.0 ns
+               alternate cycles, in the top
+clk_rx0..3     port ``clk_rxN``, south edge, forwarded by ADC    6.667 ns   8.0 ns
+               N, named ``clk_rx`` at the partition
+=============  ================================================  =========  =========
 
 ``clk_rx0..3`` are asynchronous to every other clock and to each other.
 ``clk_cfg`` is synchronous to ``clk_core``. The gate's enable is a flop that
@@ -363,6 +365,16 @@ first, as soon as all four are present, then moves to pixel e + 1. It starts at
 pixel 0 after reset, and its pixel number wraps modulo 256. A write takes an
 SRAM port ahead of a read.
 
+A read passes the port registers, the macro's read edge and a second cycle for
+the macro's access time, and its data is captured at the macro two cycles
+after the read edge (section 10.4). One read is in flight at a time, and the
+buffer being read takes no access, neither read nor write, at the edge
+between its read and the capture: a write for that buffer waits a cycle in
+its channel's skid buffer. A point thus reaches the point skid buffer five
+cycles after its read is issued, and the assembler issues a read at most
+every fifth cycle, 20 cycles for a pixel's four points against the 683 of a
+pixel.
+
 5.3 Channel stages and pass-through
 -----------------------------------
 
@@ -574,6 +586,22 @@ strip's height. Its first stage sits about 1 mm from the west edge and its
 second about 1 mm from the east edge. It runs as a straight corridor on
 Metal5, which passes over the SRAMs.
 
+The 2.7 mm line between the two stages has planned repeaters: one
+sg13g2_buf_4 every 500 um, five on each of the 144 bits, put in by the flow
+before global placement on the straight line from each first-stage register
+to its second-stage register. Where a row lies within 10 um of its place on
+the line a repeater is held there during global placement; over the SRAMs,
+which leave no rows near the upper bits' lines, the placer places it. The
+repair neither removes nor resizes them. With the flow's wire values, a
+500 um segment is 342 ohm and 48 fF on Metal5, or 772 ohm and 102 fF on
+Metal3 (the strip's other east-west layer), with the slow corner's 1.12 on
+capacitance. By the slow corner's table, sg13g2_buf_4 drives these loads with
+output slews of about 0.10 and 0.18 ns, under the plan's target of 0.25 ns,
+and delays of about 0.17 and 0.24 ns. The line's delay per mm is recorded in the run
+records (runs/r24), against the repair's own buffering of the same line.
+The ends of the bus, about 0.85 and 1 mm between the ports and the stages,
+are left to the repair.
+
 The ``clk_core`` tree is an H-tree from the centre to the four partitions'
 clock pins at the middle of their north edges, with the top's own leaves
 built below it. The top routes to TopMetal1. TopMetal2 straps, the SoC's
@@ -617,17 +645,27 @@ cells, within its range of 4 to 16.
 The clock targets are given in the following table. Setup is met at the slow
 corner (1.08 V, 125 C), and hold is also met at the fast corner.
 
-=============  =========  ===============  ============================
-Clock          Frequency  Insertion        Skew
-=============  =========  ===============  ============================
-clk_core       125 MHz    at most 5.1 ns   at most 0.8 ns across
-                                           partitions
-clk_cfg        62.5 MHz   at most 5.1 ns
-clk_rx0..3     125 MHz    at most 3.5 ns   at most 0.5 ns
-=============  =========  ===============  ============================
+=============  ================  ===============  ============================
+Clock          Frequency         Insertion        Skew
+=============  ================  ===============  ============================
+clk_core       150 (125) MHz     at most 5.1 ns   at most 0.8 ns across
+                                                  partitions
+clk_cfg        75 (62.5) MHz     at most 5.1 ns
+clk_rx0..3     150 (125) MHz     at most 3.5 ns   at most 0.5 ns
+=============  ================  ===============  ============================
 
-In ``shift`` every clock runs at 25 MHz. Setup uncertainty is 3% of the period
-and hold uncertainty 50 ps, with 5% OCV.
+The frequencies are those of the 150 MHz grade, with the 125 MHz grade's in
+brackets. In ``shift`` every clock runs at 25 MHz at both grades. Setup
+uncertainty is 0.24 ns (0.48 ns on ``clk_cfg``) at both grades: 3% of the
+125 MHz periods, and 3.6% of the 150 MHz periods, which is more than the 3%
+that the grade asks, since the locked limits keep 0.24 and 0.48 ns as the
+least. Hold uncertainty is 50 ps, with 5% OCV.
+
+The constraints and the flow take the grade from one variable, ``LRX_GRADE``
+(150 by default, or 125); sign-off takes it as ``-D grade=N``. The periods,
+the crossing bounds of section 10.5 and the budgets between the levels
+(half a period) follow it. The port budgets of section 10.3 stay in ns at
+both grades, so at 150 MHz they leave 1.333 ns less inside the block.
 
 10.3 Ports
 ----------
@@ -657,6 +695,13 @@ At the slow corner the 512x64 gives its data 6.4 to 6.6 ns after its clock,
 and the 256x64 and 256x32 give theirs 5.1 to 5.3 ns after it. Each SRAM's
 outputs are captured in flops at its pin row with no logic in between.
 
+With the 5% late derate the 512x64 takes up to 6.74 ns, more than the 150 MHz
+period, so its capture flops take the data at the second edge after the read
+(section 5.2). The constraints give these paths two cycles for setup and keep
+hold at the read's own edge, and a monitor bound into the assembler checks,
+in every bench run, that the buffer takes no access between the read and the
+capture. The 256x64 and 256x32 reads stay single-cycle.
+
 10.5 Resets and crossings
 -------------------------
 
@@ -665,8 +710,18 @@ within one cycle, and each retiming flop reaches its partition's core-side
 flops within one cycle. Recovery and removal are met on every reset tree at
 both corners and in both modes.
 
-Crossings between asynchronous clocks are bounded by set_max_delay of at most
-8 ns.
+Crossings between asynchronous clocks are bounded by set_max_delay of one
+period of the grade (6.667 ns at 150 MHz), within the limit of 8 ns. The
+core reset's path from the top's synchronizer into each partition, and each
+channel reset's wire to its partition, get half a period on each side of
+the partition's edge.
+
+In the top, the synchronized core reset reaches its clears through a
+balanced buffer tree that the flow builds from the synchronizer: its loads
+grouped by place, eight to a buffer, level by level, with sg13g2_buf_4 at
+the leaves, sg13g2_buf_8 in the two levels above and sg13g2_buf_16 higher.
+The top adds no reset stage, so the release cycles of the interface
+specification, section 5, hold.
 
 10.6 Power and outline
 ----------------------
