@@ -33,5 +33,13 @@ r15,eldana_lrx,6_final,0.180,0.000,0.135,539,0,4544.16 x 1515.78,47.2,flow extra
 r16,lrx_channel,6_final,0.879,0.000,0.139,4,0,1125.60 x 1171.80,61.9,release 1.0 from a clean checkout; sign-off setup +1.194 and hold +0.149
 r16,eldana_lrx,6_final,0.033,0.000,0.135,2,0,4582.56 x 1527.12,52.7,release 1.0 from a clean checkout; sign-off setup +0.163 and hold +0.139
 r17,eldana_lrx,5_1_grt,0.548,0.000,0.101,13,,4582.56 x 1527.12,52.3,frame bus stages in columns 1 mm from each edge; first try pinned them by the scan enable's pin (overflow 16)
-r18,lrx_channel,6_final,0.879,0.000,0.139,4,0,1125.60 x 1171.80,61.9,release 1.1 from a clean checkout; same layout as r16; sign-off setup +1.194 and hold +0.149; current
-r18,eldana_lrx,6_final,0.211,0.000,0.141,13,0,4582.56 x 1527.12,52.5,release 1.1 from a clean checkout; sign-off setup +0.321 and hold +0.150; flat setup +0.137; current
+r18,lrx_channel,6_final,0.879,0.000,0.139,4,0,1125.60 x 1171.80,61.9,release 1.1 from a clean checkout; same layout as r16; sign-off setup +1.194 and hold +0.149
+r18,eldana_lrx,6_final,0.211,0.000,0.141,13,0,4582.56 x 1527.12,52.5,release 1.1 from a clean checkout; sign-off setup +0.321 and hold +0.150; flat setup +0.137
+r20,lrx_channel,6_final,0.525,0.000,0.136,,,1125.60 x 1171.80,62.0,150 MHz with release 1.1's RTL and settings; clk_rx +0.608; no RTL change needed
+r20,eldana_lrx,4_cts,-0.710,-95.157,0.100,,,4582.56 x 1527.12,51.1,150 MHz with release 1.1's RTL; point buffer read -0.710 and reset recovery -0.502; global route failed with congestion
+r21,eldana_lrx,5_1_grt,0.049,0.000,0.105,2,,4582.56 x 1527.12,52.5,two-cycle point buffer reads; repeater and reset steps without effect
+r22,eldana_lrx,6_final,0.178,0.000,0.139,0,,4582.56 x 1527.12,52.9,repeaters before global placement and reset trees; line 1.710 ns mean
+r23,eldana_lrx,5_1_grt,,,,4,,4582.56 x 1527.12,,repeaters fixed at the nearest row site; global route failed with congestion under the point buffers
+r24,eldana_lrx,6_final,0.002,0.000,0.139,0,,4582.56 x 1527.12,52.8,repeaters fixed within 10 um of their line; sign-off setup +0.056
+r25,eldana_lrx,6_final,0.049,0.000,0.138,0,,4582.56 x 1527.12,54.1,repair barred from buf_1 and buf_2; sign-off setup +0.075
+r26,eldana_lrx,6_final,0.224,0.000,0.139,0,,4582.56 x 1527.12,57.8,also inv_1 and inv_2 and a 0.5 ns slew target; sign-off setup +0.284 and hold +0.143
