@@ -151,6 +151,17 @@ SIGNOFF_FLAGS ?=
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -D grade=$(LRX_GRADE) $(SIGNOFF_FLAGS)
 
+# The same layout signed off at the 125 MHz grade of release 1.1, as a
+# variant of each level with its own design description and record rows. It
+# runs the sign-off command alone, on the layout that the flow built.
+.PHONY: signoff-125
+signoff-125:
+	@failed=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -D grade=125 -D variant=-125 $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-125 failed:$$failed"; exit 1; fi
+
 # Shift through every chain of the final netlists, and a cut chain that must
 # fail
 .PHONY: scan-shift
