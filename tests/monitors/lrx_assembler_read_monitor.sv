@@ -32,23 +32,22 @@ module lrx_assembler_read_monitor (
     swap = $test$plusargs("assembler_monitor_swap");
   end
 
+  // The edge that is checked: the one after the read, or with the swap the
+  // read's own
+  logic checked;
+  logic buffer;
+
+  assign checked = swap ? read_issued : read_flight;
+  assign buffer  = swap ? issued_buffer : flight_buffer;
+
   always @(posedge clk) begin
-    if (rst_n) begin
-      if (!swap && read_flight) begin
-        reads++;
-        if (port_enable[flight_buffer]) begin
-          accesses++;
-          if (accesses <= 5) begin
-            $error("assembler_monitor: buffer %0d accessed at the edge after its read", flight_buffer);
-          end
-        end
-      end else if (swap && read_issued) begin
-        reads++;
-        if (port_enable[issued_buffer]) begin
-          accesses++;
-          if (accesses <= 5) begin
-            $error("assembler_monitor: buffer %0d accessed at the edge of its read", issued_buffer);
-          end
+    if (rst_n && checked) begin
+      reads++;
+      if (port_enable[buffer]) begin
+        accesses++;
+        if (accesses <= 5) begin
+          $error("assembler_monitor: buffer %0d accessed at the edge %s its read", buffer,
+                 swap ? "of" : "after");
         end
       end
     end
