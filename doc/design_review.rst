@@ -12,7 +12,10 @@ Design review findings
 The plan was reviewed against the customer's requirements before design work
 started, and a second set of cases was later worked through it. A third
 review read the first full implementation: its RTL, constraints, run records
-and pictures. Each finding
+and pictures. A fourth review read the release 1.1 reports for the 150 MHz
+grade, and the plan of that grade (runs/r19) was read against the
+requirements, the specification and those findings before its first run.
+Each finding
 gives the failing case, its severity, the fix now in the block specification,
 and the testbench run or flow run that covers it. Testbench runs are named by
 their ``+test=`` plusarg.
@@ -121,7 +124,7 @@ R3-2   medium    Partition utilization 65.3% against 62%,    Three attempts (run
                                                              global route on the layers' real tracks,
                                                              gave 61.9%, which is kept.
 R3-3   medium    Six surviving top mutants were called       Wrong in part, answered by tests. The       signoff mutants (top), release run
-                 unreachable by a legal short run, which     bench now holds pt_ready low while all      r16; make bridge-monitor
+                 unreachable by a legal short run, which     bench now holds pt_ready low while all      r16; make monitors
                  was not shown for all of them.              four channels flag one band, and
                                                              reset_channel and blanking gained checks
                                                              that kill two survivors. The release run
@@ -139,7 +142,7 @@ R3-3   medium    Six surviving top mutants were called       Wrong in part, answ
                                                              two others and in CI, which then gives 25
                                                              of 30. That stands in signoff/pending as a
                                                              tool row, since patience = 3 did not raise
-                                                             the limit, and make bridge-monitor stands
+                                                             the limit, and make monitors stands
                                                              in: every bench run with a monitor bound
                                                              to the bridge that fails on the one case
                                                              in which the mutant differs, a partition
@@ -215,3 +218,114 @@ R3-10  low       Figures without their run.                  The README states e
                                                              level.
 =====  ========  ==========================================  ==========================================  ==================================
 
+5 Review for the 150 MHz grade
+==============================
+
+The findings of the review of release 1.1 for the 150 MHz grade (G-1 to G-5)
+and of the reading of the grade's plan (G-6 to G-19) are listed in the
+following table, with the fix made or the reason why none was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 28 40 18
+
+   * - ID
+     - Severity
+     - Finding
+     - Fix, or why none
+     - Covered by
+   * - G-1
+     - medium
+     - Long wires were repeated with the smallest buffer: the frame bus's middle line through eleven or twelve sg13g2_buf_1 at up to 0.92 ns slew, and the partition's threshold fan-out behind inv_1/buf_1 chains.
+     - Frame bus: five sg13g2_buf_4 every 500 um on each middle line, placed on the line before global placement (specification 9.3, with the cell, spacing, layers and the 0.25 ns slew target). Delay of the line at global route: repair alone 2.82 ns mean and 4.26 ns worst (1.03 and 1.57 ns/mm); planned 1.64 and 2.12 ns (0.60 and 0.77 ns/mm). Broadcasts and other long nets at the top: the repair may not use sg13g2_buf_1/2 or inv_1/2 and works to a 0.5 ns slew; r24 and r25 showed each barred cell as the worst path's cause. The partition is unchanged: at 150 MHz its worst path has +0.5 ns in the flow.
+     - r22 to r26 (line delay); release sign-off r27
+   * - G-2
+     - medium
+     - The top's core reset passed about 27 buffers in series (5.8 ns), which would miss recovery at 6.667 ns.
+     - The flow strips the repair's buffers from each reset net of 200 clears or more and builds a balanced tree from the synchronizer, eight loads a buffer by place, sg13g2_buf_4 leaves and sg13g2_buf_8 above (specification 10.5). The two core reset nets got 278 and 270 buffers in three levels, the clk_cfg reset 39 in two. No reset stage was added, so the release cycles of the interface specification hold. At 150 MHz the recovery at global route went from -0.502 ns (r20) to +1.08 ns (r22).
+     - r20, r22; release flat recovery and removal table (r27)
+   * - G-3
+     - medium
+     - The partition's correlator accumulator and flag-threshold compare would miss or barely meet at 6.667 ns.
+     - Wrong as a forecast. Synthesized at 6.667 ns, the same RTL gives the partition +0.525 ns (clk_core) and +0.608 ns (clk_rx) at the routed flow, against the estimate of -0.14 and +0.05 ns from the 125 MHz slacks: synthesis builds faster adders and compares for the shorter clock. No RTL change was made; utilization stays at 62.0%.
+     - r20; partition sign-off (r27)
+   * - G-4
+     - low
+     - make signoff needed pytest and neither installed nor checked it.
+     - make test and make signoff first run a prerequisite check (scripts/check_prereqs.py) that names every missing command, Python module and kit folder, with the install step; its test cases with a missing item fail. The README gives the install step. This machine had no pytest at the start of the work, and the check named it.
+     - make script-test; make prereqs
+   * - G-5
+     - low
+     - The top's clk_core registers arrive about 0.3 ns after the partitions'; paths between the levels need that skew planned.
+     - Not balanced; the paths do not need it at 150 MHz. See the release record (r27) for the flat timing of the paths into and out of the partitions. The worst top path into a partition's stage, channel 3's read data to its stage, is a partition-to-top path, which gains from the later top clock; it was set by the repair's small buffers (G-1), not by skew.
+     - release flat timing (r27)
+   * - G-6
+     - high
+     - The plan listed only register paths: the port paths hop_*, pt_ready, fb_out and rxN_blank_ack and flat timing would lose 1.333 ns.
+     - The flow times the port budgets in ns at every stage; the release sign-off and flat timing judge them (r27). The hop outputs need no port register: their sign-off slack at 150 MHz is positive.
+     - release sign-off and flat timing (r27)
+   * - G-7
+     - high
+     - Sign-off at 150 MHz would run the bench and the power workload at 8 ns; the monitor was fixed at 8 ns; one record file could not hold two grades.
+     - The design descriptions give 6.667 ns clocks; the 125 MHz run is a variant (-D grade=125 -D variant=-125) with its own description, name and record rows. The monitors take the period from the design description.
+     - release sign-off at both grades (r27)
+   * - G-8
+     - high
+     - The 512x64 two-cycle path had no proof that holds on silicon: a write could reach the buffer between the read and the capture, the hold half was missing, and the early-clock alternative was not weighed.
+     - The buffer being read takes no access, read or write, at the edge between its read and the capture; writes wait a cycle in the channel skid. The constraints give setup two cycles and keep hold at the read edge. The monitor checks the macro's enable at that edge in every bench run (2,872 reads, no access) and fails on release 1.1's assembler, which let a write through (one access in the backpressure run). An early macro clock was not taken: the flow's tree builder has no means to place one sink early, and the miss was 0.71 ns in r20, more than a useful skew at this insertion can give.
+     - make monitors; r20, r21
+   * - G-9
+     - medium
+     - Partition RTL changes would break the 62% utilization.
+     - None were needed (G-3); the partition is 62.0% at 150 MHz.
+     - partition sign-off (r27), check-targets
+   * - G-10
+     - medium
+     - The long-wire and reset chains share one cause, repair_design with a wire limit on every net; the plan did not say where the new steps run.
+     - The repeaters go in before global placement and the reset trees before that repair, which then only repeats their long upper-level wires; the repeaters and the nets they drive are kept from the repair. The partition keeps its own reset distribution, with retiming flops by region.
+     - r22 to r26
+   * - G-11
+     - medium
+     - The repeaters over the SRAMs had no rows near the line, and the draft step stopped on the bus nets, which also carry a scan input.
+     - Repeaters go on the branch to the farthest load, so the scan input stays on the register's own net; they are fixed only where a row lies within 10 um of the line and left to the placer over the SRAMs (fixed in the rows under the SRAMs, they overflowed global route, r23).
+     - r23, r24
+   * - G-12
+     - medium
+     - The channel 3 flag skid's fix was put on clock skew without the path.
+     - The worst top paths at 150 MHz were broadcasts and read data between the west half and stage 3, set by small repair buffers, not by skew (r24, r25); they are fixed by G-1's repair cells. See G-5.
+     - r24, r25, r26
+   * - G-13
+     - medium
+     - Hold and removal were not planned for faster lines and trees.
+     - Hold is repaired at both corners as before; the release sign-off and flat timing give fast-corner hold and removal (r27).
+     - release sign-off and flat timing (r27)
+   * - G-14
+     - medium
+     - make signoff LRX_GRADE=125 would rebuild a 125 MHz layout instead of signing off release 1.2's.
+     - The 125 MHz sign-off runs signoff directly on the built layout, with -D grade=125 -D variant=-125 (make signoff-125).
+     - r27
+   * - G-15
+     - low
+     - The slack rule of 1.333 ns was wrong for clk_cfg and half-period budgets; the issue's 0.200 ns uncertainty would fail the locked floor.
+     - Agreed. The uncertainty stays at 0.24 and 0.48 ns, the locked floor (specification 10.2).
+     - sign-off sdc check
+   * - G-16
+     - low
+     - The max-delay bounds were tightened with no slacks shown; the channel reset's split need not scale.
+     - Kept at one period and half a period; both meet in sign-off at 150 MHz (r27).
+     - release sign-off (r27)
+   * - G-17
+     - low
+     - The reset tree could put the partitions' reset pins into ordinary leaf groups.
+     - They are leaves of the tree like the clears near them; the partition's input budget (half a period) is met in sign-off.
+     - release sign-off (r27)
+   * - G-18
+     - low
+     - Planned RTL changes had side effects on the record deadline, restart clearing and merged copies.
+     - No partition RTL change was made (G-3).
+     - (none)
+   * - G-19
+     - low
+     - Process and document gaps: the freeze record, the documents to update, the README's install step, prereqs beside the flow under make -j.
+     - The freeze record lists the assembler change; the specification, interface, integration notes and README are updated for the grade; the README gives the install step. The prerequisite check runs before the flow in make signoff's order; the project does not run make -j.
+     - r13, documents

@@ -83,9 +83,12 @@ Channel  Pins (x, um)             ``clk_rxN`` (x, um)
 3.1 Clocks and cfg_phase
 ------------------------
 
-``clk_core`` and ``clk_rx0`` to ``clk_rx3`` enter at their ports with an
-8.0 ns period. Each ``clk_rxN`` is forwarded by ADC N and is asynchronous to
-``clk_core`` and to the other ADC clocks. ``clk_cfg`` (16.0 ns) is not a port.
+``clk_core`` and ``clk_rx0`` to ``clk_rx3`` enter at their ports with a
+6.667 ns period at the 150 MHz grade of release 1.2 (8.0 ns at release
+1.1's 125 MHz grade, which the same layout also meets; section 10). Each
+``clk_rxN`` is forwarded by ADC N and is asynchronous to ``clk_core`` and to
+the other ADC clocks. ``clk_cfg`` (13.333 ns, or 16.0 ns at 125 MHz) is not a
+port.
 It is made in the top by a clock gate on ``clk_core`` that opens on alternate
 cycles, and it clocks the AXI4-Lite slave and its register file.
 
@@ -248,8 +251,10 @@ Ports                                       Clock               Input delay     
 ==========================================  ==================  ================  ================
 
 In functional mode ``rst_core_n`` and ``rxN_rst_n`` are asynchronous. Only
-their wires inside the block are bounded, to 8.0 ns for the core reset, and
-for a channel reset to 4.0 ns up to the partition and 4.0 ns inside it. In
+their wires inside the block are bounded: to one period for the core reset
+(6.667 ns at 150 MHz), and for a channel reset to half a period up to the
+partition and half a period inside it (3.333 ns each at 150 MHz). The port
+budgets of the table are the same in ns at both grades. In
 scan shift the ADC ports keep their window, the resets are timed as in
 section 4.2, and every other port has 0.0 to 8.0 ns of the 40 ns period on
 each side.
@@ -481,7 +486,7 @@ Key                                      Entry
                                          of 30 caught against the bar of 26. The release
                                          run proved it and caught 26 of 30. A monitor on
                                          the configuration bridge, run with every bench
-                                         run, stands in (``make bridge-monitor``).
+                                         run, stands in (``make monitors``).
 =======================================  ====================================================
 
 Flat timing of both levels together met every item in the release run r18,

@@ -846,10 +846,13 @@ requires every control output to be known in each of the following 600
 cycles, and an ID read to be answered. On the netlists the scan outputs are
 scan data, the last register of each chain, and are not judged. A copy of
 the top's netlist whose AXI write-response register has lost its reset must
-fail it. The bridge monitor (``make bridge-monitor``) runs every bench run
-with a monitor bound to the configuration bridge that fails on a partition's
-response arriving while some partition has not yet taken the request, and
-when it saw no awaited response at all.
+fail it. ``make monitors`` runs every bench run with two monitors bound in:
+one on the configuration bridge that fails on a partition's response
+arriving while some partition has not yet taken the request, and when it saw
+no awaited response at all; and one on the point assembler that fails when a
+point buffer takes an access at the edge between its read and the capture
+two cycles later (section 10.4), and when the runs together saw no read.
+Each monitor's swapped form must fail.
 
 12.3 Blanking
 -------------

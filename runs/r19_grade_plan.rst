@@ -2,9 +2,9 @@
 .. r19_grade_plan.rst : plan of the 150 MHz speed grade, written before its runs
 .. ===========================================================================
 
-==========================================
+============================================
 r19: plan of the 150 MHz grade (release 1.2)
-==========================================
+============================================
 
 This plan was written before any run at 150 MHz. Its slack figures are
 estimates from the release 1.1 run (r18, 125 MHz): a path's slack at 150 MHz

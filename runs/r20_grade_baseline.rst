@@ -1,6 +1,6 @@
-===================================================
+=====================================================
 r20: release 1.1's RTL and layout settings at 150 MHz
-===================================================
+=====================================================
 
 The first run of the 150 MHz grade: release 1.1's RTL and layout settings,
 with the constraints at ``LRX_GRADE=150`` (commit c9a83ae). Both levels were
