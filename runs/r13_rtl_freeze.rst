@@ -36,4 +36,17 @@ Commit     Change                                               Reason
 e0f70e8    in test mode the clk_rx tree follows the channel     the core reset reached the clk_rx flops
            reset alone                                          in shift, a path between the clocks that
                                                                 the crossings' 8 ns bound could not hold
+45c8648    the point assembler captures each 512x64 read at     150 MHz grade (release 1.2): r20 missed
+           the second edge after it; the buffer takes no        setup by 0.710 ns from
+           access at the edge between (a write waits a cycle    u_assembler.u_buffer1.u_macro to
+           in its channel's skid); a two-cycle path in the      capture[1][0], the macro's own access
+           top's constraints                                    time (6.766 ns) being over the period
 =========  ===================================================  =======================================
+
+The freeze was reopened once, for the 150 MHz grade of release 1.2: the RTL
+change above is its only one. It keeps every latency that the specification
+fixes (pixel time, the frame bus's two cycles, valid records within two
+hops, blanking) and passes the locked bench; the point stream leaves one
+cycle later after each read, and reads come at most every fifth cycle
+(specification, section 5.2). The 150 MHz sign-off is the ECO's sign-off,
+with the grade's constraints.
