@@ -2,17 +2,19 @@
 # monitor.mk : the bench's runs with the design's monitors bound in
 # ============================================================================
 
-# Two monitors: the configuration bridge's responses, which stand in for the
-# proof of one mutant, and the point buffers' reads, which check the
-# two-cycle path of the constraints. Each run must end with the bench's
-# pass and each monitor's.
+# Three monitors: the configuration bridge's responses and the flag table's
+# arrival order after a reset, which stand in for the proofs of two
+# mutants, and the point buffers' reads, which check the two-cycle path of
+# the constraints. Each run must end with the bench's pass and each
+# monitor's.
 MONITOR_SIM     ?= poppy
 MONITOR_WORK    ?= $(BUILD)/monitors
 MONITOR_THREADS ?= 8
 MONITOR_DESIGN  ?= $(ROOT)/designs/eldana_lrx.json
 MONITOR_BENCH   ?= $(ROOT)/tests/monitors/lrx_bridge_response_monitor.sv \
-                   $(ROOT)/tests/monitors/lrx_assembler_read_monitor.sv
-MONITOR_NAMES   ?= bridge_monitor assembler_monitor
+                   $(ROOT)/tests/monitors/lrx_assembler_read_monitor.sv \
+                   $(ROOT)/tests/monitors/lrx_flag_order_monitor.sv
+MONITOR_NAMES   ?= bridge_monitor assembler_monitor order_monitor
 
 # The bench's clock period, the design description's first clock, as
 # sign-off gives it
@@ -48,11 +50,13 @@ monitors:
 	    MONITOR_NAME=run$$index MONITOR_ARGS="$$plusargs" || failed=1; \
 	done < $(MONITOR_WORK)/runs.txt; \
 	test $$failed -eq 0 || { echo "monitors: a run failed"; exit 1; }
-	@reads=$$(sed -n 's/^assembler_monitor: PASS, \([0-9]*\) reads.*/\1/p' $(MONITOR_WORK)/run*.log | \
-	  awk '{ total += $$1 } END { print total + 0 }'); \
-	echo "monitors: $$reads point buffer reads checked in all runs"; \
-	test $$reads -gt 0 || { echo "monitors: the assembler monitor saw no read"; exit 1; }
-	@for swap in bridge_monitor_swap assembler_monitor_swap; do \
+	@for name in assembler_monitor order_monitor; do \
+	  reads=$$(sed -n "s/^$$name: PASS, \([0-9]*\) reads.*/\1/p" $(MONITOR_WORK)/run*.log | \
+	    awk '{ total += $$1 } END { print total + 0 }'); \
+	  echo "monitors: $$name checked $$reads reads in all runs"; \
+	  test $$reads -gt 0 || { echo "monitors: $$name saw no read"; exit 1; }; \
+	done
+	@for swap in bridge_monitor_swap assembler_monitor_swap order_monitor_swap; do \
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) monitor-run \
 	       MONITOR_NAME=$$swap MONITOR_ARGS="+test=axi +seed=1 +$$swap" >/dev/null 2>&1; then \
 	    echo "monitors: +$$swap passed"; exit 1; \
