@@ -222,7 +222,8 @@ R3-10  low       Figures without their run.                  The README states e
 ==============================
 
 The findings of the review of release 1.1 for the 150 MHz grade (G-1 to G-5)
-and of the reading of the grade's plan (G-6 to G-19) are listed in the
+and of the reading of the grade's plan (G-6 to G-19), and one finding of the
+release run (G-20), are listed in the
 following table, with the fix made or the reason why none was made.
 
 .. list-table::
@@ -329,3 +330,8 @@ following table, with the fix made or the reason why none was made.
      - Process and document gaps: the freeze record, the documents to update, the README's install step, prereqs beside the flow under make -j.
      - The freeze record lists the assembler change; the specification, interface, integration notes and README are updated for the grade; the README gives the install step. The prerequisite check runs before the flow in make signoff's order; the project does not run make -j.
      - r13, documents
+   * - G-20
+     - low
+     - In the 150 MHz release run the top's mutant 8, older_q in the flag table never reset, survived: its proof log is empty, cut off by sign-off's 20 s CPU limit while a second sign-off ran beside it.
+     - Equivalent by the RTL: older_q is read only while two requests wait, waiting is cleared by the reset, and older_q is written at every edge, so the first edge after the release writes it from the reset state's order before any two requests can wait. The tool row for mutant 17 in signoff/pending now names mutant 8 too, and a monitor bound into the flag table (make monitors) fails any run that reads the order before its first write after a reset: 878 reads in the 12 runs, none early; its swapped form fails.
+     - make monitors; r27
