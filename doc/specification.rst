@@ -846,13 +846,15 @@ requires every control output to be known in each of the following 600
 cycles, and an ID read to be answered. On the netlists the scan outputs are
 scan data, the last register of each chain, and are not judged. A copy of
 the top's netlist whose AXI write-response register has lost its reset must
-fail it. ``make monitors`` runs every bench run with two monitors bound in:
-one on the configuration bridge that fails on a partition's response
+fail it. ``make monitors`` runs every bench run with three monitors bound
+in: one on the configuration bridge that fails on a partition's response
 arriving while some partition has not yet taken the request, and when it saw
-no awaited response at all; and one on the point assembler that fails when a
+no awaited response at all; one on the point assembler that fails when a
 point buffer takes an access at the edge between its read and the capture
-two cycles later (section 10.4), and when the runs together saw no read.
-Each monitor's swapped form must fail.
+two cycles later (section 10.4); and one on the flag table that fails when
+its arrival order is read before its first write after a reset. The last two
+fail when the runs together saw no read. Each monitor's swapped form must
+fail.
 
 12.3 Blanking
 -------------
