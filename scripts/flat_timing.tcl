@@ -212,6 +212,33 @@ foreach clock $clocks {
   }
 }
 
+# Paths between the levels on clk_core: from the top's own registers into
+# the partitions and back, which the levels' clock insertions set apart.
+# Figures for the integration notes; the clock's own figures above judge.
+if {$mode eq "func"} {
+  set top_registers {}
+  set partition_registers {}
+  foreach register [all_registers -edge_triggered] {
+    if {[regexp {^u_channel[0-9]+/} [get_full_name $register]]} {
+      lappend partition_registers $register
+    } else {
+      lappend top_registers $register
+    }
+  }
+  foreach {name from to} [list top_to_partitions $top_registers $partition_registers \
+                               partitions_to_top $partition_registers $top_registers] {
+    foreach {kind delay} {setup max hold min} {
+      set ends [find_timing_paths -path_delay $delay -from $from -to $to -group_path_count 1]
+      if {[llength $ends] == 0} {
+        record level_${kind}_ns.$name none
+      } else {
+        record level_${kind}_ns.$name [format "%.3f" [get_property [lindex $ends 0] slack]]
+        puts "flat_timing: $name $kind [get_full_name [get_property [lindex $ends 0] startpoint]] -> [get_full_name [get_property [lindex $ends 0] endpoint]]"
+      }
+    }
+  }
+}
+
 # ============================================================================
 # Reset trees
 # ============================================================================
