@@ -153,13 +153,19 @@ if {$congestion} {
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   gui::set_heatmap Routing Type Congestion
 
-  # The GCells that the router reported over capacity are marked
+  # The GCells that the router reported over capacity are marked. A global
+  # route without overflow writes no report, and then nothing is marked.
   set report $::env(FLOW_BUILD)/5_1_grt_congestion.rpt
-  set overflow [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] "Global route overflow" $report]
-  foreach category [$overflow getMarkerCategories] {
-    puts "picture: [$category getName], [$category getMarkerCount] GCells"
+  set overflow ""
+  if {[file exists $report]} {
+    set overflow [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] "Global route overflow" $report]
+    foreach category [$overflow getMarkerCategories] {
+      puts "picture: [$category getName], [$category getMarkerCount] GCells"
+    }
+    gui::select_marker_category $overflow
+  } else {
+    puts "picture: the global route reported no GCell over capacity"
   }
-  gui::select_marker_category $overflow
 
   # At the top only the strip above the partitions carries the top's cells,
   # and the picture keeps 20 um of the partitions below it
@@ -257,7 +263,7 @@ foreach view $views {
   if {$congestion} {
     gui::set_heatmap Routing Direction $view
     gui::set_heatmap Routing rebuild
-    foreach category [$overflow getMarkerCategories] {
+    foreach category [expr {$overflow eq "" ? {} : [$overflow getMarkerCategories]}] {
       foreach marker [$category getMarkers] {
         $marker setVisible [expr {[$category getName] eq "$view congestion"}]
       }
