@@ -144,7 +144,8 @@ synth-$1:
 
 floorplan-$1: synth-$1 $(if $($1_BLOCK_LEFS),views-lrx_channel)
 	$$(call stage,$1,2_floorplan,$(BUILD)/$1/synth/$1.v $$($1_SDC) $(FLOW)/common.tcl $(FLOW)/tracks.tcl \
-	  $(FLOW)/floorplan.tcl $(FLOW)/$1/floorplan.tcl $(FLOW)/$1/settings.tcl $$($1_BLOCK_LEFS),\
+	  $(FLOW)/floorplan.tcl $(FLOW)/$1/floorplan.tcl $(FLOW)/$1/settings.tcl $$($1_BLOCK_LEFS) \
+	  $(wildcard $(FLOW)/$1/pins.txt),\
 	  $(TECH_LEF) $(CELL_LEF) $$(call level_lefs,$1) $$(call level_libs,$1,slow),\
 	  $$(call flow_env,$1) $$(PNR_RUN) $(FLOW)/floorplan.tcl)
 

@@ -133,4 +133,34 @@ dict for {channel names} $south_ports {
   set_io_pin_constraint -pin_names $names \
     -region bottom:[format %.2f [expr {$x + $partition_width / 2.0 - 150.0}]]-[format %.2f [expr {$x + $partition_width / 2.0 + 150.0}]]
 }
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance 2 -min_distance_in_tracks
+# Pins stand where the level's pin table puts them, when it has one: the
+# release whose pin order the SoC's floorplan follows. Every port must be
+# in the table, and every row a port. Without a table the pin placer
+# places them within the regions above.
+if {[info exists pin_table]} {
+  set table [open $flow_dir/$level/$pin_table]
+  set placed_pins 0
+  while {[gets $table line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {[llength $line] != 6} {
+      error "floorplan: pin table line not understood: $line"
+    }
+    lassign $line name layer x y width height
+    if {[get_ports -quiet $name] eq ""} {
+      error "floorplan: pin table names $name, which is no port"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr placed_pins
+  }
+  close $table
+  set ports [llength [get_ports *]]
+  set supplies [llength [get_ports -quiet {VDD VSS}]]
+  if {$placed_pins != $ports - $supplies} {
+    error "floorplan: the pin table places $placed_pins pins of [expr {$ports - $supplies}] ports"
+  }
+  puts "floorplan: $placed_pins pins from $pin_table"
+} else {
+  place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance 2 -min_distance_in_tracks
+}

@@ -16,6 +16,10 @@ set pin_window        300.0
 set macro_halo        20.0
 set pin_side_halo     6.0
 
+# Pins at the places of release 1.1's layout, so that the SoC's floorplan
+# stands at every grade: a table generated from that release's floorplan
+set pin_table         pins.txt
+
 # Routing
 set signal_layers     Metal2-TopMetal1
 set pin_layer_h       Metal3
