@@ -258,12 +258,12 @@ following table, with the fix made or the reason why none was made.
    * - G-5
      - low
      - The top's clk_core registers arrive about 0.3 ns after the partitions'; paths between the levels need that skew planned.
-     - Not balanced; the paths do not need it at 150 MHz. See the release record (r27) for the flat timing of the paths into and out of the partitions. The worst top path into a partition's stage, channel 3's read data to its stage, is a partition-to-top path, which gains from the later top clock; it was set by the repair's small buffers (G-1), not by skew.
+     - Not balanced; the paths do not need it at 150 MHz. In r27 the top's registers arrive 0.16 to 0.19 ns after the partitions' (slow, flat), and flat timing (make flat-timing now records these classes) gives the paths from the top into the partitions +1.823 ns setup and +1.205 ns hold, and from the partitions into the top +1.587 ns and +0.271 ns; the worst flat setup path (+0.300 ns) is inside the top. In r24 the worst top path into a partition's stage, channel 3's read data to its stage, is a partition-to-top path, which gains from the later top clock; it was set by the repair's small buffers (G-1), not by skew.
      - release flat timing (r27)
    * - G-6
      - high
      - The plan listed only register paths: the port paths hop_*, pt_ready, fb_out and rxN_blank_ack and flat timing would lose 1.333 ns.
-     - The flow times the port budgets in ns at every stage; the release sign-off and flat timing judge them (r27). The hop outputs need no port register: their sign-off slack at 150 MHz is positive.
+     - The flow times the port budgets in ns at every stage; the release sign-off and flat timing judge them (r27). The hop outputs need no port register: at 150 MHz the top's sign-off meets every path, ports included, by +0.354 ns, and the flow's timer gives hop_* +0.595 ns and pt_ready +0.479 ns (make port-slack, r27); flat func/slow setup is +0.300 ns.
      - release sign-off and flat timing (r27)
    * - G-7
      - high

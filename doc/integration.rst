@@ -30,15 +30,15 @@ outline is given in the following table.
 =========================  =========================  ==========================
 Item                       Value                      Source
 =========================  =========================  ==========================
-die                        4,582.56 x 1,527.12 um     release sign-off (run r18)
-area                       6.998 mm2                  release sign-off (run r18)
-aspect ratio               3.0008                     release sign-off (run r18)
-partition                  1,125.60 x 1,171.80 um     release sign-off (run r18)
-partition row              18.9 um above the south    release sign-off (run r18)
+die                        4,582.56 x 1,527.12 um     release sign-off (run r27)
+area                       6.998 mm2                  release sign-off (run r27)
+aspect ratio               3.0008                     release sign-off (run r27)
+partition                  1,125.60 x 1,171.80 um     release sign-off (run r27)
+partition row              18.9 um above the south    release sign-off (run r27)
                            edge
-channel width              20 um, between             release sign-off (run r18)
+channel width              20 um, between             release sign-off (run r27)
                            partitions
-strip height               336.42 um, above the       release sign-off (run r18)
+strip height               336.42 um, above the       release sign-off (run r27)
                            partitions
 =========================  =========================  ==========================
 
@@ -49,7 +49,7 @@ Every signal pin lies on the outline. Pins on the west and east edges are on
 Metal3 (horizontal), and pins on the north and south edges are on Metal4
 (vertical). The supply pins are on TopMetal2 (section 6). The pins are grouped
 by edge in the following table, with the positions of their centres measured
-from the south-west corner on the layout of the release sign-off (run r18).
+from the south-west corner on the layout of the release sign-off (run r27).
 
 =====  ======  ====  =========================================  ==========================
 Edge   Layer   Pins  Ports                                      Position (um)
@@ -85,7 +85,7 @@ Channel  Pins (x, um)             ``clk_rxN`` (x, um)
 
 ``clk_core`` and ``clk_rx0`` to ``clk_rx3`` enter at their ports with a
 6.667 ns period at the 150 MHz grade of release 1.2 (8.0 ns at release
-1.1's 125 MHz grade, which the same layout also meets; section 10). Each
+1.1's 125 MHz grade, at which the same layout was also signed off, run r27). Each
 ``clk_rxN`` is forwarded by ADC N and is asynchronous to ``clk_core`` and to
 the other ADC clocks. ``clk_cfg`` (13.333 ns, or 16.0 ns at 125 MHz) is not a
 port.
@@ -113,17 +113,17 @@ arrival at the registers in functional mode at the slow corner (1.08 V,
 ========  ==============================  ==============  ==============  ==============================
 Clock     Registers, measured from        Slow (ns)       Fast (ns)       Source
 ========  ==============================  ==============  ==============  ==============================
-clk_core  top, from the ``clk_core``      2.020           0.865           release sign-off (run r18)
+clk_core  top, from the ``clk_core``      1.816           0.758           release sign-off (run r27)
           port
-clk_cfg   top, from the ``clk_core``      3.199           1.386           release sign-off (run r18)
+clk_cfg   top, from the ``clk_core``      2.841           1.186           release sign-off (run r27)
           port
-clk_core  partition, from its own clock   1.199           0.519           release sign-off (run r18),
+clk_core  partition, from its own clock   1.168           0.512           release sign-off (run r27),
           pin                                                             partition
-clk_rx    partition, from its own clock   0.774           0.330           release sign-off (run r18),
+clk_rx    partition, from its own clock   0.718           0.307           release sign-off (run r27),
           pin                                                             partition
-clk_core  partitions, from the            1.770 to 1.790  0.766 to 0.778  flat timing (run r18)
+clk_core  partitions, from the            1.690 to 1.721  0.751 to 0.754  flat timing (run r27)
           ``clk_core`` port
-clk_rxN   partition N, from the           0.777 to 0.779  0.331 to 0.333  flat timing (run r18)
+clk_rxN   partition N, from the           0.722 to 0.723  0.308 to 0.309  flat timing (run r27)
           ``clk_rxN`` port
 ========  ==============================  ==============  ==============  ==============================
 
@@ -136,13 +136,22 @@ fast corners are separated by a slash where both were measured.
 =============================================  ===============  ==========================
 Figure                                         Value (ns)       Source
 =============================================  ===============  ==========================
-``clk_core`` port registers of the top         0.070 / 0.045    release sign-off (run r18)
-``clk_cfg`` port registers of the top          0.063 / 0.029    release sign-off (run r18)
-clock skew over the top's own registers        1.256            release sign-off (run r18)
-clock skew over the partition's own registers  0.278            release sign-off (run r18),
+``clk_core`` port registers of the top         0.066 / 0.033    release sign-off (run r27)
+``clk_cfg`` port registers of the top          0.043 / 0.030    release sign-off (run r27)
+clock skew over the top's own registers        1.126            release sign-off (run r27)
+clock skew over the partition's own registers  0.077            release sign-off (run r27),
                                                                 partition
-``clk_core`` skew across the four partitions   0.310 / 0.196    flat timing (run r18)
+``clk_core`` skew across the four partitions   0.119 / 0.044    flat timing (run r27)
 =============================================  ===============  ==========================
+
+The top's own ``clk_core`` registers arrive 0.16 to 0.19 ns after the
+partitions' at the slow corner (1.882 ns against 1.690 to 1.721 ns, flat
+timing) and 0.03 ns after them at the fast corner. The tree is not balanced
+further: in flat timing at 150 MHz the paths from the top's registers into
+the partitions meet setup (recovery included) by 1.823 ns at the slow corner
+and hold by 1.205 ns at the fast corner, and the paths from the partitions
+into the top by 1.587 ns and 0.271 ns (run r27, ``make flat-timing``). The
+worst flat setup path, +0.300 ns, lies within the top.
 
 4 Resets
 ========
@@ -213,13 +222,13 @@ table, recovery at the slow corner and removal at the fast corner.
 Mode   Trees                                   Recovery  Removal  Source
                                                (ns)      (ns)
 =====  ======================================  ========  =======  ==========================
-shift  top, from ``rst_core_n``                24.007    0.397    release sign-off (run r18)
-shift  partition, from its reset pins          28.491    0.737    release sign-off (run r18),
+shift  top, from ``rst_core_n``                25.890    0.309    release sign-off (run r27)
+shift  partition, from its reset pins          28.875    0.691    release sign-off (run r27),
                                                                   partition
-func   top, ``clk_core``                       0.978     0.644    flat timing (run r18)
-func   top, ``clk_cfg``                        4.850     0.516    flat timing (run r18)
-func   each partition, ``clk_core``            1.710     0.327    flat timing (run r18)
-func   each partition, ``clk_rx``              5.045     0.266    flat timing (run r18)
+func   top, ``clk_core``                       1.247     0.511    flat timing (run r27)
+func   top, ``clk_cfg``                        4.120     0.436    flat timing (run r27)
+func   each partition, ``clk_core``            1.376     0.412    flat timing (run r27)
+func   each partition, ``clk_rx``              3.384     0.340    flat timing (run r27)
 =====  ======================================  ========  =======  ==========================
 
 5 Interfaces
@@ -262,24 +271,24 @@ each side.
 The worst slack against these budgets is given in the following table,
 setup at the slow corner and hold at the fast corner. It was read by ``make
 port-slack`` on the delivered database, parasitics and functional
-constraints of the release run r18, with the flow's own timer, which reads
-paths up to about 0.25 ns slower than sign-off does (run r15). Sign-off's
-own worst output slack in that run is +0.537 ns for setup (``hop_code[0]``)
-and +0.180 ns for hold (``axi_rdata[10]``).
+constraints of the release run r27 at 150 MHz, with the flow's own timer,
+which reads paths up to about 0.25 ns slower than sign-off does (run r15).
+Sign-off's own worst setup slack of the top in that run, over every path,
+ports included, is +0.354 ns.
 
 =================================  ============  ============
 Ports                              Setup (ns)    Hold (ns)
 =================================  ============  ============
-``pt_ready``                       0.665         0.274
-``pt_valid``, ``pt_data``          2.795         0.195
-``axi_*`` inputs                   4.439         0.674
-``axi_*`` outputs                  7.833         0.146
-``fb_in_*``                        1.412         0.235
-``fb_out_*``                       1.132         0.270
-``hop_valid``, ``hop_code``        0.299         0.668
-``rxN_blank_req``                  1.771         0.202
-``rxN_blank_ack``                  1.029         0.331
-``cfg_phase``                      1.771         0.488
+``pt_ready``                       0.479         0.313
+``pt_valid``, ``pt_data``          1.798         0.161
+``axi_*`` inputs                   2.751         0.642
+``axi_*`` outputs                  4.687         0.147
+``fb_in_*``                        0.378         0.191
+``fb_out_*``                       0.382         0.247
+``hop_valid``, ``hop_code``        0.595         0.523
+``rxN_blank_req``                  0.759         0.134
+``rxN_blank_ack``                  0.638         0.293
+``cfg_phase``                      1.084         0.449
 =================================  ============  ============
 
 5.2 Point stream and hop code
@@ -373,11 +382,15 @@ given in the following table.
 =====================  ======  ===========================  ==========================
 Level                  Limit   Worst rail                   Source
 =====================  ======  ===========================  ==========================
-``lrx_channel``        1.0%    0.038% (0.460 mV)            release sign-off (run r18),
+``lrx_channel``        1.0%    0.036% (0.437 mV)            release sign-off (run r27),
                                                             partition
-``eldana_lrx``         1.0%    0.163% (1.96 mV)             release sign-off (run r18)
-both levels            2.0%    0.202%                       sum of the two above
+``eldana_lrx``         1.0%    0.156% (1.87 mV)             release sign-off (run r27)
+both levels            2.0%    0.193%                       sum of the two above
 =====================  ======  ===========================  ==========================
+
+Power in the bench's workload at 150 MHz is 241.1 mW for the top with its
+four partitions and 49.1 mW for one partition (200.9 mW and 40.9 mW at
+125 MHz on the same layout), from sign-off's power check (run r27).
 
 The drops are static and assume an ideal supply at each TopMetal2 pin shape
 of the top. The drop of the SoC's
@@ -472,25 +485,23 @@ TM2.c, TM2.d                            TopMetal2                         25% to
 10 Open items
 =============
 
-The items that stay open are kept in ``signoff/pending``. At release 1.1 it
+The items that stay open are kept in ``signoff/pending``. At release 1.2 it
 holds one, a fault of the sign-off command rather than of the block, given
 in the following table.
 
 =======================================  ====================================================
 Key                                      Entry
 =======================================  ====================================================
-``eldana_lrx:mutants:all``               The top's mutant 17 changes no output, and sign-off
-                                         counts it so only when its proof ends within a
-                                         fixed 20 s of CPU time; it ended in about 18 s in
-                                         one run and was cut off in others, which gives 25
-                                         of 30 caught against the bar of 26. The release
-                                         run proved it and caught 26 of 30. A monitor on
-                                         the configuration bridge, run with every bench
-                                         run, stands in (``make monitors``).
+``eldana_lrx:mutants:all``               The top's mutants 8 and 17 change no output, and
+                                         sign-off counts each so only when its proof ends
+                                         within a fixed 20 s of CPU time. In the release run
+                                         r27 mutant 8's proof was cut off at both grades,
+                                         which gives 25 of 30 caught against the bar of 26,
+                                         so the top's verdict is SIGNOFF OPEN on this item
+                                         alone. Monitors on the configuration bridge and on
+                                         the flag table's arrival order, run with every
+                                         bench run, stand in (``make monitors``).
 =======================================  ====================================================
 
-Flat timing of both levels together met every item in the release run r18,
-func/slow setup by +0.137 ns and func/fast hold by +0.136 ns. The top's
-``clk_core`` registers arrive about 0.3 ns after the partitions' at the slow
-corner (2.096 against 1.770 to 1.790 ns, flat timing); no balancing of the
-two was tried.
+Flat timing of both levels together met every item in the release run r27
+at 150 MHz, func/slow setup by +0.300 ns and func/fast hold by +0.125 ns.

@@ -43,3 +43,6 @@ r23,eldana_lrx,5_1_grt,,,,4,,4582.56 x 1527.12,,repeaters fixed at the nearest r
 r24,eldana_lrx,6_final,0.002,0.000,0.139,0,,4582.56 x 1527.12,52.8,repeaters fixed within 10 um of their line; sign-off setup +0.056
 r25,eldana_lrx,6_final,0.049,0.000,0.138,0,,4582.56 x 1527.12,54.1,repair barred from buf_1 and buf_2; sign-off setup +0.075
 r26,eldana_lrx,6_final,0.224,0.000,0.139,0,,4582.56 x 1527.12,57.8,also inv_1 and inv_2 and a 0.5 ns slew target; sign-off setup +0.284 and hold +0.143
+r28,eldana_lrx,6_final,0.305,0.000,0.137,0,,4582.56 x 1527.12,57.6,pins at release 1.1's places from the pin table; the layout of release 1.2
+r27,lrx_channel,6_final,0.525,0.000,0.136,,0,1125.60 x 1171.80,62.0,release 1.2 from a clean checkout (5e2c07e); sign-off PASS at 150 MHz (setup +0.543 hold +0.148) and 125 MHz (+1.629); current
+r27,eldana_lrx,6_final,0.305,0.000,0.137,0,0,4582.56 x 1527.12,57.6,release 1.2 top at f86d645 (r28 layout); sign-off OPEN on the mutant tool row only; setup +0.354 hold +0.147 at 150 MHz and +1.262 at 125 MHz; flat setup +0.300; current

@@ -1,35 +1,71 @@
 name,figure,value
-eldana_lrx,bench_blanking_cycles,45767
+eldana_lrx,bench_blanking_cycles,45738
 eldana_lrx,bench_pixel_cycles,683
 eldana_lrx,bench_search_lanes,12
-eldana_lrx,cell_area_um2,449891
+eldana_lrx,cell_area_um2,527515
 eldana_lrx,core_area_um2,6.9518e+06
 eldana_lrx,die_area_um2,6.99812e+06
 eldana_lrx,die_aspect,3.00079
-eldana_lrx,excepted_endpoints,24
-eldana_lrx,exceptions,10
-eldana_lrx,hold_slack_ns,0.14961
-eldana_lrx,max_delays_ns,12
-eldana_lrx,period_ns,8
+eldana_lrx,excepted_endpoints,280
+eldana_lrx,exceptions,12
+eldana_lrx,hold_slack_ns,0.146773
+eldana_lrx,max_delays_ns,14
+eldana_lrx,multicycles,3
+eldana_lrx,period_ns,6.667
 eldana_lrx,pixel_cycles_over_bound,0.333333
-eldana_lrx,power_mw,199.917
-eldana_lrx,setup_slack_ns,0.321424
-eldana_lrx,synth_cells,16965
-eldana_lrx,timed_endpoints,22665
-eldana_lrx,wire_length_um,2.798e+06
-lrx_channel,bench_blanking_cycles,45767
+eldana_lrx,power_mw,241.079
+eldana_lrx,setup_slack_ns,0.353523
+eldana_lrx,synth_cells,17009
+eldana_lrx,timed_endpoints,22677
+eldana_lrx,wire_length_um,2.92007e+06
+eldana_lrx-125,bench_blanking_cycles,45771
+eldana_lrx-125,bench_pixel_cycles,683
+eldana_lrx-125,bench_search_lanes,12
+eldana_lrx-125,cell_area_um2,527515
+eldana_lrx-125,core_area_um2,6.9518e+06
+eldana_lrx-125,die_area_um2,6.99812e+06
+eldana_lrx-125,die_aspect,3.00079
+eldana_lrx-125,excepted_endpoints,280
+eldana_lrx-125,exceptions,12
+eldana_lrx-125,hold_slack_ns,0.146773
+eldana_lrx-125,max_delays_ns,12
+eldana_lrx-125,multicycles,3
+eldana_lrx-125,period_ns,8
+eldana_lrx-125,pixel_cycles_over_bound,0.333333
+eldana_lrx-125,power_mw,200.942
+eldana_lrx-125,setup_slack_ns,1.26237
+eldana_lrx-125,synth_cells,17009
+eldana_lrx-125,timed_endpoints,22677
+eldana_lrx-125,wire_length_um,2.92007e+06
+lrx_channel,bench_blanking_cycles,45738
 lrx_channel,bench_pixel_cycles,683
 lrx_channel,bench_search_lanes,12
-lrx_channel,cell_area_um2,568564
+lrx_channel,cell_area_um2,569317
 lrx_channel,core_area_um2,1.29929e+06
 lrx_channel,die_area_um2,1.31898e+06
 lrx_channel,excepted_endpoints,474
 lrx_channel,exceptions,14
-lrx_channel,hold_slack_ns,0.149083
-lrx_channel,max_delays_ns,12
-lrx_channel,period_ns,8
-lrx_channel,power_mw,40.8465
-lrx_channel,setup_slack_ns,1.19433
-lrx_channel,synth_cells,26789
+lrx_channel,hold_slack_ns,0.14777
+lrx_channel,max_delays_ns,18
+lrx_channel,period_ns,6.667
+lrx_channel,power_mw,49.1254
+lrx_channel,setup_slack_ns,0.543032
+lrx_channel,synth_cells,26902
 lrx_channel,timed_endpoints,23552
-lrx_channel,wire_length_um,1.41531e+06
+lrx_channel,wire_length_um,1.42682e+06
+lrx_channel-125,bench_blanking_cycles,45771
+lrx_channel-125,bench_pixel_cycles,683
+lrx_channel-125,bench_search_lanes,12
+lrx_channel-125,cell_area_um2,569317
+lrx_channel-125,core_area_um2,1.29929e+06
+lrx_channel-125,die_area_um2,1.31898e+06
+lrx_channel-125,excepted_endpoints,474
+lrx_channel-125,exceptions,14
+lrx_channel-125,hold_slack_ns,0.14777
+lrx_channel-125,max_delays_ns,12
+lrx_channel-125,period_ns,8
+lrx_channel-125,power_mw,40.9466
+lrx_channel-125,setup_slack_ns,1.62931
+lrx_channel-125,synth_cells,26902
+lrx_channel-125,timed_endpoints,23552
+lrx_channel-125,wire_length_um,1.42682e+06

@@ -1,7 +1,8 @@
 # Eldana-LRX
 
 Eldana-LRX is the four-channel receiver and range-unwrapping block of a
-frequency-hopped AMCW lidar SoC, on IHP SG13G2 at a 125 MHz core clock. Each
+frequency-hopped AMCW lidar SoC, on IHP SG13G2 at a 150 MHz core clock (release
+1.2; 125 MHz in release 1.1). Each
 channel integrates its ADC samples against the current laser hop, converts I
 and Q to phase and amplitude, corrects them from a calibration table and
 tests 1,024 range candidates over the eight hops of each pixel. The top
@@ -21,76 +22,104 @@ together.
 
 ## Status
 
-Release 1.1 was built from commit c1c0a14; the commits after it add only the
-release run's records and pictures, the documents' figures, and `make
-port-slack`, a report on the hand-off views for the integration notes. It replaces
-release 1.0 (commit e740e36, run r16), whose flat timing missed setup on the
-frame bus outputs. The release run (runs/r18_release.rst) rebuilt both
-levels from a clean checkout with an empty build folder and ran `make
-signoff`, `make handoff` and `make handoff-test`. `signoff run
-signoff/lrx_channel.toml` and `signoff run signoff/eldana_lrx.toml` both
-gave SIGNOFF PASS, the top's levels check reading the partition's run. Flat
-timing, the target check, the scan shift and the four-state simulation on
-the final netlists, the bridge monitor and every hand-off read-back passed
-in the same run, and `make signoff` ended with status 0.
+Release 1.2 is the block's 150 MHz speed grade: every clock 20% faster than
+release 1.1 (`clk_core` and `clk_rx0` to `clk_rx3` at 6.667 ns, `clk_cfg` at
+13.333 ns) on the same outline, partitions, pins and pin order. It was built in
+the release run r27 (runs/r27_release.rst): `make signoff` from a clean
+checkout of commit 5e2c07e with an empty build folder, then, in the same
+build, the top again at commit f86d645, which puts the top's pins back at
+release 1.1's places (the partition's stages were unchanged). Release 1.2 is
+the layout of commit f86d645; the commits after it add the run's records,
+figures, pictures and documents. Release 1.1 (commit c1c0a14, run
+r18, 125 MHz) stays buildable from its commit.
+
+The grade is one variable, `LRX_GRADE` (150 by default, or 125), which the
+constraints, the flow and the project's own checks read; sign-off takes it
+as `-D grade=N`. The port budgets stay in ns at both grades.
+
+| Grade | Partition `signoff run` | Top `signoff run` | Source |
+|---|---|---|---|
+| 150 MHz (release 1.2) | SIGNOFF PASS, setup +0.543 / hold +0.148 ns | SIGNOFF OPEN, only on the mutants' tool row (25 of 30; see below); setup +0.354 / hold +0.147 ns | r27, `make signoff` |
+| 125 MHz, same layout | SIGNOFF PASS, setup +1.629 / hold +0.148 ns | SIGNOFF OPEN, only on the same row; setup +1.262 / hold +0.147 ns | r27, `make signoff-125` |
+
+In the same run flat timing (func/slow setup +0.300 ns, func/fast hold
++0.125 ns, every reset tree's recovery and removal met), the target check,
+the scan shift (4 passed), the four-state simulation of the final netlists,
+the monitors, `make handoff` (36 files, every read-back passed) and `make
+handoff-test` (6 passed) passed at 150 MHz.
+
+What changed for the grade, and why (runs/r20 to r26):
+
+- The point assembler captures each 512x64 SRAM read at the second edge
+  after it, since the macro's access time (6.77 ns with the late derate) is
+  over the period; the buffer takes no access in between, which a monitor
+  checks in every bench run (`make monitors`). This is the only RTL change,
+  listed in the freeze record (runs/r13_rtl_freeze.rst).
+- The frame bus's 2.7 mm middle line has planned repeaters, sg13g2_buf_4
+  every 500 um: 1.64 ns mean and 2.12 ns worst for the line, against 2.82
+  and 4.26 ns with the repair's own buffers (runs/r21_top_closing.rst).
+- The top's core reset is a balanced buffer tree from its synchronizer,
+  instead of the repair's chain of about 27 buffers.
+- The top's repair may not use the smallest buffers and inverters, and
+  works to a 0.5 ns slew: the worst paths had been strings of them.
+- The partition needed no change: synthesized at 6.667 ns it meets with
+  +0.5 ns.
+- Setup uncertainty stays at 0.24 ns (0.48 ns on `clk_cfg`), the locked
+  floor, which is 3.6% of the 150 MHz period rather than the 3% that the
+  grade asks.
 
 What is closed and open:
 
-- Closed: flat timing's func/slow setup miss of r16 (-0.455 ns on
-  `fb_out_data`). Its cause was the frame bus's second stage, placed up to
-  3.1 mm from its east-edge ports; both stages now stand in columns 1 mm from
-  their edges, as the specification's floorplan places them (runs/r17). Flat
-  setup is +0.137 ns.
-- Closed: the four-state reset simulation now also runs on the final
-  netlists of both levels (`make four-state-final`).
 - Open, in `signoff/pending` as a fault of the sign-off command: the top's
-  mutant 17 is an equivalent change whose proof sign-off cuts off after a
-  fixed 20 s of CPU time; it needs about 18 s, so a loaded machine counts it
-  a survivor and the top catches 25 of 30 against the bar of 26. The release
-  run proved it (26 of 30). `make bridge-monitor` stands in: every bench run
-  with a monitor on the configuration bridge that fails on the one case in
-  which the mutant differs.
-- Listed weaknesses, in runs/r18_release.rst and doc/design_review.rst
-  (section 4): the broadcast's driver buffer was not tried; the bench does
-  not drive `test_mode`; the top's `clk_core` registers arrive about 0.3 ns
-  after the partitions'; the bench's AXI master repeats one transaction loop.
-  The RTL changes after the freeze are listed in runs/r13_rtl_freeze.rst.
+  mutants 8 and 17 change no output, but sign-off counts each as proved only
+  when its proof ends within a fixed 20 s of CPU time; in r27 mutant 8's
+  proof was cut off at both grades, so the top caught 25 of 30 against the
+  bar of 26 and its verdict is SIGNOFF OPEN on that item alone. `make
+  monitors` stands in, with monitors on the configuration bridge and on the
+  flag table's arrival order (doc/design_review.rst, G-20).
+- Not met as the grade asks: the setup uncertainty stays at 0.24 ns (0.48 ns
+  on `clk_cfg`), the locked floor, which is stricter than the 3% (0.200 ns)
+  that the grade gives.
+- Listed weaknesses: the partition's mutants vary between runs (27 and 28
+  of 30 at the two grades); the bench does not drive `test_mode`; the
+  bench's AXI master repeats one transaction loop; the kit's metal and via
+  decks were not rerun on release 1.2's merged GDS (sign-off's DRC passed
+  at both levels).
 
 The block's GDS is unfilled, and the kit's density rules were not checked at
-block level: fill is the chip's. The kit's metal and via rules were run on
-both levels' merged GDS and found no violation (runs/r18_release.rst).
+block level: fill is the chip's.
 
 ## Targets and results
 
 The targets of the requirements are compared with the measured results of
-the release run r18 (commit c1c0a14) in the following table. Flat timing
-reads both levels' sign-off netlists and parasitics together (`make
-flat-timing`, `make check-targets`).
+the release run r27 (commit 5e2c07e) at 150 MHz, with the 125 MHz sign-off
+of the same layout where it differs. Flat timing reads both levels'
+sign-off netlists and parasitics together (`make flat-timing`, `make
+check-targets`).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Setup, slow corner, partition | >= 0 | +1.194 ns | r18 sign-off |
-| Setup, slow corner, top | >= 0 | +0.321 ns (frame bus, west to east stage) | r18 sign-off |
-| Setup, flat, func, slow corner | >= 0 | +0.137 ns | r18 flat timing |
-| Hold, fast corner, partition / top | >= 0 | +0.149 / +0.150 ns | r18 sign-off |
-| Hold, flat, func / shift, fast corner | >= 0 | +0.136 / +0.122 ns | r18 flat timing |
-| Recovery and removal, every reset tree, both corners and modes | >= 0 | worst recovery +0.978 ns (func, slow, top clk_core), removal +0.265 ns (shift, fast, clk_cfg) | r18 flat timing and sign-off (runs/r18_release.rst) |
-| clk_core insertion | <= 5.1 ns | 2.10 ns top, 1.77 to 1.79 ns partitions | r18 flat timing |
-| clk_core skew across partitions | <= 0.8 ns | 0.310 ns | r18 flat timing |
-| clk_cfg insertion | <= 5.1 ns | 3.20 ns | r18 flat timing |
-| clk_rx insertion / skew | <= 3.5 / 0.5 ns | 0.78 / 0.024 ns | r18 flat timing |
-| Utilization | 62% | partition 61.9%, top 47.7% | r18 check-targets |
-| Channels between partitions | <= 30 um | 20 um | r18 check-targets |
-| Static IR drop | <= 1% a level, 2% together | 0.038% + 0.163% = 0.202% | r18 sign-off |
-| Outline | < 7 mm2, 3:1 | 6.998 mm2, 4,582.56 x 1,527.12 um (3.0008) | r18 sign-off |
-| Pixel time at L = 12 | <= 8192 / L + 0.999 | 683 cycles | r18 bench run test=workload |
-| Blanking simulation | < 50,000 core cycles | 45,767 | r18 bench run test=blanking |
-| DRC, LVS, router, antenna | clean | clean at both levels | r18 sign-off |
-| Coverage, lines and branches | >= 90% | 99.4% and 99.0% (top), 99.4% and 99.1% (partition) | r18 sign-off |
-| Mutants, all / control | 26 of 30 / 14 of 20 | partition 28 / 15, top 26 / 16 (top: tool row, see above) | r18 sign-off |
-| Scan shift, every chain of the final netlists | passes | 24 chains at two levels, through the top | r18 scan-shift |
-| Control outputs known after reset, final netlists | passes | every control output known for 600 cycles | r18 four-state-final |
-| Power, workload | | 199.9 mW top with partitions, 40.85 mW a partition | r18 sign-off |
+| Setup, slow, partition | >= 0 | +0.543 ns (150 MHz), +1.629 ns (125 MHz) | r27 sign-off |
+| Setup, slow, top | >= 0 | +0.354 ns (150 MHz), +1.262 ns (125 MHz) | r27 sign-off |
+| Setup, flat, func, slow | >= 0 | +0.300 ns | r27 flat timing |
+| Hold, fast, partition / top | >= 0 | +0.148 / +0.147 ns | r27 sign-off |
+| Hold, flat, func / shift, fast | >= 0 | +0.125 / +0.137 ns | r27 flat timing |
+| Recovery and removal, every reset tree, both corners and modes | >= 0 | worst recovery +1.247 ns (func slow, top clk_core), removal +0.250 ns (shift fast, top clk_cfg) | r27 flat timing |
+| clk_core insertion | <= 5.1 ns | 1.88 ns top, 1.69 to 1.72 ns partitions | r27 flat timing |
+| clk_core skew across partitions | <= 0.8 ns | 0.119 ns | r27 flat timing |
+| clk_cfg insertion | <= 5.1 ns | 2.84 ns | r27 flat timing |
+| clk_rx insertion / skew | <= 3.5 / 0.5 ns | 0.72 / 0.035 ns | r27 flat timing |
+| Utilization | 62% | partition 62.0%, top 52.3% | r27 check-targets |
+| Channels between partitions | <= 30 um | 20 um | r27 check-targets |
+| Static IR drop | <= 1% a level, 2% together | 0.036% + 0.156% = 0.193% | r27 sign-off |
+| Outline | < 7 mm2, 3:1 | 6.998 mm2, 4,582.56 x 1,527.12 um | r27 sign-off |
+| Pins | release 1.1's edges and order | all 638 at release 1.1's places | flow/eldana_lrx/pins.txt, r28 |
+| Pixel time at L = 12 | <= 8192 / L + 0.999 | 683 cycles | r27 bench, test=workload |
+| Blanking simulation | < 50,000 core cycles | 45,738 (150 MHz), 45,771 (125 MHz) | r27 bench, test=blanking |
+| DRC, LVS, router, antenna | clean | clean at both levels | r27 sign-off |
+| Coverage, lines and branches | >= 90% | 99.4% and 99.0% (top), 99.4% and 99.1% (partition) | r27 sign-off |
+| Mutants, all / control | 26 of 30 / 14 of 20 | partition 27 / 15, top 25 / 16 (top: tool row) | r27 sign-off |
+| Power, workload | | 241.1 mW top with partitions, 49.1 mW a partition (150 MHz) | r27 sign-off |
 
 ## Documents
 
@@ -107,19 +136,23 @@ flat-timing`, `make check-targets`).
 
 The project needs the IHP SG13G2 kit under `$PDK_ROOT`, OpenROAD's flow
 platform for IHP SG13G2 under `$FLOW_HOME`, Verilator, Yosys, OpenROAD,
-KLayout, Python 3 with pytest and numpy, the installed `signoff` command,
-which is the project's sign-off, and the synthesis, place-and-route,
-simulation and equivalence tools named in tools/README.rst.
+KLayout, Python 3 with pytest and numpy (`python3 -m pip install -r
+requirements-model.txt`), the installed `signoff` command, which is the
+project's sign-off, and the synthesis, place-and-route, simulation and
+equivalence tools named in tools/README.rst. `make test` and `make signoff`
+first check that all of these are present (`make prereqs`) and name what is
+missing.
 
 The test command is `make test`, which CI runs through `.ci/run`.
 
 | Command | What it does |
 |---|---|
-| `make test` | model and script tests, bench, mutants and coverage through `signoff`, the bridge monitor, the four-state reset simulation on the RTL, the flow to GDS at both levels, the four-state simulation of the final netlists, early sign-off on the placed levels, the floorplan check and equivalence |
+| `make test` | the prerequisite check, model and script tests, bench, mutants and coverage through `signoff`, the monitors, the four-state reset simulation on the RTL, the flow to GDS at both levels, the four-state simulation of the final netlists, early sign-off on the placed levels, the floorplan check and equivalence |
 | `make flow` | both levels from RTL to GDS; a stage reruns only when its inputs' content changes |
-| `make signoff` | the flow, `signoff run` on the partition and on the top, flat timing, the target check, the scan shift and the four-state simulation on the final netlists, and the bridge monitor |
+| `make signoff` | the prerequisite check, the flow, `signoff run` on the partition and on the top at the grade (`LRX_GRADE`, 150 by default), flat timing, the target check, the scan shift and the four-state simulation on the final netlists, and the monitors |
+| `make signoff-125` | `signoff run` on both levels of the built layout with the 125 MHz constraints, as each level's variant (`-D grade=125 -D variant=-125`) |
 | `make four-state four-state-final` | the four-state reset simulation on the RTL, and on the final netlists with a cut-reset copy that must fail |
-| `make bridge-monitor` | every bench run with the configuration bridge's response monitor, and a swapped monitor that must fail |
+| `make monitors` | every bench run with the configuration bridge's response monitor and the point buffers' read monitor bound in, and each monitor swapped, which must fail |
 | `make port-slack` | the worst slack of each port group of the top on the hand-off views |
 | `make handoff` | every hand-off view of both levels in `build/handoff/`, each read back |
 | `make handoff-test` | each read-back of the hand-off shown failing on a damaged copy |
