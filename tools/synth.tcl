@@ -11,6 +11,9 @@ set tech_lef   $env(SYNTH_TECH_LEF)
 set sdc_file   $env(SYNTH_SDC)
 set boxes      [expr {[info exists env(SYNTH_BLACKBOX)] ? $env(SYNTH_BLACKBOX) : ""}]
 set dont_use   $env(SYNTH_DONT_USE)
+set resets     $env(SYNTH_RESETS)
+set clock_gate $env(SYNTH_CLOCK_GATE)
+lassign $env(SYNTH_GATE_BITS) gate_min_bits gate_max_bits
 
 set_thread_count $env(SYNTH_THREADS)
 
@@ -37,9 +40,14 @@ if {$units_only} {
 foreach box $boxes {
   read_rtl -blackbox $box
 }
+# Named resets, so that enables behind the synchronized clears count as timed
+set_reset_inputs $resets
 read_rtl -top $top {*}$sources
 # Constraints may source the sign-off helper for port delays
 read_sdc -read_dir /opt/signoff $sdc_file
+
+# Clock gates in place of the enable multiplexers
+set_clock_gating -cells $clock_gate -min_bits $gate_min_bits -max_bits $gate_max_bits
 
 synthesize -effort high
 report_results

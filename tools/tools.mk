@@ -14,8 +14,14 @@ SYNTH_RUN          = $(SYNTH) $(SYNTH_SCRIPT)
 # sg13g2_dfrbpq_2 are barred so that every register maps to sg13g2_dfrbpq_1,
 # the twin of the scan flop sg13g2_sdfrbpq_1
 SYNTH_DONT_USE    ?= sg13g2_sdf* sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_dl* \
-                     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* \
+                     sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* \
                      sg13g2_einvn_* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
+
+# Clock gates from the registers' own enables: the gate with a test enable,
+# from four bits up, and at most eight flops behind one gate, the fanout
+# limit of the library, so that no tree is needed behind a gate
+SYNTH_CLOCK_GATE  ?= sg13g2_slgcp_1
+SYNTH_GATE_BITS   ?= 4 8
 
 # Place and route: takes OpenROAD's command line and Tcl
 PNR               ?= laypnr
