@@ -105,6 +105,12 @@ set_input_delay  {*}$core_clock -min 0.0 [get_ports pt_ready]
 set_output_delay {*}$core_clock -max 3.6 [get_ports {pt_valid pt_data[*] hop_valid hop_code[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {pt_valid pt_data[*] hop_valid hop_code[*]}]
 
+# Test mode is held by case analysis in every timing mode. It is given a
+# clk_core budget as well, so that synthesis counts the clears that it
+# selects as timed and gates the enables behind them.
+set_input_delay  {*}$core_clock -max 0.0 [get_ports test_mode]
+set_input_delay  {*}$core_clock -min 0.0 [get_ports test_mode]
+
 # Blanking handshake and configuration phase
 set_input_delay  {*}$core_clock -max 3.2 [get_ports {rx*_blank_req}]
 set_input_delay  {*}$core_clock -min 0.0 [get_ports {rx*_blank_req}]
@@ -166,10 +172,19 @@ set_multicycle_path 1 -hold -from $point_buffers
 # ============================================================================
 
 # The core reset is asynchronous at the pin and enters a two-flop
-# synchronizer, so only its wire is bounded.
-set_max_delay $period -ignore_clock_latency -from [get_ports rst_core_n]
-# Asynchronous assertion has no hold requirement
-set_false_path -hold -from [get_ports rst_core_n]
+# synchronizer, so only its wire is bounded. Synthesis keeps an enable
+# multiplexer on every register whose clear an exception reaches, and the
+# test-mode bypass joins the pin to every clear. For synthesis alone the pin
+# is therefore given half a cycle from clk_core, as in the partition. In
+# functional mode the clears come from the synchronizer in either case.
+if {[info exists ::env(LRX_SYNTHESIS)]} {
+  set_input_delay {*}$core_clock -max $half_period [get_ports rst_core_n]
+  set_input_delay {*}$core_clock -min 0.0 [get_ports rst_core_n]
+} else {
+  set_max_delay $period -ignore_clock_latency -from [get_ports rst_core_n]
+  # Asynchronous assertion has no hold requirement
+  set_false_path -hold -from [get_ports rst_core_n]
+}
 
 # Each partition synchronizes its channel reset on its own clocks. The top's
 # wiring to the partition gets half a core cycle, the partition the other half.

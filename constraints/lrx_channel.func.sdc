@@ -83,6 +83,12 @@ set_input_delay  {*}$core_clock -min 0.0 $core_inputs
 set_output_delay {*}$core_clock -max $half_period $core_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_outputs
 
+# Test mode is held by case analysis in every timing mode. It is given a
+# clk_core budget as well, so that synthesis counts the clears that it
+# selects as timed and gates the enables behind them.
+set_input_delay  {*}$core_clock -max 0.0 [get_ports test_mode]
+set_input_delay  {*}$core_clock -min 0.0 [get_ports test_mode]
+
 # Scan ports stay timed in this mode, because the stitched chains share their
 # flops. Chains 0 to 2 hold the clk_core flops and chain 3 the clk_rx flops.
 set rx_clock [at_mean_arrival clk_rx]

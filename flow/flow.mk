@@ -55,12 +55,14 @@ lrx_channel_SDC      ?= $(ROOT)/constraints/lrx_channel.func.sdc
 lrx_channel_MODE_SDCS ?= $(ROOT)/constraints/lrx_channel.shift.sdc
 lrx_channel_MACROS   := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 lrx_channel_BLACKBOX :=
+lrx_channel_RESETS   := rst_core_n rx_rst_n
 
 eldana_lrx_SOURCES   ?= $(RTL_SOURCES)
 eldana_lrx_SDC       ?= $(ROOT)/constraints/eldana_lrx.func.sdc
 eldana_lrx_MODE_SDCS ?= $(ROOT)/constraints/eldana_lrx.shift.sdc
 eldana_lrx_MACROS    := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 eldana_lrx_BLACKBOX  := lrx_channel
+eldana_lrx_RESETS    := rst_core_n rx0_rst_n rx1_rst_n rx2_rst_n rx3_rst_n
 
 # The partition enters the top through its routed abstract, timing views and GDS
 PARTITION_VIEWS      := $(BUILD)/lrx_channel/views
@@ -103,10 +105,11 @@ define stage
 endef
 
 # Environment of the synthesis runs
-synth_env = SYNTH_TOP=$1 SYNTH_OUT_DIR=$(BUILD)/$1/1_synth SYNTH_SOURCES="$($1_SOURCES)" \
+synth_env = LRX_SYNTHESIS=1 SYNTH_TOP=$1 SYNTH_OUT_DIR=$(BUILD)/$1/1_synth SYNTH_SOURCES="$($1_SOURCES)" \
             SYNTH_LIBS="$(call cell_lib,slow) $(foreach m,$($1_MACROS),$(call sram_lib,$m,slow))" \
             SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_SDC=$($1_SDC) SYNTH_BLACKBOX="$($1_BLACKBOX)" \
-            SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(TOOL_THREADS)
+            SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(TOOL_THREADS) SYNTH_RESETS="$($1_RESETS)" \
+            SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_GATE_BITS="$(SYNTH_GATE_BITS)"
 
 # Environment of the layout sessions
 flow_env = FLOW_LEVEL=$1 FLOW_BUILD=$(BUILD)/$1 FLOW_DIR=$(FLOW) \
@@ -135,7 +138,8 @@ define level_rules
 synth-$1:
 	$$(call stage,$1,1_synth,$$($1_SOURCES) $$($1_SDC) $$(SYNTH_SCRIPT) $(ROOT)/tools/tools.mk \
 	  $(ROOT)/tools/unit_counts.py,\
-	  $$(SYNTH_DONT_USE) $$($1_BLACKBOX) $$(call level_libs,$1,slow),\
+	  $$(SYNTH_DONT_USE) $$($1_BLACKBOX) $$($1_RESETS) $$(SYNTH_CLOCK_GATE) $$(SYNTH_GATE_BITS) \
+	  $$(call level_libs,$1,slow),\
 	  mkdir -p $(BUILD)/$1/1_synth $(BUILD)/$1/synth && \
 	  $$(call synth_env,$1) $$(SYNTH_RUN) && \
 	  cp $(BUILD)/$1/1_synth/$1.v $(BUILD)/$1/synth/$1.v && \
@@ -158,7 +162,7 @@ pdn-$1: scan-$1
 	  $$(call flow_env,$1) $$(PNR_RUN) $(FLOW)/pdn.tcl)
 
 place-$1: pdn-$1
-	$$(call stage,$1,3_place,$(BUILD)/$1/2_pdn.odb $$($1_SDC) $(FLOW)/common.tcl $(FLOW)/place.tcl \
+	$$(call stage,$1,3_place,$(BUILD)/$1/2_pdn.odb $$($1_SDC) $(FLOW)/common.tcl $(FLOW)/place.tcl $(FLOW)/trees.tcl \
 	  $(FLOW)/$1/settings.tcl $$(call block_libs,$1,slow),,\
 	  $$(call flow_env,$1) $$(PNR_RUN) $(FLOW)/place.tcl && \
 	  awk '/^Total /{overflow = $$$$NF} END {print "overflow                 " overflow}' \
@@ -189,7 +193,7 @@ stitch-$1: place-$1
 	  $$(call flow_env,$1) $$(PNR_RUN) $(FLOW)/stitch.tcl)
 
 cts-$1: stitch-$1
-	$$(call stage,$1,4_cts,$(BUILD)/$1/3_stitch.odb $$($1_SDC) $(FLOW)/common.tcl $(FLOW)/cts.tcl \
+	$$(call stage,$1,4_cts,$(BUILD)/$1/3_stitch.odb $$($1_SDC) $(FLOW)/common.tcl $(FLOW)/cts.tcl $(FLOW)/trees.tcl \
 	  $(FLOW)/$1/settings.tcl $$(call block_libs,$1,slow) $$(call block_libs,$1,fast),,\
 	  $$(call flow_env_corners,$1) $$(PNR_RUN) $(FLOW)/cts.tcl)
 

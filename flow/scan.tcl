@@ -55,9 +55,27 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Clock gates: each gate's test enable must come from test_mode, so that the
-# shift clock passes every gate
+# Gates from synthesis come with a test enable tied low. It is moved to
+# scan_en, so that every gate is open in shift and follows its enable in
+# capture.
 set gates [find_instances sg13g2_slgcp_1]
+set tied_gates 0
+foreach gate $gates {
+  set test_pin [$gate findITerm SCE]
+  set net [$test_pin getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [regexp {^sg13g2_tie} [[[$driver getInst] getMaster] getName]]} {
+    $test_pin disconnect
+    $test_pin connect $scan_enable
+    incr tied_gates
+  }
+}
+
+# Each gate's test enable must come from test_mode or scan_en, so that the
+# shift clock passes every gate
 set open_gates {}
 foreach gate $gates {
   set net [[$gate findITerm SCE] getNet]
@@ -67,7 +85,7 @@ foreach gate $gates {
   }
   set driven_by_test 0
   foreach bterm [$net getBTerms] {
-    if {[$bterm getName] eq "test_mode"} {
+    if {[$bterm getName] in {test_mode scan_en}} {
       set driven_by_test 1
     }
   }
@@ -85,11 +103,15 @@ puts "scan: $swapped flops swapped to sg13g2_sdfrbpq_1, [llength $plain] left pl
 foreach flop $plain {
   puts "scan: plain flop $flop"
 }
-puts "scan: [llength $gates] clock gates, [llength $open_gates] with a test enable not straight from test_mode"
+puts "scan: [llength $gates] clock gates, $tied_gates test enables moved from a tie to scan_en"
+puts "scan: [llength $gates] clock gates, [llength $open_gates] with a test enable not from test_mode or scan_en"
 foreach gate $open_gates {
   puts "scan: clock gate $gate"
 }
+if {[llength $open_gates] > 0} {
+  error "scan: [llength $open_gates] clock gates would stop the shift clock"
+}
 write_figures $build_dir/2_scan.figures [list scan_flops $swapped plain_flops [llength $plain] \
-  clock_gates [llength $gates] gates_not_from_test_mode [llength $open_gates]]
+  clock_gates [llength $gates] gate_test_enables_moved $tied_gates gates_not_from_test_ports [llength $open_gates]]
 
 write_db $build_dir/2_scan.odb

@@ -21,8 +21,10 @@ proc is_scan_flop {inst} {
 }
 
 # Clock domain of a flop: the port or generated clock its clock pin traces
-# back to through buffers and inverters
+# back to through buffers, inverters and clock gates that make no clock of
+# their own
 proc clock_root {net} {
+  global generated_clocks
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
@@ -38,8 +40,13 @@ proc clock_root {net} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
+    set pin "[$inst getName]/[[$driver getMTerm] getName]"
+    if {[regexp {^sg13g2_s?lgcp_} $master] && ![dict exists $generated_clocks $pin]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
     if {![regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} $master]} {
-      return "[$inst getName]/[[$driver getMTerm] getName]"
+      return $pin
     }
     set net [[$inst findITerm A] getNet]
   }
