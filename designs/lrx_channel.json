@@ -5,6 +5,7 @@
     "rtl/lrx_adc_capture.sv",
     "rtl/lrx_channel.sv",
     "rtl/lrx_channel_control.sv",
+    "rtl/lrx_clock_gate.sv",
     "rtl/lrx_cordic.sv",
     "rtl/lrx_correlator.sv",
     "rtl/lrx_flag_queue.sv",
@@ -58,7 +59,6 @@
       "rtl/lrx_axi_slave.sv",
       "rtl/lrx_bus_bridge.sv",
       "rtl/lrx_channel_stage.sv",
-      "rtl/lrx_clock_gate.sv",
       "rtl/lrx_clock_reset.sv",
       "rtl/lrx_flag_table.sv",
       "rtl/lrx_frame_pipe.sv",

@@ -254,7 +254,8 @@ module lrx_channel (
     .settle     (rx_settle),
     .ready      (rx_ready),
     .rec_valid  (rx_rec_valid),
-    .rec_data   (rx_rec_data)
+    .rec_data   (rx_rec_data),
+    .test_mode  (test_mode)
   );
 
   // ==========================================================================
@@ -279,7 +280,8 @@ module lrx_channel (
     .rx_reset_core (rx_reset_core),
     .rd_valid      (rec_valid),
     .rd_data       (rec_data),
-    .rd_ready      (rec_ready)
+    .rd_ready      (rec_ready),
+    .test_mode     (test_mode)
   );
 
   lrx_record_writer u_writer (
@@ -402,7 +404,8 @@ module lrx_channel (
     .flag_valid     (search_flag_valid),
     .flag_ready     (search_flag_ready),
     .flag_freq      (search_flag_freq),
-    .busy           (search_busy)
+    .busy           (search_busy),
+    .test_mode      (test_mode)
   );
 
   assign result_emitted = search_res_valid && search_res_ready;

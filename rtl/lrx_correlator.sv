@@ -14,7 +14,8 @@ module lrx_correlator (
   input  logic signed [11:0] cos_odd,
   input  logic signed [11:0] sin_odd,
   output logic signed [19:0] in_phase_scaled,
-  output logic signed [19:0] quadrature_scaled
+  output logic signed [19:0] quadrature_scaled,
+  input  logic               test_mode
 );
 
   logic signed [33:0] in_phase;
@@ -26,7 +27,26 @@ module lrx_correlator (
   logic               accumulate;
 
   // Product stage
-  always_ff @(posedge clk) begin
+  logic product_clk;
+  logic sum_clk;
+
+  // Products are taken only for pairs of a dwell, and the sums change only
+  // while accumulating or clearing
+  lrx_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (integrate),
+    .test_enable (test_mode),
+    .gated_clk   (product_clk)
+  );
+
+  lrx_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (clear || accumulate),
+    .test_enable (test_mode),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     product_cos_even <= sample_even * cos_even;
     product_sin_even <= sample_even * sin_even;
     product_cos_odd  <= sample_odd * cos_odd;
@@ -37,18 +57,23 @@ module lrx_correlator (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulate <= 1'b0;
+    end else if (clear) begin
+      accumulate <= 1'b0;
+    end else begin
+      accumulate <= integrate;
+    end
+  end
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
       in_phase   <= 34'sd0;
       quadrature <= 34'sd0;
     end else if (clear) begin
-      accumulate <= 1'b0;
       in_phase   <= 34'sd0;
       quadrature <= 34'sd0;
-    end else begin
-      accumulate <= integrate;
-      if (accumulate) begin
-        in_phase   <= in_phase + 34'(product_cos_even) + 34'(product_cos_odd);
-        quadrature <= quadrature - 34'(product_sin_even) - 34'(product_sin_odd);
-      end
+    end else if (accumulate) begin
+      in_phase   <= in_phase + 34'(product_cos_even) + 34'(product_cos_odd);
+      quadrature <= quadrature - 34'(product_sin_even) - 34'(product_sin_odd);
     end
   end
 

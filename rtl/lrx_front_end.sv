@@ -16,7 +16,8 @@ module lrx_front_end (
   input  logic [7:0]  settle,
   output logic        ready,
   output logic        rec_valid,
-  output logic [63:0] rec_data
+  output logic [63:0] rec_data,
+  input  logic        test_mode
 );
 
   typedef enum logic [2:0] {
@@ -150,7 +151,8 @@ module lrx_front_end (
     .cos_odd           (cos_odd),
     .sin_odd           (sin_odd),
     .in_phase_scaled   (in_phase_scaled),
-    .quadrature_scaled (quadrature_scaled)
+    .quadrature_scaled (quadrature_scaled),
+    .test_mode         (test_mode)
   );
 
   lrx_cordic u_cordic (

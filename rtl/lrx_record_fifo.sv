@@ -12,7 +12,8 @@ module lrx_record_fifo (
   input  logic        rx_reset_core,
   output logic        rd_valid,
   output logic [63:0] rd_data,
-  input  logic        rd_ready
+  input  logic        rd_ready,
+  input  logic        test_mode
 );
 
   logic [63:0] storage [8];
@@ -66,9 +67,19 @@ module lrx_record_fifo (
   end
 
   // Storage without reset
-  always_ff @(posedge clk_rx) begin
-    if (push) begin
-      storage[write_binary[2:0]] <= wr_data;
+  // Each entry is written once in eight hops, so each has a clock gate
+  for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+    logic entry_clk;
+
+    lrx_clock_gate u_entry_gate (
+      .clk         (clk_rx),
+      .enable      (push && (write_binary[2:0] == 3'(entry))),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      storage[entry] <= wr_data;
     end
   end
 

@@ -22,7 +22,8 @@ module lrx_search #(
   output logic        flag_valid,
   input  logic        flag_ready,
   output logic [7:0]  flag_freq,
-  output logic        busy
+  output logic        busy,
+  input  logic        test_mode
 );
 
   localparam int LANES       = lrx_pkg::SEARCH_LANES;
@@ -107,6 +108,47 @@ module lrx_search #(
   end
 
   // ==========================================================================
+  // Pipeline clock
+  // ==========================================================================
+
+  // The ring, the lanes and the reduce tree are clocked from the start of a
+  // pixel until its last window has left the reduce tree, which takes at
+  // most DRAIN_CYCLES after the window. Outside that their registers hold
+  // values that no valid flag takes.
+  localparam int DRAIN_CYCLES = 16;
+
+  logic [4:0] drain;
+  logic       pipeline_enable;
+  logic       ring_clk;
+  logic       reduce_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain <= '0;
+    end else if (active) begin
+      drain <= 5'(DRAIN_CYCLES);
+    end else if (drain != '0) begin
+      drain <= drain - 5'd1;
+    end
+  end
+
+  assign pipeline_enable = start || active || (drain != '0);
+
+  lrx_clock_gate u_ring_gate (
+    .clk         (clk),
+    .enable      (pipeline_enable),
+    .test_enable (test_mode),
+    .gated_clk   (ring_clk)
+  );
+
+  lrx_clock_gate u_reduce_gate (
+    .clk         (clk),
+    .enable      (pipeline_enable),
+    .test_enable (test_mode),
+    .gated_clk   (reduce_clk)
+  );
+
+  // ==========================================================================
   // Hop ring
   // ==========================================================================
 
@@ -133,7 +175,7 @@ module lrx_search #(
       assign advanced = ring_residual[SOURCE] - {ring_k[SOURCE][14:0], 1'b0};
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge ring_clk) begin
       if (start) begin
         ring_residual[slot] <= next_phase[slot*16 +: 16];
         ring_k[slot]        <= next_k[slot*16 +: 16];
@@ -156,10 +198,20 @@ module lrx_search #(
   logic [LANES-1:0]    flag;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic lane_clk;
+
+    // One gate a lane, placed with its lane
+    lrx_clock_gate u_lane_gate (
+      .clk         (clk),
+      .enable      (pipeline_enable),
+      .test_enable (test_mode),
+      .gated_clk   (lane_clk)
+    );
+
     lrx_search_lane #(
       .SECOND (lane >= 8)
     ) u_lane (
-      .clk            (clk),
+      .clk            (lane_clk),
       .residual       (ring_residual[lane % 8]),
       .k              (ring_k[lane % 8]),
       .a8             (ring_a8[lane % 8]),
@@ -199,7 +251,7 @@ module lrx_search #(
   lrx_search_reduce #(
     .LANES (LANES)
   ) u_reduce (
-    .clk          (clk),
+    .clk          (reduce_clk),
     .rst_n        (rst_n),
     .window_valid (stage_valid[LANE_STAGES-1]),
     .window_first (stage_first[LANE_STAGES-1]),
