@@ -85,11 +85,23 @@ foreach clock [all_clocks] {
     }
   }
 }
+# Where trees are built net by net, the nets behind the clock gates of
+# synthesis are listed too, since the builder builds a tree only on a
+# listed net. They go first, with the gates of generated clocks.
+if {[llength $gate_nets] > 0 || [llength $cts_skip_clocks] > 0} {
+  foreach gate [find_instances sg13g2_slgcp_1] {
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net ne "NULL" && [lsearch -exact $gate_nets [$net getName]] < 0} {
+      lappend gate_nets [$net getName]
+    }
+  }
+}
+
 set tree_options [list -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -max_skew $cts_max_skew]
 if {[llength $gate_nets] > 0} {
-  puts "cts: gated trees on $gate_nets, then $port_nets"
+  puts "cts: gated trees on [llength $gate_nets] nets, then $port_nets"
   clock_tree_synthesis -clk_nets $gate_nets {*}$tree_options
   clock_tree_synthesis -clk_nets $port_nets {*}$tree_options
 } elseif {[llength $cts_skip_clocks] > 0} {
