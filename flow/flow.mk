@@ -145,7 +145,7 @@ synth-$1:
 floorplan-$1: synth-$1 $(if $($1_BLOCK_LEFS),views-lrx_channel)
 	$$(call stage,$1,2_floorplan,$(BUILD)/$1/synth/$1.v $$($1_SDC) $(FLOW)/common.tcl $(FLOW)/tracks.tcl \
 	  $(FLOW)/floorplan.tcl $(FLOW)/$1/floorplan.tcl $(FLOW)/$1/settings.tcl $$($1_BLOCK_LEFS) \
-	  $(wildcard $(FLOW)/$1/pins.txt),\
+	  $(wildcard $(FLOW)/$1/pins.tcl $(FLOW)/$1/pins.txt),\
 	  $(TECH_LEF) $(CELL_LEF) $$(call level_lefs,$1) $$(call level_libs,$1,slow),\
 	  $$(call flow_env,$1) $$(PNR_RUN) $(FLOW)/floorplan.tcl)
 
@@ -225,6 +225,14 @@ final-$1: eco-$1
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# The top's pin table, the record of its pins, written anew by its pin plan
+# (flow/eldana_lrx/pins.tcl) in a floorplan session that stops there. The
+# floorplan stage then fails wherever a pin stands elsewhere than the table
+# says.
+.PHONY: pin-table
+pin-table: synth-eldana_lrx views-lrx_channel
+	$(call flow_env,eldana_lrx) FLOW_PIN_TABLE_WRITE=1 $(PNR_RUN) $(FLOW)/floorplan.tcl
 
 # ----------------------------------------------------------------------------
 # Partition views for the top

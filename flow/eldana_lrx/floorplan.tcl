@@ -35,14 +35,12 @@ set core_top [um [$core yMax]]
 # its own ADC pins. A partition's north pins lie over its east side, so the
 # eastern half of the row is mirrored, which brings every partition's pins
 # towards the top's logic at the centre of the strip.
-set partition_x {}
 set index 0
 foreach partition $partitions {
   set x [expr {$edge_margin + $index * ($partition_width + $partition_channel)}]
   set orientation [expr {$index < $partition_count / 2 ? "R0" : "MY"}]
   place_macro -macro_name [$partition getName] -location [list $x $partition_gap] -orientation $orientation -exact
   $partition setPlacementStatus FIRM
-  lappend partition_x [um [[$partition getBBox] xMin]]
   incr index
 }
 set strip_bottom [expr {$partition_gap + $partition_height}]
@@ -101,66 +99,7 @@ odb::dbBlockage_create $block 0 [dbu [expr {$partition_gap - $pin_side_halo}]] \
   [dbu $die_width] [dbu [expr {$strip_bottom + $pin_side_halo}]]
 
 # Pins: the frame bus across the strip from west to east, each ADC under its
-# partition, and all other ports at the centre of the north edge
-set west_ports {}
-set east_ports {}
-set north_ports {}
-set south_ports {}
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  if {[regexp {^fb_in_} $name]} {
-    lappend west_ports $name
-  } elseif {[regexp {^fb_out_} $name]} {
-    lappend east_ports $name
-  } elseif {[regexp {^(clk_rx|rx)([0-9])_?(adc_data|adc_marker)?} $name match prefix channel kind]} {
-    if {$prefix eq "clk_rx" || $kind ne ""} {
-      dict lappend south_ports $channel $name
-    } else {
-      lappend north_ports $name
-    }
-  } else {
-    lappend north_ports $name
-  }
-}
-set strip_low  [format %.2f [expr {$strip_bottom + 20.0}]]
-set strip_high [format %.2f [expr {$die_height - 20.0}]]
-set_io_pin_constraint -pin_names $west_ports -region left:$strip_low-$strip_high
-set_io_pin_constraint -pin_names $east_ports -region right:$strip_low-$strip_high
-set_io_pin_constraint -pin_names $north_ports \
-  -region top:[format %.2f [expr {$centre - $pin_window / 2.0 + 10.0}]]-[format %.2f [expr {$centre + $pin_window / 2.0 - 10.0}]]
-dict for {channel names} $south_ports {
-  set x [lindex $partition_x $channel]
-  set_io_pin_constraint -pin_names $names \
-    -region bottom:[format %.2f [expr {$x + $partition_width / 2.0 - 150.0}]]-[format %.2f [expr {$x + $partition_width / 2.0 + 150.0}]]
-}
-# Pins stand where the level's pin table puts them, when it has one: the
-# release whose pin order the SoC's floorplan follows. Every port must be
-# in the table, and every row a port. Without a table the pin placer
-# places them within the regions above.
-if {[info exists pin_table]} {
-  set table [open $flow_dir/$level/$pin_table]
-  set placed_pins 0
-  while {[gets $table line] >= 0} {
-    if {[regexp {^\s*(#|$)} $line]} {
-      continue
-    }
-    if {[llength $line] != 6} {
-      error "floorplan: pin table line not understood: $line"
-    }
-    lassign $line name layer x y width height
-    if {[get_ports -quiet $name] eq ""} {
-      error "floorplan: pin table names $name, which is no port"
-    }
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
-    incr placed_pins
-  }
-  close $table
-  set ports [llength [get_ports *]]
-  set supplies [llength [get_ports -quiet {VDD VSS}]]
-  if {$placed_pins != $ports - $supplies} {
-    error "floorplan: the pin table places $placed_pins pins of [expr {$ports - $supplies}] ports"
-  }
-  puts "floorplan: $placed_pins pins from $pin_table"
-} else {
-  place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance 2 -min_distance_in_tracks
-}
+# partition, and all other ports at the centre of the north edge, every bus
+# in bit order. The pin table records them, and every pin must stand where
+# it says.
+source $flow_dir/$level/pins.tcl

@@ -16,8 +16,8 @@ set pin_window        300.0
 set macro_halo        20.0
 set pin_side_halo     6.0
 
-# Pins at the places of release 1.1's layout, so that the SoC's floorplan
-# stands at every grade: a table generated from that release's floorplan
+# Pin table, the record of the pins that the pin plan (pins.tcl) places:
+# the floorplan fails wherever a pin stands elsewhere
 set pin_table         pins.txt
 
 # Routing
