@@ -65,7 +65,7 @@ model-test:
 # The project's own checks, each against cases that must fail
 .PHONY: script-test
 script-test:
-	$(PYTHON) -m pytest -q tests/test_check_targets.py tests/test_check_prereqs.py
+	$(PYTHON) -m pytest -q tests/test_check_targets.py tests/test_check_prereqs.py tests/test_check_pins.py
 
 # ----------------------------------------------------------------------------
 # Testbench and mutants
@@ -109,10 +109,33 @@ $(addprefix early-,$(SIGNOFF_LEVELS)): early-%:
 	@test -f $(BUILD)/$*/3_place.def || { echo "early: $(BUILD)/$*/3_place.def is missing"; exit 1; }
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/3_place.def --out $(SIGNOFF_WORK)/$*.early
 
+# The top's pin table against its bit order: every bus on one edge, bit 0
+# at the west or south end, at one pitch, and each frame-bus bit's input
+# and output at one y. Release 1.2's table, in the pin placer's order, must
+# fail on the frame bus.
+PIN_ORDER := --pair fb_in_data=fb_out_data --pair fb_in_side=fb_out_side \
+             --chain fb_in_data,fb_in_side --chain fb_out_data,fb_out_side
+
+.PHONY: check-pins
+check-pins:
+	$(PYTHON) scripts/check_pins.py flow/eldana_lrx/pins.txt $(PIN_ORDER)
+	@mkdir -p $(CHECKS_BUILD)
+	@if $(PYTHON) scripts/check_pins.py tests/cases/pins/eldana_lrx_release_1_2.txt $(PIN_ORDER) \
+	     > $(CHECKS_BUILD)/check_pins_release_1_2.txt; then \
+	  echo "check-pins: release 1.2's table passed"; exit 1; \
+	elif grep -q "FAIL fb_in_data: .* do not go north" $(CHECKS_BUILD)/check_pins_release_1_2.txt && \
+	     grep -q "FAIL fb_in_data=fb_out_data: .* stand at two y" $(CHECKS_BUILD)/check_pins_release_1_2.txt; then \
+	  echo "check-pins: release 1.2's table failed, as it must:"; \
+	  grep "FAIL fb_in_data" $(CHECKS_BUILD)/check_pins_release_1_2.txt; \
+	else \
+	  echo "check-pins: release 1.2's table failed, but not on the frame bus's order"; \
+	  cat $(CHECKS_BUILD)/check_pins_release_1_2.txt; exit 1; \
+	fi
+
 # Routed levels against the floorplan and scan targets. The misplaced case
 # must fail, which shows that the check can.
 .PHONY: check-floorplan
-check-floorplan:
+check-floorplan: check-pins
 	$(PYTHON) scripts/check_floorplan.py lrx_channel --def $(BUILD)/lrx_channel/final.def
 	$(PYTHON) scripts/check_floorplan.py eldana_lrx --def $(BUILD)/eldana_lrx/final.def
 	@if $(PYTHON) scripts/check_floorplan.py lrx_channel \
