@@ -226,6 +226,19 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# Delay of the frame bus's middle line at global route, each bit from its
+# first stage register to its second, with the flow's estimate at the slow
+# corner (scripts/line_delay.tcl)
+LINE_REGISTERS := LINE_FROM='u_frame_pipe.west_stage\[%d\]$$_DFF_P_' \
+                  LINE_TO='u_frame_pipe.east_stage\[%d\]$$_DFF_P_' LINE_BITS=144
+
+.PHONY: line-delay
+line-delay: grt-eldana_lrx
+	@$(call flow_env_corners,eldana_lrx) LINE_STAGE=5_1_grt $(LINE_REGISTERS) \
+	  $(PNR_RUN) $(ROOT)/scripts/line_delay.tcl > $(BUILD)/eldana_lrx/5_1_line_delay.txt 2>&1 || \
+	  { tail -5 $(BUILD)/eldana_lrx/5_1_line_delay.txt; exit 1; }
+	@grep "^line_delay: [0-9]* bits" $(BUILD)/eldana_lrx/5_1_line_delay.txt
+
 # The top's pin table, the record of its pins, written anew by its pin plan
 # (flow/eldana_lrx/pins.tcl) in a floorplan session that stops there. The
 # floorplan stage then fails wherever a pin stands elsewhere than the table
