@@ -45,37 +45,107 @@ strip height               336.42 um, above the       release sign-off (run r27)
 2.2 Pins
 --------
 
-Every signal pin lies on the outline. Pins on the west and east edges are on
-Metal3 (horizontal), and pins on the north and south edges are on Metal4
-(vertical). The supply pins are on TopMetal2 (section 6). The pins are grouped
-by edge in the following table, with the positions of their centres measured
-from the south-west corner on the layout of the release sign-off (run r27).
+Every signal pin lies on the outline, on a routing track of its layer, and is
+0.2 um wide and 0.72 um long. Pins on the west and east edges are on Metal3
+(horizontal), and pins on the north and south edges are on Metal4 (vertical).
+The supply pins are on TopMetal2 (section 6). Every bus stands in bit order at
+one pitch, with bit 0 at the west end of the north and south edges and at the
+south end of the west and east edges. Bit k of ``fb_in_data`` and of
+``fb_out_data`` stand at one y, and ``fb_in_side`` and ``fb_out_side``
+continue the data bits northwards at the same pitch, so the SoC sees one
+144-bit bus on each edge in the order of the RTL's concatenation.
 
-=====  ======  ====  =========================================  ==========================
-Edge   Layer   Pins  Ports                                      Position (um)
-=====  ======  ====  =========================================  ==========================
-north  Metal4  246   ``clk_core``, ``rst_core_n``,              x = 2,151.36 to 2,430.72,
-                     ``rxN_rst_n``, ``rxN_blank_*``,            between the point buffers,
-                     ``axi_*``, ``cfg_phase``, ``pt_*``,        ``clk_core`` at
-                     ``hop_*``, ``scan_en``, ``test_mode``,     x = 2,381.76
-                     ``scan_in``, ``scan_out``
-south  Metal4  104   ``clk_rxN``, ``rxN_adc_data``,             under partition N, in the
-                     ``rxN_adc_marker``                         next table
-west   Metal3  144   ``fb_in_data``, ``fb_in_side``             y = 1,214.64 to 1,506.96
-east   Metal3  144   ``fb_out_data``, ``fb_out_side``           y = 1,214.64 to 1,506.96
-=====  ======  ====  =========================================  ==========================
+The positions are those of the top's pin table (flow/eldana_lrx/pins.txt),
+which the floorplan holds every pin to, and were built and routed in run r29.
+That layout has not been signed off, and the measured figures of the other
+sections are release 1.2's, with the pins of section 2.3. The pins are
+grouped by edge in the following table, with the positions of their centres
+measured from the south-west corner.
 
-Each channel's 26 south pins lie under the centre of its own partition, at the
-positions of the following table, measured on the same layout.
+=====  ======  ====  ==========  ===========================================
+Edge   Layer   Pins  Pitch (um)  Position (um)
+=====  ======  ====  ==========  ===========================================
+north  Metal4  246   0.96        x = 2,156.16 to 2,424.00, between the point
+                                 buffers, ``clk_core`` at x = 2,291.52
+south  Metal4  104   2.88        under partition N, in the last table of
+                                 this section
+west   Metal3  144   1.68        y = 1,239.00 to 1,479.24
+east   Metal3  144   1.68        y = 1,239.00 to 1,479.24
+=====  ======  ====  ==========  ===========================================
 
-=======  =======================  ==================
-Channel  Pins (x, um)             ``clk_rxN`` (x, um)
-=======  =======================  ==================
-0        468.48 to 721.92         468.48
-1        1,614.72 to 1,868.16     1,614.72
-2        2,714.88 to 2,968.32     2,968.32
-3        3,860.16 to 4,113.60     4,113.60
-=======  =======================  ==================
+``clk_core`` stands at the track nearest the centre of the north edge, with
+3.84 um clear on either side. The other north interfaces follow each other
+in the order of the following table, at 0.96 um within an interface and
+2.88 um from one interface to the next. The first and last positions are
+those of the first and last port listed, bit 0 and the highest bit of a bus.
+
+=======================================================================  =========  =========
+Ports, west to east                                                      First x    Last x
+                                                                         (um)       (um)
+=======================================================================  =========  =========
+``rx0_blank_req``, ``rx0_blank_ack``, ``rx0_rst_n``                      2,156.16   2,158.08
+``rx1_blank_req``, ``rx1_blank_ack``, ``rx1_rst_n``                      2,160.96   2,162.88
+``cfg_phase``                                                            2,165.76
+``axi_awaddr[15:0]``, ``axi_awvalid``, ``axi_awready``                   2,168.64   2,184.96
+``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_wvalid``, ``axi_wready``  2,187.84   2,223.36
+``axi_bresp[1:0]``, ``axi_bvalid``, ``axi_bready``                       2,226.24   2,229.12
+``axi_araddr[15:0]``, ``axi_arvalid``, ``axi_arready``                   2,232.00   2,248.32
+``axi_rdata[31:0]``, ``axi_rresp[1:0]``, ``axi_rvalid``, ``axi_rready``  2,251.20   2,284.80
+``rst_core_n``                                                           2,287.68
+``clk_core``                                                             2,291.52
+``hop_code[7:0]``, ``hop_valid``                                         2,295.36   2,303.04
+``pt_data[63:0]``, ``pt_valid``, ``pt_ready``                            2,305.92   2,368.32
+``test_mode``, ``scan_en``                                               2,371.20   2,372.16
+``scan_in[19:0]``                                                        2,375.04   2,393.28
+``scan_out[19:0]``                                                       2,396.16   2,414.40
+``rx2_blank_req``, ``rx2_blank_ack``, ``rx2_rst_n``                      2,417.28   2,419.20
+``rx3_blank_req``, ``rx3_blank_ack``, ``rx3_rst_n``                      2,422.08   2,424.00
+=======================================================================  =========  =========
+
+The frame bus's bit 0 stands at y = 1,239.00 um on both edges,
+``fb_*_data[127]`` at y = 1,452.36 um, ``fb_*_side[0]`` at y = 1,454.04 um and
+``fb_*_side[15]`` at y = 1,479.24 um.
+
+Each channel's 26 south pins lie under its own partition. ``clk_rxN`` stands
+under the partition's clock pin, and ``rxN_adc_data`` is centred under the
+partition's ADC pins, with ``rxN_adc_marker`` one pitch after bit 23. Their
+positions are given in the following table.
+
+=======  ==================  ======================  ======================  ======================
+Channel  ``clk_rxN``         ``rxN_adc_data[0]``     ``rxN_adc_data[23]``    ``rxN_adc_marker``
+         (x, um)             (x, um)                 (x, um)                 (x, um)
+=======  ==================  ======================  ======================  ======================
+0        618.72              649.92                  716.16                  719.04
+1        1,764.48            1,795.68                1,861.92                1,864.80
+2        2,818.08            2,717.76                2,784.00                2,786.88
+3        3,963.84            3,863.52                3,929.76                3,932.64
+=======  ==================  ======================  ======================  ======================
+
+2.3 Pins of release 1.2
+-----------------------
+
+Release 1.2 kept the pins where the pin placer had put them for release 1.1,
+on the same edges and within the same windows, but with no bus in bit order.
+The changes are given in the following table.
+
+=========================  =========================================  ==========================================
+Ports                      Release 1.2                                Now (section 2.2)
+=========================  =========================================  ==========================================
+``fb_in_*``, ``fb_out_*``  y = 1,214.64 to 1,506.96 um at 0.84 to     y = 1,239.00 to 1,479.24 um in bit order
+                           36 um, 52 of the 127 steps of each edge's  at 1.68 um, the two pins of a bit at one y
+                           data bits the wrong way, the two pins of
+                           a bit up to 4.2 um apart in y
+north interfaces           x = 2,151.36 to 2,430.72 um, buses out of  x = 2,156.16 to 2,424.00 um, each bus in
+                           order (``axi_araddr`` 8 of 15 steps,       bit order at 0.96 um, interfaces in the
+                           ``axi_wdata`` 10 of 31 and ``pt_data`` 30  order of the table above
+                           of 63 the wrong way)
+``clk_core``               x = 2,381.76 um                            x = 2,291.52 um, the centre
+``clk_rxN``                150 um from the partition's clock pin, at  under the partition's clock pin
+                           x = 468.48, 1,614.72, 2,968.32 and
+                           4,113.60 um
+``rxN_adc_*``              over about 250 um, bits 0 to 23 running    72 um under the partition's ADC pins, in
+                           west under partitions 0 and 1              bit order at 2.88 um
+=========================  =========================================  ==========================================
 
 3 Clocks
 ========
