@@ -9,6 +9,7 @@ include $(ROOT)/flow/flow.mk
 include $(ROOT)/scripts/checks.mk
 include $(ROOT)/tools/four_state.mk
 include $(ROOT)/tools/monitor.mk
+include $(ROOT)/tools/activity.mk
 include $(ROOT)/scripts/handoff.mk
 
 SIGNOFF      ?= signoff
@@ -65,7 +66,8 @@ model-test:
 # The project's own checks, each against cases that must fail
 .PHONY: script-test
 script-test:
-	$(PYTHON) -m pytest -q tests/test_check_targets.py tests/test_check_prereqs.py
+	$(PYTHON) -m pytest -q tests/test_check_targets.py tests/test_check_prereqs.py \
+	  tests/test_activity.py
 
 # ----------------------------------------------------------------------------
 # Testbench and mutants
