@@ -69,7 +69,8 @@ module lrx_record_fifo (
   // Storage without reset
   // Each entry is written once in eight hops, so each has a clock gate
   for (genvar entry = 0; entry < 8; entry++) begin : g_entry
-    logic entry_clk;
+    logic        entry_clk;
+    logic [63:0] data;
 
     lrx_clock_gate u_entry_gate (
       .clk         (clk_rx),
@@ -79,8 +80,10 @@ module lrx_record_fifo (
     );
 
     always_ff @(posedge entry_clk) begin
-      storage[entry] <= wr_data;
+      data <= wr_data;
     end
+
+    assign storage[entry] = data;
   end
 
   // ==========================================================================

@@ -46,9 +46,11 @@ set north_east {
 
 # South edge: each ADC's clock under its partition's clock pin, and its
 # data and marker centred under the partition's own ADC pins, within this
-# distance of the partition's centre
+# distance of the partition's centre. The partition places its ADC pins
+# within 150 um of its centre, and the top's wider pitch spreads the bus by
+# up to 35 um beyond them on each side.
 set south_pitch_tracks 6
-set south_reach        150.0
+set south_reach        200.0
 set south_groups {}
 for {set channel 0} {$channel < $partition_count} {incr channel} {
   lappend south_groups [list clk_rx$channel] [list rx${channel}_adc_data rx${channel}_adc_marker]
