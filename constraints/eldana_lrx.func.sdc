@@ -105,11 +105,15 @@ set_input_delay  {*}$core_clock -min 0.0 [get_ports pt_ready]
 set_output_delay {*}$core_clock -max 3.6 [get_ports {pt_valid pt_data[*] hop_valid hop_code[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {pt_valid pt_data[*] hop_valid hop_code[*]}]
 
-# Test mode is held by case analysis in every timing mode. It is given a
-# clk_core budget as well, so that synthesis counts the clears that it
-# selects as timed and gates the enables behind them.
-set_input_delay  {*}$core_clock -max 0.0 [get_ports test_mode]
-set_input_delay  {*}$core_clock -min 0.0 [get_ports test_mode]
+# Test mode is held by case analysis in every timing mode. Synthesis keeps
+# an enable multiplexer on every register whose clear an untimed input
+# reaches, and test mode selects every clear. For synthesis alone it is
+# therefore given a clk_core budget, so that the enables behind the clears
+# become clock gates.
+if {[info exists ::env(LRX_SYNTHESIS)]} {
+  set_input_delay {*}$core_clock -max 0.0 [get_ports test_mode]
+  set_input_delay {*}$core_clock -min 0.0 [get_ports test_mode]
+}
 
 # Blanking handshake and configuration phase
 set_input_delay  {*}$core_clock -max 3.2 [get_ports {rx*_blank_req}]
@@ -175,8 +179,9 @@ set_multicycle_path 1 -hold -from $point_buffers
 # synchronizer, so only its wire is bounded. Synthesis keeps an enable
 # multiplexer on every register whose clear an exception reaches, and the
 # test-mode bypass joins the pin to every clear. For synthesis alone the pin
-# is therefore given half a cycle from clk_core, as in the partition. In
-# functional mode the clears come from the synchronizer in either case.
+# is therefore given half a cycle from clk_core. In functional mode every
+# clear comes from the synchronizer, whose release is timed to clk_core, and
+# in test mode the tester drives the pin as a synchronous input.
 if {[info exists ::env(LRX_SYNTHESIS)]} {
   set_input_delay {*}$core_clock -max $half_period [get_ports rst_core_n]
   set_input_delay {*}$core_clock -min 0.0 [get_ports rst_core_n]

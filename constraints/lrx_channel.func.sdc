@@ -83,11 +83,15 @@ set_input_delay  {*}$core_clock -min 0.0 $core_inputs
 set_output_delay {*}$core_clock -max $half_period $core_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_outputs
 
-# Test mode is held by case analysis in every timing mode. It is given a
-# clk_core budget as well, so that synthesis counts the clears that it
-# selects as timed and gates the enables behind them.
-set_input_delay  {*}$core_clock -max 0.0 [get_ports test_mode]
-set_input_delay  {*}$core_clock -min 0.0 [get_ports test_mode]
+# Test mode is held by case analysis in every timing mode. Synthesis keeps
+# an enable multiplexer on every register whose clear an untimed input
+# reaches, and test mode selects every clear. For synthesis alone it is
+# therefore given a clk_core budget, so that the enables behind the clears
+# become clock gates.
+if {[info exists ::env(LRX_SYNTHESIS)]} {
+  set_input_delay {*}$core_clock -max 0.0 [get_ports test_mode]
+  set_input_delay {*}$core_clock -min 0.0 [get_ports test_mode]
+}
 
 # Scan ports stay timed in this mode, because the stitched chains share their
 # flops. Chains 0 to 2 hold the clk_core flops and chain 3 the clk_rx flops.

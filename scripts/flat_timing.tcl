@@ -253,10 +253,10 @@ proc level_of {name} {
 }
 
 # A tree is named by its level and the clock of the flops it clears. The
-# top's flops behind a clock gate form clk_cfg's tree in both modes, since
+# top's flops behind the clk_cfg gate form clk_cfg's tree in both modes, since
 # shift has no clk_cfg and the gate passes clk_core there.
 set gated {}
-foreach gate [get_cells -quiet -filter "is_clock_gate == 1" *] {
+foreach gate [get_cells -quiet -filter "is_clock_gate == 1" *u_cfg_gate*] {
   foreach cell [get_fanout -from [get_pins -of_objects $gate -filter "direction == output"] -flat -only_cells] {
     dict set gated [get_full_name $cell] 1
   }
@@ -378,6 +378,33 @@ proc by_level {arrivals} {
   return $groups
 }
 
+# Register clock pins behind any clock gate, found by walking each gate's
+# output net through the tree's buffers
+proc gated_clock_pins {} {
+  set found {}
+  set nets {}
+  foreach gate [get_cells -quiet -filter "is_clock_gate == 1" *] {
+    foreach output [get_pins -of_objects $gate -filter "direction == output"] {
+      lappend nets [get_nets -of_objects $output]
+    }
+  }
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property [get_property $cell liberty_cell] name]
+      if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} $master]} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } else {
+        dict set found [get_full_name $pin] 1
+      }
+    }
+  }
+  return $found
+}
+set gated_pins [gated_clock_pins]
+
 foreach clock $clocks {
   set arrivals [clock_arrivals $clock]
   if {[llength $arrivals] == 0} {
@@ -407,6 +434,22 @@ foreach clock $clocks {
     } else {
       record skew_ns.$clock.partitions [format "%.3f" [spread $partition_times]]
       record mean_spread_ns.$clock.partitions [format "%.3f" [spread $means]]
+    }
+  }
+
+  # Leaves behind a clock gate and free ones, each with its earliest and
+  # latest arrival, so that a late gated branch does not vanish in the mean
+  foreach kind {gated free} {
+    set kind_times {}
+    foreach {pin time} $arrivals {
+      if {[dict exists $gated_pins $pin] == ($kind eq "gated")} {
+        lappend kind_times $time
+      }
+    }
+    if {[llength $kind_times] > 0} {
+      record leaves.$kind.$clock [llength $kind_times]
+      record arrival_min_ns.$kind.$clock [format "%.3f" [tcl::mathfunc::min {*}$kind_times]]
+      record arrival_max_ns.$kind.$clock [format "%.3f" [tcl::mathfunc::max {*}$kind_times]]
     }
   }
 }

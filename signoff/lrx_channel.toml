@@ -181,7 +181,7 @@ reason = "hop fields held on clk_core and loaded on clk_rx only after the synchr
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_record_fifo.storage*"]
+from   = ["u_record_fifo.g_entry*.data*"]
 reason = "FIFO words written before the synchronized write pointer makes them visible"
 
 # ============================================================================
