@@ -19,7 +19,8 @@ SYNTH_DONT_USE    ?= sg13g2_sdf* sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_dl* \
 
 # Clock gates from the registers' own enables: the gate with a test enable,
 # from four bits up, and at most eight flops behind one gate, the fanout
-# limit of the library, so that no tree is needed behind a gate
+# limit of the library. The layout builds a small tree behind each gate,
+# since the placer spreads a bank over the lanes that read it.
 SYNTH_CLOCK_GATE  ?= sg13g2_slgcp_1
 SYNTH_GATE_BITS   ?= 4 8
 
