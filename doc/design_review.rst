@@ -335,3 +335,101 @@ following table, with the fix made or the reason why none was made.
      - In the 150 MHz release run the top's mutant 8, older_q in the flag table never reset, survived: its proof log is empty, cut off by sign-off's 20 s CPU limit while a second sign-off ran beside it.
      - Equivalent by the RTL: older_q is read only while two requests wait, waiting is cleared by the reset, and older_q is written at every edge, so the first edge after the release writes it from the reset state's order before any two requests can wait. The tool row for mutant 17 in signoff/pending now names mutant 8 too, and a monitor bound into the flag table (make monitors) fails any run that reads the order before its first write after a reset: 878 reads in the 12 runs, none early; its swapped form fails.
      - make monitors; r27
+
+6 Review for the power release
+==============================
+
+The findings of the review of release 1.2 for power (P-1 to P-4) and of the
+reading of the clock gating plan (P-5 to P-16) are listed in the following
+table, with the fix made or the reason why none was made. The plan was read
+after its first synthesis and layout trials, which section 6 of r31 lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 28 40 18
+
+   * - ID
+     - Severity
+     - Finding
+     - Fix, or why none
+     - Covered by
+   * - P-1
+     - medium
+     - The top's pins stood in the pin placer's order: on each frame-bus edge 52 of 127 steps from bit i to bit i+1 went the wrong way, the in and out pins of one bit stood up to 4.2 um apart, and axi_araddr, axi_wdata and pt_data were scrambled too.
+     - Every bus is placed in bit order on a planned pitch and layer by a pin plan that finds the ports by query (flow/eldana_lrx/pins.tcl), with each frame-bus bit's in and out pins at one y. The table of pins is generated from it as the record, the floorplan fails on any pin that stands elsewhere, and make check-pins fails on a bus that steps the wrong way (release 1.2's table fails it). Integration notes section 2.
+     - r29; make check-pins; release run r33
+   * - P-2
+     - medium
+     - The mutant tool row blamed a loaded machine, but mutant 8 was cut off in a run with nothing beside it.
+     - The row now says what the logs of the release run show.
+     - r33; signoff/pending
+   * - P-3
+     - low
+     - Release 1.2's release run was made in two parts in one build.
+     - Release 1.3's release run is one make signoff from a clean checkout of the release commit with an empty build folder, then make handoff, with its duration recorded.
+     - r33
+   * - P-4
+     - low
+     - README figures: the clk_rx insertion was not the release run's, and the locked 0.24 ns setup uncertainty was called not met.
+     - Every figure of the README is taken from the release run r33. The uncertainty is described as the locked floor, 3.6% of the period, which is stricter than the grade's 3%.
+     - r33; README
+   * - P-5
+     - high
+     - The first trials did not show that the targets can be met: trial A gave 41.2 mW, the RTL gates and the top were not tried, and utilization, insertion and gating slack were not given.
+     - Trial D (A with the RTL gates) gave 32.6 mW at 61.9% utilization, and the top's own logic 43.2 mW; the release run measures both levels in one sign-off, with the clock figures and flat timing.
+     - r32; r33
+   * - P-6
+     - high
+     - The FIFO's crossing entry named the storage array, which the new entry registers no longer match.
+     - The entry names the entries' registers. The first whole sign-off of trial D failed the crossings check on it, as predicted.
+     - r32; r33 crossings
+   * - P-7
+     - high
+     - Mutants in the new gate logic, such as a longer drain, are equivalent but need a pixel-long proof, and the partition's margin was one mutant.
+     - Not changed. A longer drain changes no output, which is why the drain has margin. The release run's mutant count decides; a survivor would stand in signoff/pending with its reason.
+     - r33 mutants
+   * - P-8
+     - high
+     - Gated and ungated leaves were said to be balanced by the tree builder, with no figure; clk_rx gained ten gates that no trial held, and flat timing averaged every leaf into one mean.
+     - Flat timing records the earliest and latest arrival of gated and free leaves of each clock. Sign-off's clock check (port registers within 2% of the period or 300 ps of the mean, slew) and the insertion and skew targets are judged in the release run.
+     - r33 flat timing, check-targets, clocks
+   * - P-9
+     - medium
+     - Flat timing filed every top flop behind any clock gate under clk_cfg's reset tree.
+     - Only the flops of clk_cfg's gate are filed there.
+     - r32; r33 flat timing
+   * - P-10
+     - medium
+     - The test_mode budget was not guarded to synthesis like the top's reset budget, and the top's reset pin is truly asynchronous, so gates behind its clears may see the enable change while the reset asserts.
+     - Both budgets are read by synthesis alone. A latch gate passes an enable change only while the clock is low, so an asynchronous change can upset a gate only at the clock's rising edge during a reset's assertion, when the registers behind it are being cleared or hold values that no valid flag takes. The reset's release stays timed from the synchronizer.
+     - constraints; sign-off sdc and crossings (r33)
+   * - P-11
+     - medium
+     - The plan had no data-side section.
+     - Not changed in this release. The correlator's four multipliers keep switching while the capture and NCO registers move outside a dwell (combinational power 4.5 mW of the partition's total); the SRAMs are enabled in 0.6 to 6.8% of cycles (r30 section 3.3) and need no change. The 1,509 bits assigned in every cycle with no enable (r30) were left as they are.
+     - r30; r32
+   * - P-12
+     - medium
+     - The plan quoted r30's idle cycles loosely: the search's registers held unknown values during the 41,000 cycles before the first pixel, and idled for 86 cycles after it.
+     - Agreed. The saving in the workload is the clock power of the search's flops while it waits for its first pixel; in sustained operation the search is busy and its gates stay open.
+     - r30; r32
+   * - P-13
+     - medium
+     - The freeze record had no row for the RTL gates.
+     - Rows for be734f2 and d99ad13, with their reasons from the activity.
+     - r13
+   * - P-14
+     - low
+     - The synthesis settings said no tree is needed behind a gate, which the layout contradicts, and the bank sizes were not tried.
+     - The comment is corrected: the tree builder builds a small tree behind each gate. Trials B and C tried gates without trees and with copies at their flops (r31 section 6); other bank sizes were not tried.
+     - r31; r32
+   * - P-15
+     - low
+     - Gates under clk_cfg (nested behind its gate), the gating slack, and the ring and reduce gates' spread were not planned.
+     - Sign-off times clock-gating setup and hold on every gate, nested ones too; the release record gives each level's slack. The ring and reduce tree get one gate each, with trees behind them built by the tree builder.
+     - r33 slack
+   * - P-16
+     - low
+     - Test: the scan step stops on a test enable whose net a buffer feeds; the capture behaviour of each gate was not documented; the RTL gates' enables cannot be tested in capture.
+     - The scan step runs before any buffering, so each gate's test enable stands on the port's net there. Integration notes section 4.2 states what holds each gate in capture. The RTL gates are held open by test_mode in capture, so their enable logic is not covered by scan tests; this is a known test gap.
+     - flow/scan.tcl; integration notes

@@ -276,6 +276,17 @@ patterns. The reset ports are then timed as synchronous inputs with the
 budgets of the following table, and recovery and removal at the trees are
 timed from the ports.
 
+Every clock gate is open in shift. The gates that synthesis made from the
+registers' enables take ``scan_en`` as their test enable, so in capture
+(``scan_en`` low, ``test_mode`` high) they follow their functional enables
+and the capture tests them. The gates of the RTL (the search pipeline, the
+record FIFO's entries, the correlator and the configuration clock) take
+``test_mode``, so they stay open in capture as well, and their enable logic
+is not covered by scan tests. No gate has a reset. While a reset is held the
+gates of the RTL are shut and the asynchronous clears act without a clock,
+and the first cycle after the release loads what release 1.2 loads
+wherever a valid flag or a read takes it.
+
 ==============  ===========  ==================================================
 Port            Clock        Budget in shift (40 ns period)
 ==============  ===========  ==================================================

@@ -157,6 +157,47 @@ The tester holds the reset ports inactive during shift and may pulse them
 between patterns, and recovery and removal are timed from the ports in
 ``shift`` as in ``func``.
 
+3.3 Clock gates
+---------------
+
+Registers that load once a hop or a pixel, and pipelines while they are
+idle, are clocked through gates. Every gate is an ``sg13g2_slgcp_1``, a
+latch gate whose output follows the clock while its enable, latched while
+the clock is low, or its test enable is high. The gates are of two kinds.
+
+Synthesis turns an enable of the RTL into a gate where 4 to 8 bits share it.
+These gates drive their bank over a small tree of their own, and their test
+enable is ``scan_en``. The RTL places a gate behind the wrapper
+``lrx_clock_gate`` where a bank has no enable of its own, or where it is
+clocked by ``clk_rx``, since synthesis makes no gate on that clock. The RTL
+gates are listed in the following table. Their test enable is
+``test_mode``.
+
+===============================  ========  ==============================================
+Gate                             Clock     Enable
+===============================  ========  ==============================================
+u_search.u_ring_gate             clk_core  pixel start, search active, or fewer than 16
+                                           cycles after the last window
+u_search.g_lane[n].u_lane_gate   clk_core  as the ring's, one gate for each lane
+u_search.u_reduce_gate           clk_core  as the ring's
+u_record_fifo.g_entry[n]         clk_rx    a write of entry n
+.u_entry_gate
+u_front_end.u_correlator         clk_rx    ``integrate``
+.u_product_gate
+u_front_end.u_correlator         clk_rx    clear, or accumulate
+.u_sum_gate
+u_clock_reset.u_cfg_gate (top)   clk_core  ``cfg_phase``, which makes ``clk_cfg``
+===============================  ========  ==============================================
+
+A gate closes only over registers whose held value nothing takes: the
+search's valid flags are low within 12 cycles of the last window, and a FIFO
+entry or a correlator product is read only after its own load. In ``shift``
+every gate is open. In scan capture the gates of synthesis follow their
+enables and the RTL gates are held open by ``test_mode``. A gate has no
+reset. During a reset the asynchronous clears act without a clock, and the
+RTL gates are shut until the search starts, the FIFO is written or a dwell
+integrates.
+
 4 Partition lrx_channel
 =======================
 

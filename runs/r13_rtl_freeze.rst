@@ -41,12 +41,22 @@ e0f70e8    in test mode the clk_rx tree follows the channel     the core reset r
            access at the edge between (a write waits a cycle    u_assembler.u_buffer1.u_macro to
            in its channel's skid); a two-cycle path in the      capture[1][0], the macro's own access
            top's constraints                                    time (6.766 ns) being over the period
+be734f2,   clock gates behind the clock-gate wrapper: the       power at 150 MHz (release 1.3): the
+d99ad13    search's hop ring, each lane and the reduce tree     search pipeline's 2,200 bits change in
+           (open from a pixel's start until 16 cycles after     every cycle while the search idles
+           its last window), each record FIFO entry (open on    (41,000 idle cycles of the workload),
+           its write), the correlator's products (open on       the FIFO's 512 bits load in 0.9% of
+           ``integrate``) and sums (clear or accumulate);       ``clk_rx`` cycles, and the correlator's
+           ``test_mode`` enters the search, FIFO and front end  products change in each of 46,638 idle
+           as the gates' test enable                            cycles (r30); synthesis makes no gate
+                                                                on ``clk_rx`` (r31)
 =========  ===================================================  =======================================
 
-The freeze was reopened once, for the 150 MHz grade of release 1.2: the RTL
-change above is its only one. It keeps every latency that the specification
-fixes (pixel time, the frame bus's two cycles, valid records within two
-hops, blanking) and passes the locked bench; the point stream leaves one
-cycle later after each read, and reads come at most every fifth cycle
-(specification, section 5.2). The 150 MHz sign-off is the ECO's sign-off,
-with the grade's constraints.
+The freeze was reopened twice. Release 1.2's only RTL change, 45c8648,
+keeps every latency that the specification fixes (pixel time, the frame
+bus's two cycles, valid records within two hops, blanking) and passes the
+locked bench. The point stream leaves one cycle later after each read, and
+reads come at most every fifth cycle (specification, section 5.2). Release
+1.3's changes, be734f2 and d99ad13, add clock gates only. They change no
+value that a valid flag, a read or an output takes, and the locked bench
+passes on them. Each reopening is signed off with the grade's constraints.

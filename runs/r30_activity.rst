@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. r29_activity.rst : register activity of the workload run at 150 MHz
+.. r30_activity.rst : register activity of the workload run at 150 MHz
 .. ===========================================================================
 
 ==========================================
-r29: register activity of the workload run
+r30: register activity of the workload run
 ==========================================
 
 Release 1.2 clocks every register in every cycle. This run measures how often
