@@ -767,6 +767,11 @@ specification, section 5, hold.
 10.6 Power and outline
 ----------------------
 
+Power in the bench's workload run at 150 MHz, from sign-off's power check,
+is at most 34.4 mW for a partition and 180.8 mW for the top with its four
+partitions, 30% and 25% below release 1.2. The clock gates of section 3.3
+serve it.
+
 Static IR drop is limited to 2% per rail. The drops of the two levels add, so
 the limit is shared as 1.0% in the partition and 1.0% in the top. Channels
 between partitions are at most 30 um wide, and the whole outline stays under

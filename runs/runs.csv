@@ -44,5 +44,11 @@ r24,eldana_lrx,6_final,0.002,0.000,0.139,0,,4582.56 x 1527.12,52.8,repeaters fix
 r25,eldana_lrx,6_final,0.049,0.000,0.138,0,,4582.56 x 1527.12,54.1,repair barred from buf_1 and buf_2; sign-off setup +0.075
 r26,eldana_lrx,6_final,0.224,0.000,0.139,0,,4582.56 x 1527.12,57.8,also inv_1 and inv_2 and a 0.5 ns slew target; sign-off setup +0.284 and hold +0.143
 r28,eldana_lrx,6_final,0.305,0.000,0.137,0,,4582.56 x 1527.12,57.6,pins at release 1.1's places from the pin table; the layout of release 1.2
-r27,lrx_channel,6_final,0.525,0.000,0.136,,0,1125.60 x 1171.80,62.0,release 1.2 from a clean checkout (5e2c07e); sign-off PASS at 150 MHz (setup +0.543 hold +0.148) and 125 MHz (+1.629); current
-r27,eldana_lrx,6_final,0.305,0.000,0.137,0,0,4582.56 x 1527.12,57.6,release 1.2 top at f86d645 (r28 layout); sign-off OPEN on the mutant tool row only; setup +0.354 hold +0.147 at 150 MHz and +1.262 at 125 MHz; flat setup +0.300; current
+r27,lrx_channel,6_final,0.525,0.000,0.136,,0,1125.60 x 1171.80,62.0,release 1.2 from a clean checkout (5e2c07e); sign-off PASS at 150 MHz (setup +0.543 hold +0.148) and 125 MHz (+1.629)
+r27,eldana_lrx,6_final,0.305,0.000,0.137,0,0,4582.56 x 1527.12,57.6,release 1.2 top at f86d645 (r28 layout); sign-off OPEN on the mutant tool row only; setup +0.354 hold +0.147 at 150 MHz and +1.262 at 125 MHz; flat setup +0.300
+r29,eldana_lrx,6_final,0.177,0.000,0.140,0,0,4582.56 x 1527.12,,pins in bit order from the pin plan; release 1.2's partition
+r32,lrx_channel,6_final,0.464,0.000,0.128,3,,1125.60 x 1171.80,61.9,trial A: 205 clock gates from synthesis with trees through them; 41.2 mW
+r32,lrx_channel,6_final,0.506,0.000,0.124,,,1125.60 x 1171.80,61.0,trial B: the gates as leaves; clock slew 577 ps at typical (fail)
+r32,lrx_channel,6_final,0.476,0.000,0.132,,,1125.60 x 1171.80,62.1,trial C: 388 copies of the gates at their flops; 43.9 mW
+r32,lrx_channel,6_final,0.493,0.000,0.117,,,1125.60 x 1171.80,61.9,trial D: A and 23 RTL gates; 32.6 mW
+r32,eldana_lrx,6_final,0.165,0.000,0.124,0,,4582.56 x 1527.12,58.3,154 gates from synthesis on trial D's partition; 43.2 mW of its own logic
