@@ -566,23 +566,8 @@ TM2.c, TM2.d                            TopMetal2                         25% to
 10 Open items
 =============
 
-The items that stay open are kept in ``signoff/pending``. At release 1.2 it
-holds one, a fault of the sign-off command rather than of the block, given
-in the following table.
-
-=======================================  ====================================================
-Key                                      Entry
-=======================================  ====================================================
-``eldana_lrx:mutants:all``               The top's mutants 8 and 17 change no output, and
-                                         sign-off counts each so only when its proof ends
-                                         within a fixed 20 s of CPU time. In the release run
-                                         r27 mutant 8's proof was cut off at both grades,
-                                         which gives 25 of 30 caught against the bar of 26,
-                                         so the top's verdict is SIGNOFF OPEN on this item
-                                         alone. Monitors on the configuration bridge and on
-                                         the flag table's arrival order, run with every
-                                         bench run, stand in (``make monitors``).
-=======================================  ====================================================
+The items that stay open are kept in ``signoff/pending``. At release 1.3 it
+is empty: both levels give SIGNOFF PASS in the release run r33.
 
 Flat timing of both levels together met every item in the release run r27
 at 150 MHz, func/slow setup by +0.300 ns and func/fast hold by +0.125 ns.

@@ -22,6 +22,20 @@ together.
 
 ## Status
 
+Release 1.3 (layout of commit 8b003a9, release run r33 in
+runs/r33_release.rst) adds clock gates at both levels and puts the top's
+pins in bit order. One `make signoff` from a clean checkout with an empty
+build, then `make handoff`, took 6,804 s. Both levels give SIGNOFF PASS at
+150 MHz: partition setup +0.635 / hold +0.128 ns, top +0.161 / +0.150 ns.
+Workload power is 32.73 mW a partition (49.1 mW in release 1.2) and
+173.64 mW for the top with its partitions (241.1 mW), against targets of
+34.4 and 180.8 mW. Flat timing, the target check, the scan shift, the
+four-state runs, the monitors and the hand-off passed in the same run;
+their figures are in r33. `signoff/pending` is empty: the sign-off command
+now proves the two mutants of release 1.2's tool row. The setup uncertainty
+is the locked floor of 0.24 ns, 3.6% of the period, stricter than the
+grade's 3%. The figures below this paragraph are release 1.2's (r27).
+
 Release 1.2 is the block's 150 MHz speed grade: every clock 20% faster than
 release 1.1 (`clk_core` and `clk_rx0` to `clk_rx3` at 6.667 ns, `clk_cfg` at
 13.333 ns) on the same outline, partitions, pins and pin order. It was built in
