@@ -232,10 +232,27 @@ module lrx_channel_control (
   // Responses
   // ==========================================================================
 
+  // Records lost: set by a placeholder or a late record, cleared by a
+  // write to STATUS with bit 4 set; a set in the cycle of the clear wins
+  logic records_lost;
+  logic lost_event;
+  logic lost_clear;
+
+  assign lost_event = placeholder_written || record_late;
+  assign lost_clear = held_done && held_write && held_addr == ADDR_STATUS && held_wdata[4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      records_lost <= 1'b0;
+    end else begin
+      records_lost <= lost_event || (records_lost && !lost_clear);
+    end
+  end
+
   logic [31:0] status;
   logic [31:0] read_value;
 
-  assign status = {28'd0, channel_live, blank_ack, rx_reset_core, ready_core};
+  assign status = {27'd0, records_lost, channel_live, blank_ack, rx_reset_core, ready_core};
 
   always_comb begin
     case (held_addr)

@@ -44,7 +44,8 @@ module lrx_register_file (
   input  logic [31:0] bridge_rdata
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4C52_5801;
+  // The low byte is the layout's revision, raised by every metal fix
+  localparam logic [31:0] ID_VALUE = 32'h4C52_5802;
 
   // Address decode
   logic        local_hit;
