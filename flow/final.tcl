@@ -3,7 +3,12 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
-load_design 5_3_eco
+# The routed stage, or the metal-only change on it
+set from 5_3_eco
+if {[info exists ::env(FLOW_FINAL_FROM)]} {
+  set from $::env(FLOW_FINAL_FROM)
+}
+load_design $from
 read_constraints_after_tree
 
 # Written before extraction, which drops the router's patches

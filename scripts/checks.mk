@@ -293,3 +293,26 @@ spares:
 	  tail -5 $(CHECKS_BUILD)/spares_fault.log; failed="$$failed fault"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "spares: failed in$$failed"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Paths of the metal-only change
+# ----------------------------------------------------------------------------
+
+# The worst setup path at the slow corner and hold path at the fast one
+# through each net that the change made, on sign-off's parasitics, one
+# corner in a session
+CHANGE_PATHS := $(CHECKS_BUILD)/change_paths
+
+change_session = CHANGE_CORNER=$2 CHANGE_DB=$(BUILD)/$1/final.odb CHANGE_LIBS="$(call level_libs,$1,$2)" \
+  CHANGE_SPEF=$(FLAT_SIGNOFF)/$1/parasitics/$(gating_corner_$2).spef CHANGE_SDC=$($1_SDC) \
+  CHANGE_REPORT=$(CHANGE_PATHS)/$1.$2.txt $(PNR_RUN) $(ROOT)/scripts/change_paths.tcl \
+  > $(CHANGE_PATHS)/$1.$2.log 2>&1
+
+.PHONY: change-paths
+change-paths:
+	@rm -rf $(CHANGE_PATHS) && mkdir -p $(CHANGE_PATHS)
+	@failed=""; \
+	$(foreach level,$(LEVELS),$(foreach corner,slow fast,\
+	$(call change_session,$(level),$(corner)) && cat $(CHANGE_PATHS)/$(level).$(corner).txt \
+	  || { tail -3 $(CHANGE_PATHS)/$(level).$(corner).log; failed="$$failed $(level).$(corner)"; }; )) \
+	if [ -n "$$failed" ]; then echo "change-paths: failed at$$failed"; exit 1; fi

@@ -1,0 +1,49 @@
+# ============================================================================
+# lrx_channel.tcl : records-lost bit of STATUS, wired from spares
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(CHANGE_DIR)/change.tcl
+read_db $::env(CHANGE_BASE)
+read_sdc $::env(FLOW_SDC)
+source $::env(CHANGE_NETS)
+
+foreach {variable name} [array get change_nets] {
+  set net($variable) [change_net $name]
+}
+
+# Read data register of STATUS bit 4
+set read_flop [register_named {u_control.cfg_rdata[4]}]
+set target [inst_center $read_flop]
+set read_old [[$read_flop findITerm D] getNet]
+
+# Records-lost register, clocked and reset as the read data register is
+set flop [take_spare sg13g2_sdfrbpq_1 $target]
+set lost [new_net u_control.records_lost]
+rewire $flop Q $lost
+rewire $flop CLK [leaf_with_room [[$read_flop findITerm CLK] getNet] CLK [inst_center $flop] 8]
+rewire $flop RESET_B [leaf_with_room [[$read_flop findITerm RESET_B] getNet] RESET_B [inst_center $flop] 8]
+
+# Read-out: a STATUS read answers with the register in bit 4
+set status_read [spare_gate sg13g2_nor2_1 $target change_status_read \
+  [list A $net(read_answer_n) B $net(status_address_n)]]
+set read_new [spare_gate sg13g2_mux2_1 $target change_status_bit4 \
+  [list A0 $read_old A1 $lost S $status_read]]
+rewire $read_flop D $read_new
+
+# Write one to clear, and a set in the same cycle wins
+set clear_bit_n [spare_gate sg13g2_nand2_1 $target change_clear_bit_n \
+  [list A $net(status_address) B $net(held_wdata_4)]]
+set write_n [spare_gate sg13g2_nand2_1 $target change_write_n \
+  [list A $net(held_valid) B $net(held_write)]]
+set keep_n [spare_gate sg13g2_o21ai_1 $target change_keep_n \
+  [list A1 $clear_bit_n A2 $write_n B1 $lost]]
+set event_n [spare_gate sg13g2_nor2_1 $target change_event_n \
+  [list A $net(placeholder_written) B $net(record_late)]]
+set next [spare_gate sg13g2_nand2_1 $target change_records_lost_next \
+  [list A $event_n B $keep_n]]
+rewire $flop D $next
+
+route_change
+write_change_record $build_dir/8_change.txt
+write_db $build_dir/8_change.odb
