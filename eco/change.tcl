@@ -209,33 +209,39 @@ proc sink_count {net} {
   return $count
 }
 
-# Nearest net to a point that comes ungated from the same source as a
-# reference net, drives the given pin of its sinks, and has room under the
-# fanout limit
+# The reference net itself where it has room under the fanout limit, else
+# the nearest net that comes from the same source, as gated or ungated, and
+# whose every sink is that pin of a register
 proc leaf_with_room {reference pin point limit} {
   lassign [net_source $reference] source gated
+  if {[sink_count $reference] < $limit} {
+    puts "change: [$reference getName] from $source, [sink_count $reference] sinks, the reference's own"
+    return $reference
+  }
   set best ""
   set best_distance 0
   foreach net [[ord::get_db_block] getNets] {
     if {[sink_count $net] >= $limit} {
       continue
     }
-    set drives 0
+    set leaf 1
     set x 0
     set y 0
     set sinks 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq $pin} {
-        set drives 1
+      if {![$iterm isInputSignal]} {
+        continue
       }
-      if {[$iterm isInputSignal]} {
-        lassign [inst_center [$iterm getInst]] ix iy
-        set x [expr {$x + $ix}]
-        set y [expr {$y + $iy}]
-        incr sinks
+      if {[[$iterm getMTerm] getName] ne $pin || ![string match *df* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+        break
       }
+      lassign [inst_center [$iterm getInst]] ix iy
+      set x [expr {$x + $ix}]
+      set y [expr {$y + $iy}]
+      incr sinks
     }
-    if {!$drives} {
+    if {!$leaf || $sinks == 0} {
       continue
     }
     if {[net_source $net] ne [list $source $gated]} {
@@ -272,8 +278,17 @@ proc route_change {} {
   global_route -end_incremental
   detailed_route -output_drc $build_dir/8_change_drc.rpt -top_routing_layer $route_top_layer \
     -bridge_antennas -verbose 1
+  set markers 0
+  if {[file exists $build_dir/8_change_drc.rpt]} {
+    set in [open $build_dir/8_change_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $in]]
+    close $in
+  }
   set violations [check_antennas]
-  puts "change: $violations nets over the antenna ratios after the route"
+  puts "change: $markers routing violations, $violations nets over the antenna ratios"
+  if {$markers > 0 || $violations > 0} {
+    error "change: the route of the change is not clean"
+  }
 }
 
 # Record of the change

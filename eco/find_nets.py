@@ -31,7 +31,8 @@ QUERIES = {
         "names": dict(
             [(f"a{bit}", f"{ADDRESS}[{bit}]") for bit in range(2, 16)] +
             [("valid", "u_axi_slave.req_valid"), ("write", "u_axi_slave.req_write"),
-             ("waiting", "u_register_file.waiting"), ("done", "u_bridge.bridge_done")]),
+             ("waiting", "u_register_file.waiting"), ("done", "u_bridge.bridge_done"),
+             ("whole", "u_axi_slave.req_whole_word")]),
         "nets": [
             ("id_read_n", "~(valid & ~write & " + " & ".join(f"~a{bit}" for bit in range(2, 16)) +
              " & ~(waiting & done))", False),
@@ -83,7 +84,18 @@ def main():
             failed = True
             continue
         chosen = pick(netlist, equal)
-        print(f"find_nets: {variable} = {chosen} ({len(equal)} nets of that function)")
+        try:
+            proved = netlist.prove(chosen, expression, query["names"])
+        except QueryError as error:
+            print(f"find_nets: FAIL {variable}: {error}")
+            failed = True
+            continue
+        if not proved:
+            print(f"find_nets: FAIL {variable}: {chosen} equals {expression} on the random patterns only")
+            failed = True
+            continue
+        print(f"find_nets: {variable} = {chosen} ({len(equal)} nets of that function, proved over its "
+              f"{len(netlist.support(chosen))} inputs)")
         lines.append(f"set change_nets({variable}) {{{chosen}}}")
     for register in query["registers"]:
         variable = register.split(".")[-1].replace("[", "_").replace("]", "")

@@ -38,10 +38,13 @@ set write_n [spare_gate sg13g2_nand2_1 $target change_write_n \
   [list A $net(held_valid) B $net(held_write)]]
 set keep_n [spare_gate sg13g2_o21ai_1 $target change_keep_n \
   [list A1 $clear_bit_n A2 $write_n B1 $lost]]
-set event_n [spare_gate sg13g2_nor2_1 $target change_event_n \
+# The events come from the record writer, so their gate stands near it,
+# and the last gate is an AOI with its third input left on its tie
+set writer [register_named u_writer.placeholder_written]
+set event_n [spare_gate sg13g2_nor2_1 [inst_center $writer] change_event_n \
   [list A $net(placeholder_written) B $net(record_late)]]
-set next [spare_gate sg13g2_nand2_1 $target change_records_lost_next \
-  [list A $event_n B $keep_n]]
+set next [spare_gate sg13g2_a21oi_1 $target change_records_lost_next \
+  [list A1 $event_n A2 $keep_n]]
 rewire $flop D $next
 
 route_change

@@ -200,7 +200,11 @@ class Netlist:
                     environment[input_pin] = self.mask
                 else:
                     environment[input_pin] = self.values[input_net]
-            result = eval(self.functions[master][pin], {}, environment)
+            function = self.functions[master][pin]
+            if function.strip() in ("0", "1"):
+                result = self.mask if function.strip() == "1" else 0
+            else:
+                result = eval(function, {}, environment)
             self.values[current] = result & self.mask
             stack.pop()
         return self.values[net]
@@ -220,6 +224,58 @@ class Netlist:
                     following.extend(self.resolve(n) for p, n in self.cell_pins[name][1].items() if p != pin)
             frontier = following
         return found
+
+    def support(self, net):
+        """Nets without a combinational driver in the whole fan-in of a net."""
+        found = set()
+        seen = set()
+        stack = [self.resolve(net)]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current in self.driver:
+                name, _, pin = self.driver[current]
+                stack.extend(self.resolve(n) for p, n in self.cell_pins[name][1].items() if p != pin)
+            elif current not in ("1'b0", "1'b1", "1'h0", "1'h1"):
+                found.add(current)
+        return found
+
+    def prove(self, net, expression, names, limit=20):
+        """Whether a net equals an expression for every value of its support.
+
+        The net's support must lie within the named nets, and every
+        combination of them is simulated.
+        """
+        support = self.support(net)
+        outside = support - set(names.values())
+        if outside:
+            raise QueryError(f"{net} depends on {len(outside)} nets outside the query, such as {sorted(outside)[0]}")
+        variables = sorted(names.values())
+        if len(variables) > limit:
+            raise QueryError(f"{len(variables)} variables are too many to enumerate")
+        count = 1 << len(variables)
+        saved = (self.values, self.mask)
+        self.values = {}
+        self.mask = (1 << count) - 1
+        try:
+            for index, variable in enumerate(variables):
+                period = 1 << index
+                block = ((1 << period) - 1) << period
+                vector = 0
+                width = 2 * period
+                pattern = block
+                filled = width
+                while filled < count:
+                    pattern |= pattern << filled
+                    filled *= 2
+                vector = pattern & self.mask
+                self.values[variable] = vector
+            wanted = self.evaluate(expression, names)
+            return self.value(net) == wanted
+        finally:
+            self.values, self.mask = saved
 
     def evaluate(self, expression, names):
         """Vector of an expression whose variables are named nets."""
