@@ -189,19 +189,23 @@ signoff-125:
 	if [ -n "$$failed" ]; then echo "signoff-125 failed:$$failed"; exit 1; fi
 
 # Tables of the README and the integration notes from one release run's
-# reports, this build's unless RELEASE_RUN names another. RELEASE_NAME is the
-# run's name in the tables' sources. RELEASE_FLAT and RELEASE_GATING name the
-# flat timing and gating slack folders where they are not the run's own.
+# reports, this build's unless RELEASE_RUN names another. RELEASE_NAME and
+# RELEASE_COMMIT, the run's name and the commit that it was built from, make
+# the tables' source lines. RELEASE_FLAT and RELEASE_GATING name the flat
+# timing and gating slack folders where they are not the run's own.
 RELEASE_RUN    ?= $(BUILD)
 RELEASE_NAME   ?=
+RELEASE_COMMIT ?=
 RELEASE_FLAT   ?=
 RELEASE_GATING ?=
 
 .PHONY: release-figures
 release-figures:
 	@test -n "$(RELEASE_NAME)" || { echo "release-figures: RELEASE_NAME is not set, for example r34"; exit 1; }
+	@test -n "$(RELEASE_COMMIT)" || { echo "release-figures: RELEASE_COMMIT is not set, for example 2b3290b"; exit 1; }
 	@rm -rf $(BUILD)/release_figures
-	$(PYTHON) scripts/release_figures.py $(RELEASE_RUN) --name "$(RELEASE_NAME)" --out $(BUILD)/release_figures \
+	$(PYTHON) scripts/release_figures.py $(RELEASE_RUN) --name "$(RELEASE_NAME)" --commit "$(RELEASE_COMMIT)" \
+	  --out $(BUILD)/release_figures \
 	  $(if $(RELEASE_FLAT),--flat $(RELEASE_FLAT)) $(if $(RELEASE_GATING),--gating $(RELEASE_GATING))
 
 # Shift through every chain of the final netlists, and a cut chain that must
