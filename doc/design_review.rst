@@ -530,7 +530,7 @@ section 8 lists what changed in it.
    * - S-9
      - low
      - The spare report would fail every layout after a spare is used, and its failing test was too coarse.
-     - Spares named in the level's spare_used list are left out of the connection checks. make spares shows the failure on a release 1.4 layout with one cluster taken out.
+     - The report finds used spares by their connections and lists them with their drivers and loads, and judges only the unused ones. make spares shows the failure on a release 1.4 layout with one cluster taken out, and on one with a spare output loaded while its input stays tied.
      - make spares
    * - S-10
      - low

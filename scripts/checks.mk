@@ -267,11 +267,14 @@ equiv:
 # Spare cells
 # ----------------------------------------------------------------------------
 
-# Every planned spare cluster of each level's final database, its distance
-# to the units it serves, and a layout with one cluster taken out, which
-# must fail
+# Every planned spare cluster of each level's final database, the spares
+# that a metal-only change has put to use, and the distance from each unit
+# to its unused clusters. Two bad layouts must fail: one with a cluster taken
+# out, and one with a spare output loaded while its input stays tied, which
+# must not count as a use.
 SPARES_FAULT_LEVEL   ?= lrx_channel
 SPARES_FAULT_CLUSTER ?= spare_record_writer_3
+SPARES_FAULT_TIED    ?= spare_record_writer_2_inv_1_0
 
 .PHONY: spares
 spares:
@@ -291,5 +294,18 @@ spares:
 	else \
 	  echo "spares: the layout without $(SPARES_FAULT_CLUSTER) failed, but not on the missing cluster"; \
 	  tail -5 $(CHECKS_BUILD)/spares_fault.log; failed="$$failed fault"; \
+	fi; \
+	$(call flow_env,$(SPARES_FAULT_LEVEL)) SPARES_LOAD_TIED=$(SPARES_FAULT_TIED) $(PNR_RUN) $(ROOT)/scripts/spares.tcl \
+	  > $(CHECKS_BUILD)/spares_fault_tied.log 2>&1; \
+	if [ $$? = 0 ]; then \
+	  echo "spares: the layout with $(SPARES_FAULT_TIED) loaded and tied passed"; failed="$$failed fault_tied"; \
+	elif grep -q "^used: .* $(SPARES_FAULT_TIED) " $(CHECKS_BUILD)/spares_fault_tied.log; then \
+	  echo "spares: the layout with $(SPARES_FAULT_TIED) loaded and tied listed it as used"; failed="$$failed fault_tied"; \
+	elif grep -q "FAIL $(SPARES_FAULT_TIED) drives a load with every input on its tie net" \
+	     $(CHECKS_BUILD)/spares_fault_tied.log; then \
+	  echo "spares: the layout with $(SPARES_FAULT_TIED) loaded and tied failed, as it must"; \
+	else \
+	  echo "spares: the layout with $(SPARES_FAULT_TIED) loaded and tied failed, but not on that spare"; \
+	  tail -5 $(CHECKS_BUILD)/spares_fault_tied.log; failed="$$failed fault_tied"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "spares: failed in$$failed"; exit 1; fi

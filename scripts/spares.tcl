@@ -43,6 +43,27 @@ if {[info exists ::env(SPARES_DROP)] && $::env(SPARES_DROP) ne ""} {
   puts "spares: $dropped cells of $::env(SPARES_DROP) taken out for the test"
 }
 
+# A second bad layout: one spare's output given a load, a new port, while
+# its inputs stay on the tie net. That spare must not count as used.
+if {[info exists ::env(SPARES_LOAD_TIED)] && $::env(SPARES_LOAD_TIED) ne ""} {
+  set inst [$block findInst $::env(SPARES_LOAD_TIED)]
+  if {$inst eq "NULL"} {
+    puts "spares: FAIL no instance $::env(SPARES_LOAD_TIED) for the test"
+    exit 1
+  }
+  $inst setDoNotTouch 0
+  set net [odb::dbNet_create $block spares_test_load]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  set port [odb::dbBTerm_create $net spares_test_load]
+  $port setIoType OUTPUT
+  puts "spares: output of $::env(SPARES_LOAD_TIED) loaded by port spares_test_load for the test"
+}
+
 proc percentile {values fraction} {
   set sorted [lsort -real $values]
   set index [expr {min([llength $sorted] - 1, int($fraction * [llength $sorted]))}]
@@ -60,17 +81,51 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc tie_driven {net} {
+# The cluster's own tie net: driven by one of the cluster's tie cells
+proc own_tie {net stem} {
   global spare_tie_cell
   if {$net eq "NULL"} {
     return 0
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [expr {[[[$iterm getInst] getMaster] getName] eq $spare_tie_cell}]
+      set inst [$iterm getInst]
+      return [expr {[[$inst getMaster] getName] eq $spare_tie_cell && [string match ${stem}_tie_* [$inst getName]]}]
     }
   }
   return 0
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [pin_name $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] in {INPUT INOUT}} {
+      return "port [$bterm getName]"
+    }
+  }
+  return "no driver"
+}
+
+# Pins and ports on a net, but for the given pin
+proc net_loads {net skip} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $skip} {
+      lappend loads [pin_name $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend loads "port [$bterm getName]"
+  }
+  return $loads
 }
 
 set cell_area 0.0
@@ -82,10 +137,13 @@ foreach inst [$block getInsts] {
 }
 
 set spare_area 0.0
+set used_area 0.0
 set places {}
 set planned_clusters 0
 set complete_clusters {}
-puts [format "%-28s %-14s %6s %9s %9s %8s" cluster cells count x_um y_um spread]
+set used_spares {}
+set loose_ties {}
+puts [format "%-28s %-14s %6s %5s %9s %9s %8s %9s" cluster cells count used x_um y_um spread complete]
 foreach unit $spare_units {
   lassign $unit name count included excluded
   for {set index 0} {$index < $count} {incr index} {
@@ -128,9 +186,13 @@ foreach unit $spare_units {
       incr inputs [expr {$planned * $pins}]
     }
 
-    # Ties, outputs, hold and place of each cell
+    # Use of each cell. A spare is used when an input has left the
+    # cluster's tie net or an output drives a load. One whose output drives
+    # a load while every input is still tied gives a constant, so it is a
+    # fault and not a use.
     set xs {}
     set ys {}
+    set members_used 0
     foreach inst $members {
       set master_name [[$inst getMaster] getName]
       set is_tie [expr {$master_name eq $spare_tie_cell}]
@@ -138,12 +200,16 @@ foreach unit $spare_units {
       if {![$inst isPlaced]} {
         fail "[$inst getName] is not placed"
       }
-      if {!$is_flop && ![$inst isDoNotTouch]} {
-        fail "[$inst getName] is not under dont_touch"
-      }
-      if {[$inst getName] in $spare_used} {
-        continue
-      }
+      set box [$inst getBBox]
+      lappend xs [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      lappend ys [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set area [expr {[um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+      set spare_area [expr {$spare_area + $area}]
+
+      set inputs_off {}
+      set inputs_tied {}
+      set outputs_loaded {}
+      set outputs_open {}
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND}} {
@@ -151,22 +217,60 @@ foreach unit $spare_units {
         }
         set net [$iterm getNet]
         if {[$mterm getIoType] eq "INPUT"} {
-          if {![tie_driven $net]} {
-            fail "[$inst getName]/[$mterm getName] is not tied low"
-          } elseif {![$net isDoNotTouch]} {
-            fail "tie net [$net getName] is not under dont_touch"
+          if {$net eq "NULL"} {
+            fail "[$inst getName]/[$mterm getName] is unconnected"
+          } elseif {[own_tie $net $stem]} {
+            lappend inputs_tied [$mterm getName]
+          } else {
+            lappend inputs_off "[$mterm getName] <- [$net getName] ([net_driver $net])"
           }
-        } elseif {!$is_tie && $net ne "NULL" &&
-                  ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
-          fail "[$inst getName]/[$mterm getName] drives net [$net getName]"
-        } elseif {$is_tie && $net ne "NULL" && [llength [$net getITerms]] - 1 > $spare_tie_loads} {
+          continue
+        }
+        set loads {}
+        if {$net ne "NULL"} {
+          set loads [net_loads $net $iterm]
+        }
+        if {$is_tie} {
+          set loads [lsearch -all -inline -not -glob $loads ${stem}_*]
+        }
+        if {[llength $loads] > 0} {
+          lappend outputs_loaded "[$mterm getName] -> [$net getName] ([join $loads {, }])"
+        } elseif {$net ne "NULL"} {
+          lappend outputs_open "[$mterm getName] -> [$net getName] (no load)"
+        } else {
+          lappend outputs_open "[$mterm getName] open"
+        }
+      }
+      if {!$is_tie && [llength $inputs_off] == 0 && [llength $outputs_loaded] > 0} {
+        fail "[$inst getName] drives a load with every input on its tie net: [join $outputs_loaded {; }]"
+        continue
+      }
+      if {[llength $inputs_off] > 0 || [llength $outputs_loaded] > 0} {
+        incr members_used
+        set used_area [expr {$used_area + $area}]
+        foreach pin $inputs_tied {
+          lappend inputs_off "$pin on its tie net"
+        }
+        lappend used_spares [list $stem [$inst getName] $master_name $inputs_off [concat $outputs_loaded $outputs_open]]
+        continue
+      }
+
+      # Unused cell: held, tied low and open
+      if {!$is_flop && ![$inst isDoNotTouch]} {
+        fail "[$inst getName] is not under dont_touch"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$iterm isInputSignal] && ![$net isDoNotTouch] && [$net getName] ni $loose_ties} {
+          lappend loose_ties [$net getName]
+          fail "tie net [$net getName] is not under dont_touch"
+        } elseif {$is_tie && [$iterm isOutputSignal] && [llength [$net getITerms]] - 1 > $spare_tie_loads} {
           fail "[$inst getName] holds [expr {[llength [$net getITerms]] - 1}] inputs"
         }
       }
-      set box [$inst getBBox]
-      lappend xs [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-      lappend ys [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-      set spare_area [expr {$spare_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
       if {!$is_tie} {
         dict lappend places $master_name [list [lindex $xs end] [lindex $ys end]]
       }
@@ -183,13 +287,28 @@ foreach unit $spare_units {
     foreach cx $xs cy $ys {
       set spread [expr {max($spread, hypot($cx - $x, $cy - $y))}]
     }
-    if {$ties != $needed} {
+    if {$ties != $needed || $members_used > 0} {
       set complete 0
     }
     if {$complete} {
       lappend complete_clusters [list $x $y]
     }
-    puts [format "%-28s %-14s %6d %9.1f %9.1f %8.1f" $stem "$ties ties" [llength $members] $x $y $spread]
+    puts [format "%-28s %-14s %6d %5d %9.1f %9.1f %8.1f %9s" $stem "$ties ties" [llength $members] $members_used \
+      $x $y $spread [expr {$complete ? "yes" : "no"}]]
+  }
+}
+
+# Spares in use, found by their connections
+puts ""
+puts "spares: [llength $used_spares] spare cells in use"
+foreach spare $used_spares {
+  lassign $spare stem name master inputs outputs
+  puts "used: $stem $name $master"
+  foreach line $inputs {
+    puts "    in   $line"
+  }
+  foreach line $outputs {
+    puts "    out  $line"
   }
 }
 
@@ -281,6 +400,8 @@ set share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}]
 puts ""
 puts [format "spares: %d clusters planned, %d spare cells, %.1f um2, %.2f%% of %.0f um2 of standard cells" \
   $planned_clusters [dict size $spares] $spare_area $share $cell_area]
+puts [format "spares: %d clusters complete and unused, %d spare cells in use, %.1f um2" \
+  [llength $complete_clusters] [llength $used_spares] $used_area]
 puts [format "spares: utilization %.2f%%" [level_utilization]]
 if {$share < 1.0} {
   fail "spares take [format %.2f $share]% of the standard-cell area, under 1%"
