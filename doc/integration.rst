@@ -553,8 +553,20 @@ the mix and the rules. ``make spares`` lists every cluster from the final
 databases by query, with its cells and place, and for each unit the distance
 from its registers to the nearest complete cluster and to the nearest spare
 of each type. It fails when a planned cluster is missing or incomplete, when
-a spare input is not tied low or a spare output drives a net, or when fewer
-than 80% of a unit's registers have a complete cluster within 100 um.
+an unused spare is not held under dont_touch, or when fewer than 80% of a
+unit's registers have a complete cluster within 100 um.
+
+A spare is in use when one of its inputs is on a net other than its
+cluster's tie net, or when its output drives a load. The report finds such
+cells by their connections and lists each one with its cluster, its cell,
+the nets and drivers of its inputs, and the loads or ports that it drives.
+Every other spare is judged as unused, with every input tied low and every
+output open. A cluster with a cell in use is no longer complete, so it
+counts for no register in the 80% rule, although its unused cells still
+count as spares of their type. A spare whose output drives a load while all
+of its inputs are still tied gives a constant, and fails the report instead
+of being listed as used. The 1% share counts every spare cell placed, used
+or not, since it is a rule of the placement.
 
 The spares do not change the function. Their outputs are open, so sign-off's
 equivalence check finds no compare point behind them, and the structure
@@ -575,10 +587,10 @@ netlist that equivalence compares with.
 
 The change script disconnects the chosen spares' inputs from their tie nets
 and joins their pins to the design's nets. It clears dont_touch on the
-spares and tie nets that it touches, and adds every spare that it uses to
-``spare_used`` in the level's settings, so that the spare report judges the
-others only. The stage then runs these steps, and no placement, sizing or
-timing repair:
+spares and tie nets that it touches, and must set it again on every tie net
+that still holds an unused spare, because the spare report fails an unused
+spare on a tie net without it. The stage then runs these steps, and no
+placement, sizing or timing repair:
 
 1. ``global_route -start_incremental``, the change script, and
    ``odb::dbWire_destroy`` on every net whose pins changed.
@@ -604,6 +616,26 @@ with the same limits, the resynthesized netlist as ``files.synth``, and a
 ``base_layers`` fails on any added, removed or moved cell, fill included.
 ``clock_tree`` is kept as well, with ``except`` naming the spare flops that
 the change clocks.
+
+The foundry makes again only the masks that differ. ``make handoff`` compares
+each level's GDS with release 1.4's (``MASK_BASE``, by default the base
+layout that the flow rebuilds in ``build/base``) layer by layer and writes
+the result to ``LEVEL.masks.txt`` in the hand-off folder. Layer names are
+those of the kit's KLayout layer table. The list fails when any layer
+differs that the change may not touch, as given in the following table.
+
+===============  =========================================================
+Level            Layers that may differ
+===============  =========================================================
+``lrx_channel``  Metal1 to Metal5, Via1 to Via4
+``eldana_lrx``   Metal1 to Metal5, Via1 to Via4, TopVia1, TopMetal1
+===============  =========================================================
+
+Every datatype of a layer belongs to it, so pin, text and resistor marker
+shapes of Metal2 may differ and those of Activ may not. Texts are compared
+apart from polygons, by string and position. ``make mask-list-fault`` moves
+one standard cell of the base GDS by three sites and must fail on Activ,
+GatPoly and Cont.
 
 11 Open items
 =============

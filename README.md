@@ -178,13 +178,14 @@ The test command is `make test`, which CI runs through `.ci/run`.
 | `make port-slack` | the worst slack of each port group of the top on the hand-off views |
 | `make handoff` | every hand-off view of both levels in `build/handoff/`, each read back |
 | `make handoff-test` | each read-back of the hand-off shown failing on a damaged copy |
+| `make mask-list-fault` | the mask list shown failing on the base GDS with one standard cell moved |
 | `make views` | both levels' LEF abstracts and Liberty models at three corners |
 | `make pictures` | placement, routed and congestion pictures of both levels |
 | `make flat-timing check-targets` | flat timing across the hierarchy and the targets that `signoff` does not measure |
 | `make scan-shift` | a shift through every chain of each level's final netlist and of the top with its partitions |
-| `make spares` | the spare clusters of each level's final database against their plan, and a layout with one cluster taken out, which must fail |
+| `make spares` | the spare clusters of each level's final database against their plan, with the spares in use listed, and two bad layouts that must fail: one cluster taken out, and one spare output loaded while its input stays tied |
 | `make gating-slack` | each level's worst clock gate enable slack on the routed database and sign-off's parasitics, and cases that must fail |
-| `make release-figures` | the README's and integration notes' tables of figures, from one release run's reports |
+| `make release-figures` | the README's and integration notes' tables of figures, from one release run's reports (`RELEASE_NAME` and `RELEASE_COMMIT` name the run and its commit) |
 | `make scan-gate-fault` | the scan step on the partition's floorplan with one clock gate put back on `test_mode`, which must fail |
 
 Build output goes to `build/`, which may be a link to a cache folder.
