@@ -27,6 +27,9 @@ class Fault(Exception):
 
 def shown(path):
     relative = os.path.relpath(os.path.abspath(path))
+    kit = os.environ.get("PDK_ROOT")
+    if relative.startswith("..") and kit and os.path.abspath(path).startswith(os.path.abspath(kit) + os.sep):
+        return "$PDK_ROOT" + os.path.abspath(path)[len(os.path.abspath(kit)):]
     return path if relative.startswith("..") else relative
 
 
