@@ -18,13 +18,15 @@ QUERIES = {
         "names": dict(
             [(f"a{bit}", f"{CONTROL}held_addr[{bit}]") for bit in range(4)] +
             [("valid", CONTROL + "held_valid"), ("write", CONTROL + "held_write"),
-             ("wait1", CONTROL + "cal_read_wait[1]")]),
+             ("wait1", CONTROL + "cal_read_wait[1]"), ("lookup", "u_writer.lookup_stage_valid")]),
         "nets": [
-            ("status_address", "~a3 & a2 & a1 & ~a0", False),
-            ("status_address_n", "~(~a3 & a2 & a1 & ~a0)", False),
-            ("read_answer_n", "~(valid & ~write & ~wait1)", False),
+            ("status_address", "~a3 & a2 & a1 & ~a0", None),
+            ("status_address_n", "~(~a3 & a2 & a1 & ~a0)", None),
+            ("valid_n", "~valid", "~a3 & a2 & a1 & ~a0"),
+            ("write_enable_n", "~(valid & write)", "~a3 & a2 & a1 & ~a0"),
+            ("read_wait", "wait1", None),
         ],
-        "registers": [f"{CONTROL}held_valid", f"{CONTROL}held_write", f"{CONTROL}held_wdata[4]",
+        "registers": [f"{CONTROL}held_write", f"{CONTROL}held_wdata[4]",
                       "u_writer.placeholder_written", "u_writer.record_late"],
     },
     "eldana_lrx": {
@@ -35,20 +37,23 @@ QUERIES = {
              ("whole", "u_axi_slave.req_whole_word")]),
         "nets": [
             ("id_read_n", "~(valid & ~write & " + " & ".join(f"~a{bit}" for bit in range(2, 16)) +
-             " & ~(waiting & done))", False),
+             " & ~(waiting & done))", None),
         ],
         "registers": [],
     },
 }
 
+# A net takes one more load, and the library's fanout limit is 8
+FANOUT_LIMIT = 8
+
 
 def pick(netlist, nets):
-    """The net that no buffer drives, where copies of one function exist."""
-    for net in nets:
-        driver = netlist.driver.get(net)
-        if driver and not driver[1].startswith(("sg13g2_buf", "sg13g2_dlygate")):
-            return net
-    return nets[0]
+    """The net with room for one more load, the least loaded first, where
+    copies of one function exist."""
+    roomy = [net for net in nets if len(netlist.loads.get(net, [])) < FANOUT_LIMIT]
+    if not roomy:
+        return None
+    return min(roomy, key=lambda net: (len(netlist.loads.get(net, [])), net))
 
 
 def main():
@@ -72,20 +77,25 @@ def main():
             failed = True
     if failed:
         return 1
-    for variable, expression, _ in query["nets"]:
+    for variable, expression, care in query["nets"]:
         vector = netlist.evaluate(expression, query["names"])
-        if vector in (0, netlist.mask):
+        care_vector = netlist.mask if care is None else netlist.evaluate(care, query["names"])
+        if vector & care_vector in (0, care_vector):
             print(f"find_nets: FAIL {variable} is constant over the patterns")
             failed = True
             continue
-        equal, _ = netlist.find(vector, set(netlist.driver))
+        equal = [net for net in sorted(netlist.driver) if netlist.value(net) & care_vector == vector & care_vector]
         if not equal:
             print(f"find_nets: FAIL no net is {variable} = {expression}")
             failed = True
             continue
         chosen = pick(netlist, equal)
+        if chosen is None:
+            print(f"find_nets: FAIL every net of {variable} has {FANOUT_LIMIT} loads")
+            failed = True
+            continue
         try:
-            proved = netlist.prove(chosen, expression, query["names"])
+            proved = netlist.prove(chosen, expression, query["names"], care=care)
         except QueryError as error:
             print(f"find_nets: FAIL {variable}: {error}")
             failed = True
@@ -94,8 +104,9 @@ def main():
             print(f"find_nets: FAIL {variable}: {chosen} equals {expression} on the random patterns only")
             failed = True
             continue
-        print(f"find_nets: {variable} = {chosen} ({len(equal)} nets of that function, proved over its "
-              f"{len(netlist.support(chosen))} inputs)")
+        where = "" if care is None else f" where {care}"
+        print(f"find_nets: {variable} = {chosen}{where} ({len(equal)} nets of that function, "
+              f"{len(netlist.loads.get(chosen, []))} loads, proved over its {len(netlist.support(chosen))} inputs)")
         lines.append(f"set change_nets({variable}) {{{chosen}}}")
     for register in query["registers"]:
         variable = register.split(".")[-1].replace("[", "_").replace("]", "")

@@ -24,9 +24,15 @@ rewire $flop Q $lost
 rewire $flop CLK [leaf_with_room [[$read_flop findITerm CLK] getNet] CLK [inst_center $flop] 8]
 rewire $flop RESET_B [leaf_with_room [[$read_flop findITerm RESET_B] getNet] RESET_B [inst_center $flop] 8]
 
-# Read-out: a STATUS read answers with the register in bit 4
-set status_read [spare_gate sg13g2_nor2_1 $target change_status_read \
-  [list A $net(read_answer_n) B $net(status_address_n)]]
+# Read-out: a STATUS read answers with the register in bit 4. The valid
+# and write-enable nets equal the held request's only at address 6, where
+# the gates use them. A mux with its A0 input left on its tie is an AND.
+set read_request [spare_gate sg13g2_nor2_1 $target change_status_request \
+  [list A $net(valid_n) B $net(held_write)]]
+set read_ready [spare_gate sg13g2_nor2_1 $target change_status_ready \
+  [list A $net(read_wait) B $net(status_address_n)]]
+set status_read [spare_gate sg13g2_mux2_1 $target change_status_read \
+  [list A1 $read_request S $read_ready]]
 set read_new [spare_gate sg13g2_mux2_1 $target change_status_bit4 \
   [list A0 $read_old A1 $lost S $status_read]]
 rewire $read_flop D $read_new
@@ -34,10 +40,9 @@ rewire $read_flop D $read_new
 # Write one to clear, and a set in the same cycle wins
 set clear_bit_n [spare_gate sg13g2_nand2_1 $target change_clear_bit_n \
   [list A $net(status_address) B $net(held_wdata_4)]]
-set write_n [spare_gate sg13g2_nand2_1 $target change_write_n \
-  [list A $net(held_valid) B $net(held_write)]]
 set keep_n [spare_gate sg13g2_o21ai_1 $target change_keep_n \
-  [list A1 $clear_bit_n A2 $write_n B1 $lost]]
+  [list A1 $clear_bit_n A2 $net(write_enable_n) B1 $lost]]
+
 # The events come from the record writer, so their gate stands near it,
 # and the last gate is an AOI with its third input left on its tie
 set writer [register_named u_writer.placeholder_written]

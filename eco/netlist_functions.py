@@ -242,8 +242,9 @@ class Netlist:
                 found.add(current)
         return found
 
-    def prove(self, net, expression, names, limit=20):
-        """Whether a net equals an expression for every value of its support.
+    def prove(self, net, expression, names, limit=20, care=None):
+        """Whether a net equals an expression for every value of its support
+        where the care expression holds.
 
         The net's support must lie within the named nets, and every
         combination of them is simulated.
@@ -273,7 +274,8 @@ class Netlist:
                 vector = pattern & self.mask
                 self.values[variable] = vector
             wanted = self.evaluate(expression, names)
-            return self.value(net) == wanted
+            care_vector = self.mask if care is None else self.evaluate(care, names)
+            return self.value(net) & care_vector == wanted & care_vector
         finally:
             self.values, self.mask = saved
 
