@@ -26,15 +26,15 @@ rewire $flop RESET_B [leaf_with_room [[$read_flop findITerm RESET_B] getNet] RES
 
 # Read-out: a STATUS read answers with the register in bit 4. The valid
 # and write-enable nets equal the held request's only at address 6, where
-# the gates use them. A mux with its A0 input left on its tie is an AND.
+# the gates use them.
 set read_request [spare_gate sg13g2_nor2_1 $target change_status_request \
   [list A $net(valid_n) B $net(held_write)]]
 set read_ready [spare_gate sg13g2_nor2_1 $target change_status_ready \
   [list A $net(read_wait) B $net(status_address_n)]]
-set status_read [spare_gate sg13g2_mux2_1 $target change_status_read \
-  [list A1 $read_request S $read_ready]]
+set status_read_n [spare_gate sg13g2_nand2_1 $target change_status_read_n \
+  [list A $read_request B $read_ready]]
 set read_new [spare_gate sg13g2_mux2_1 $target change_status_bit4 \
-  [list A0 $read_old A1 $lost S $status_read]]
+  [list A0 $lost A1 $read_old S $status_read_n]]
 rewire $read_flop D $read_new
 
 # Write one to clear, and a set in the same cycle wins
