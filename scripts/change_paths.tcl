@@ -67,8 +67,8 @@ foreach name [lsort $nets] {
   }
   set path [lindex $paths 0]
   set slack [get_property $path slack]
-  set from [get_full_name [get_property [get_property $path startpoint] pin]]
-  set to [get_full_name [get_property [get_property $path endpoint] pin]]
+  set from [get_full_name [get_property $path startpoint]]
+  set to [get_full_name [get_property $path endpoint]]
   puts $out [format "%-28s %-5s %-5s %8.3f  %s -> %s" $name $corner $check $slack $from $to]
   if {$slack < 0} {
     set failed 1
