@@ -8,6 +8,7 @@ from dataclasses import dataclass
 from .calibration import correct
 from .params import DEADLINE_MARGIN, HOPS, MASK16, PIXELS_PER_HALF
 from .records import HopRecord
+from .registers import RecordsLost
 
 HALF_ENTRIES = PIXELS_PER_HALF * HOPS
 
@@ -31,6 +32,8 @@ class RecordWriter:
         self.record_count = 0
         self.missing_count = 0
         self.late_count = 0
+        # STATUS bit 4, set by every placeholder and every late record
+        self.records_lost = RecordsLost()
 
     def _store(self, record):
         half = (record.pixel >> 5) & 1
@@ -42,6 +45,7 @@ class RecordWriter:
 
     def _placeholder(self, pixel, hop, freq):
         self.missing_count = (self.missing_count + 1) & MASK16
+        self.records_lost.edge(lost_event=True)
         self._store(HopRecord.placeholder(pixel, hop, freq))
 
     def issue(self, now, command, live, settle):
@@ -63,6 +67,7 @@ class RecordWriter:
         oldest = self.outstanding[0] if self.outstanding else None
         if oldest is None or (oldest.pixel, oldest.hop) != (record.pixel, record.hop):
             self.late_count = (self.late_count + 1) & MASK16
+            self.records_lost.edge(lost_event=True)
             return
         self.outstanding.popleft()
         self.record_count = (self.record_count + 1) & MASK16
@@ -72,3 +77,7 @@ class RecordWriter:
         half = (pixel >> 5) & 1
         base = (pixel & 0x1F) << 3
         return self.buffers[half][base:base + HOPS]
+
+    def write_status(self, wdata):
+        """A write to STATUS with no placeholder or late record in its cycle."""
+        self.records_lost.edge(lost_event=False, status_write=wdata)
