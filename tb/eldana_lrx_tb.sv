@@ -2396,10 +2396,12 @@ module eldana_lrx_tb;
     u_axi.read_expect(REG_STATUS, 0, 32'hFFFF_FFF0, "STATUS reset value");
     for (int ch = 0; ch < 4; ch++) begin
       for (int r = 0; r < 16; r++) begin
-        if (r == CH_STATUS || r == CH_CAL_DATA) begin
+        if (r == CH_CAL_DATA) begin
           continue;
         end
-        u_axi.read_expect(channel_reg(ch, r), 0, 32'hFFFF_FFFF, $sformatf("channel %0d register %0d reset value", ch, r));
+        // STATUS bits 3:0 follow the channel; bit 4, records lost, is 0
+        u_axi.read_expect(channel_reg(ch, r), 0, r == CH_STATUS ? 32'hFFFF_FFF0 : 32'hFFFF_FFFF,
+                          $sformatf("channel %0d register %0d reset value", ch, r));
       end
     end
     wait_table_ready();
@@ -2526,9 +2528,10 @@ module eldana_lrx_tb;
       if (resp !== RESP_OKAY) begin
         tb_error($sformatf("write to channel register %0d answered %0d, expected OKAY", r, resp));
       end
-      if (r != CH_STATUS) begin
-        u_axi.read_expect(channel_reg(2, r), 0, 32'hFFFF_FFFF, $sformatf("channel 2 register %0d after a write", r));
-      end
+      // STATUS: bits 3:0 are read-only status, and bit 4, records lost,
+      // is write-one-to-clear and has not been set
+      u_axi.read_expect(channel_reg(2, r), 0, r == CH_STATUS ? 32'hFFFF_FFF0 : 32'hFFFF_FFFF,
+                        $sformatf("channel 2 register %0d after a write", r));
     end
 
     // Partial strobes change nothing
@@ -2839,6 +2842,268 @@ module eldana_lrx_tb;
   endtask
 
   // Hops that restart a busy front end
+  // ==========================================================================
+  // Records-lost status, STATUS bit 4 of each channel (release 1.5)
+  // ==========================================================================
+
+  // Bit 4 of channel ch's STATUS, read through the AXI port
+  task automatic read_lost(int ch, output logic lost);
+    logic [31:0] status;
+    u_axi.read_ok(channel_reg(ch, CH_STATUS), status);
+    lost = status[4];
+  endtask
+
+  task automatic expect_lost(int ch, logic expected, string label);
+    logic lost;
+    read_lost(ch, lost);
+    if (lost !== expected) begin
+      tb_error($sformatf("records lost: channel %0d STATUS bit 4 is %b %s, expected %b", ch, lost, label, expected));
+    end
+  endtask
+
+  task automatic read_loss_counts(int ch, output int missing, output int late);
+    logic [31:0] data;
+    u_axi.read_ok(channel_reg(ch, CH_MISSING_COUNT), data);
+    missing = int'(data[15:0]);
+    u_axi.read_ok(channel_reg(ch, CH_LATE_COUNT), data);
+    late = int'(data[15:0]);
+  endtask
+
+  task automatic expect_loss_counts(int ch, int missing_expected, int late_expected, string label);
+    int missing;
+    int late;
+    read_loss_counts(ch, missing, late);
+    if (missing != missing_expected || late != late_expected) begin
+      tb_error($sformatf("records lost: channel %0d %s: MISSING_COUNT %0d, LATE_COUNT %0d, expected %0d and %0d",
+                         ch, label, missing, late, missing_expected, late_expected));
+    end
+  endtask
+
+  // Interface specification, sections 3.2, 5 and 6: bit 4 sets on a
+  // placeholder or a late record, clears on a write to STATUS with bit 4
+  // set (alone or by broadcast), is kept through a channel reset and cleared
+  // by the core reset, and a set in the cycle of the clear wins.
+  task automatic run_records_lost();
+    realtime hop_start;
+    int lost_hops;
+
+    // One hop whose ADC clocks stop before it can load: its placeholder is
+    // written at its deadline with the clocks still stopped, and its record,
+    // written once they run again, comes after the deadline and is late
+    core_reset_pulse(CORE_RESET_NS);
+    settle = 8;
+    hop_dwell = 200;
+    hop_period = 2000;
+    configure(1'b0);
+    for (int ch = 0; ch < 4; ch++) begin
+      void'(add_window(ch, 0.0, FOREVER_NS));
+      expect_lost(ch, 1'b0, "after a core reset");
+    end
+    start_run();
+    @(hop_event);
+    hop_start = $realtime;
+    for (int ch = 0; ch < 4; ch++) begin
+      source_stop(ch);
+    end
+    u_axi.write_ok(REG_CONTROL, 0);
+    for (int ch = 0; ch < 4; ch++) begin
+      expect_lost(ch, 1'b0, "before the deadline of a hop whose ADC clock is stopped");
+    end
+
+    // Set by a placeholder alone
+    #(hop_start + (settle + hop_dwell + DEADLINE_MARGIN + 40) * core_period - $realtime);
+    for (int ch = 0; ch < 4; ch++) begin
+      expect_loss_counts(ch, 1, 0, "after the deadline with the clock stopped");
+      expect_lost(ch, 1'b1, "after a placeholder");
+    end
+
+    // A write with bit 4 clear changes nothing; a write with it set clears
+    // the bit of its own channel only
+    u_axi.write_ok(channel_reg(0, CH_STATUS), 32'hFFFF_FFEF);
+    expect_lost(0, 1'b1, "after a write to STATUS with bit 4 clear");
+    u_axi.write_ok(channel_reg(0, CH_STATUS), 32'h0000_0010);
+    expect_lost(0, 1'b0, "after a write to STATUS with bit 4 set");
+    u_axi.write_ok(channel_reg(1, CH_STATUS), 32'hFFFF_FFFF);
+    expect_lost(1, 1'b0, "after a write of all ones to STATUS");
+    expect_lost(2, 1'b1, "after writes to the STATUS of channels 0 and 1");
+    expect_lost(3, 1'b1, "after writes to the STATUS of channels 0 and 1");
+
+    // Set by a late record alone: the clocks run again, the record comes
+    // after its hop's deadline and is dropped as late
+    #(hop_start + 700.0 * core_period - $realtime);
+    for (int ch = 0; ch < 4; ch++) begin
+      source_start(ch);
+    end
+    #(hop_start + 1300.0 * core_period - $realtime);
+    for (int ch = 0; ch < 2; ch++) begin
+      expect_loss_counts(ch, 1, 1, "after the late record");
+      expect_lost(ch, 1'b1, "after a late record alone");
+    end
+
+    // Kept through a channel reset
+    rx_rst_n = 4'b0000;
+    #(channel_reset_ns(0) > channel_reset_ns(3) ? channel_reset_ns(0) : channel_reset_ns(3));
+    #(channel_reset_ns(1) > channel_reset_ns(2) ? channel_reset_ns(1) : channel_reset_ns(2));
+    rx_rst_n = 4'b1111;
+    wait_cycles(4);
+    for (int ch = 0; ch < 4; ch++) begin
+      expect_lost(ch, 1'b1, "after a channel reset");
+    end
+
+    // Cleared in all four by one broadcast write to register 6 (0x1418)
+    u_axi.write_ok(broadcast_reg(CH_STATUS), 32'h0000_0010);
+    for (int ch = 0; ch < 4; ch++) begin
+      expect_lost(ch, 1'b0, "after a broadcast write to 0x1418 with bit 4 set");
+    end
+    $display("records lost: set by a placeholder and by a late record, kept through a channel reset, cleared by direct and broadcast writes");
+  endtask
+
+  // The clear meeting a set. With every channel blanked, each hop command
+  // gets its placeholder when the partition takes it, in one cycle at a
+  // fixed offset from the hop at the top's port. Channel 0 is probed once a
+  // hop at offsets from that hop swept one cycle at a time (the hop's edge
+  // is chosen of either parity, since the AXI port moves on every second
+  // edge): a read of MISSING_COUNT shows from which offset a read sees the
+  // hop's placeholder, and a write of STATUS bit 4, followed by a read of
+  // STATUS, from which offset the clear comes after it. A read taken at the
+  // partition at edge t returns the counts after edge t + 1, and a write
+  // taken at edge t clears at edge t + 2, where a placeholder counted at
+  // the same edge leaves the bit set (interface specification, sections 3.2
+  // and 6). So the first offset at which a read sees the placeholder is the
+  // first at which a clear leaves bit 4 at 0, and the clear one offset
+  // earlier lands in the placeholder's own cycle and leaves the bit set.
+  // The offsets are those of the AXI handshakes, so the check rests on the
+  // top carrying a read and a write handshaken at one edge to the
+  // partition alike; the bench cannot see the partition's own edges.
+  localparam int SWEEP_PERIOD = 67;
+  localparam int SWEEP_FIRST = -16;
+  localparam int SWEEP_LAST = 8;
+
+  task automatic run_clear_meets_set();
+    int read_seen [SWEEP_LAST - SWEEP_FIRST + 1];
+    int clear_left [SWEEP_LAST - SWEEP_FIRST + 1];
+    int first_seen;
+    int first_clear;
+    int trials;
+    logic [31:0] data;
+
+    core_reset_pulse(CORE_RESET_NS);
+    hop_period = SWEEP_PERIOD;
+    hop_dwell = 16;
+    settle = 8;
+    configure(1'b0);
+    foreach (read_seen[i]) begin
+      read_seen[i] = -1;
+      clear_left[i] = -1;
+    end
+    blank_req = 4'b1111;
+    for (int ch = 0; ch < 4; ch++) begin
+      void'(add_window(ch, 0.0, 0.0));
+    end
+    start_run();
+
+    trials = 0;
+    for (int is_write = 0; is_write < 2; is_write++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int delay = SWEEP_PERIOD + SWEEP_FIRST - 2; delay <= SWEEP_PERIOD + SWEEP_LAST - 2; delay++) begin
+          longint next_edge;
+          int count_before;
+          int offset;
+          // A hop of the chosen parity that is not the last of its pixel,
+          // so that the next one follows exactly HOP_PERIOD later; every
+          // earlier hop has had its placeholder
+          do begin
+            @(hop_event);
+            next_edge = u_axi.edge_number + 1 + SWEEP_PERIOD;
+          end while (next_edge % 2 != parity || hops_issued % 8 == 0);
+          count_before = hops_issued;
+          wait_cycles(delay);
+          if (is_write) begin
+            u_axi.write_ok(channel_reg(0, CH_STATUS), 32'h0000_0010);
+            offset = int'(u_axi.aw_edge - next_edge);
+            u_axi.read_ok(channel_reg(0, CH_STATUS), data);
+            if (offset >= SWEEP_FIRST && offset <= SWEEP_LAST) begin
+              clear_left[offset - SWEEP_FIRST] = int'(data[4]);
+            end
+          end else begin
+            u_axi.read_ok(channel_reg(0, CH_MISSING_COUNT), data);
+            offset = int'(u_axi.ar_edge - next_edge);
+            if (int'(data[15:0]) != count_before && int'(data[15:0]) != count_before + 1) begin
+              tb_error($sformatf("clear meets set: MISSING_COUNT %0d with %0d hops before the last, all blanked",
+                                 data[15:0], count_before));
+            end
+            if (offset >= SWEEP_FIRST && offset <= SWEEP_LAST) begin
+              read_seen[offset - SWEEP_FIRST] = int'(data[15:0]) - count_before;
+            end
+          end
+          trials++;
+        end
+      end
+    end
+    u_axi.write_ok(REG_CONTROL, 0);
+    if (hops_issued >= 256) begin
+      tb_error($sformatf("clear meets set: %0d hops, a buffer half would be searched", hops_issued));
+    end
+
+    // Each kind steps once from its before-value to its after-value
+    first_seen = SWEEP_LAST + 1;
+    first_clear = SWEEP_LAST + 1;
+    for (int offset = SWEEP_LAST; offset >= SWEEP_FIRST; offset--) begin
+      int i;
+      i = offset - SWEEP_FIRST;
+      // Offsets at the sweep's ends may be missed by the AXI handshake's lead
+      if (read_seen[i] == 1 && first_seen == offset + 1) begin
+        first_seen = offset;
+      end
+      if (clear_left[i] == 0 && first_clear == offset + 1) begin
+        first_clear = offset;
+      end
+    end
+    $write("clear meets set: offsets %0d to %0d, reads seeing the placeholder", SWEEP_FIRST, SWEEP_LAST);
+    foreach (read_seen[i]) $write(" %0d", read_seen[i]);
+    $write("; bit 4 after a clear");
+    foreach (clear_left[i]) $write(" %0d", clear_left[i]);
+    $display("");
+    for (int offset = first_seen - 2; offset <= first_seen; offset++) begin
+      if (offset >= SWEEP_FIRST && (read_seen[offset - SWEEP_FIRST] < 0 || clear_left[offset - SWEEP_FIRST] < 0)) begin
+        tb_error($sformatf("clear meets set: offset %0d from the hop not reached", offset));
+      end
+    end
+    for (int offset = SWEEP_FIRST; offset < first_seen; offset++) begin
+      if (read_seen[offset - SWEEP_FIRST] > 0) begin
+        tb_error($sformatf("clear meets set: a read at offset %0d saw the placeholder, one at %0d did not", offset,
+                           first_seen - 1));
+      end
+    end
+    for (int offset = SWEEP_FIRST; offset < first_clear; offset++) begin
+      if (clear_left[offset - SWEEP_FIRST] == 0) begin
+        tb_error($sformatf("clear meets set: a clear at offset %0d left bit 4 at 0, one at %0d left it set", offset,
+                           first_clear - 1));
+      end
+    end
+    if (first_seen <= SWEEP_FIRST || first_seen > SWEEP_LAST) begin
+      tb_error($sformatf("clear meets set: the placeholder is seen from offset %0d, outside the sweep", first_seen));
+    end else if (first_clear != first_seen) begin
+      tb_error($sformatf("clear meets set: reads see the placeholder from offset %0d, so the clear at offset %0d lands in its cycle and must leave bit 4 set, but bit 4 read 0 after clears from offset %0d",
+                         first_seen, first_seen - 1, first_clear));
+    end else begin
+      $display("clear meets set: %0d probes; reads see the placeholder from offset %0d, the clear at offset %0d meets it and leaves bit 4 set",
+               trials, first_seen, first_seen - 1);
+    end
+
+    // Cleared by the core reset, each channel having been set just before
+    wait_hops((hops_issued + 7) / 8 * 8);
+    wait_cycles(8);
+    for (int ch = 0; ch < 4; ch++) begin
+      expect_lost(ch, 1'b1, "with every hop blanked");
+    end
+    blank_req = 4'b0000;
+    core_reset_pulse(CORE_RESET_NS);
+    for (int ch = 0; ch < 4; ch++) begin
+      expect_lost(ch, 1'b0, "after a core reset");
+    end
+  endtask
+
   task automatic run_restart();
     int hops;
     hop_period = 64;
@@ -2929,6 +3194,8 @@ module eldana_lrx_tb;
     end
     start_run();
     wait_points(4 * 32, 32 * 8 * hop_period + 32 * PIXEL_CYCLES + 4000);
+    run_records_lost();
+    run_clear_meets_set();
   endtask
 
   function automatic int flag_total();
