@@ -137,3 +137,12 @@ reason = "scan flops and chains are inserted after the floorplan"
 what   = "unread_input"
 names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "every register is a 32-bit word, so the byte offset within the word selects nothing (the interface document, section 3.1)"
+
+# ============================================================================
+# Faults of release 1.5's ID revision
+# ============================================================================
+
+# ID reads release 1.4's revision 0x01
+[[fault]]
+patch = "tests/faults/id_revision.patch"
+fails = "bench"

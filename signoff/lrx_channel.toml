@@ -198,3 +198,27 @@ reason = "scan flops and chains are inserted after the floorplan"
 [[retimed]]
 registers = ["u_search.u_reduce.*"]
 reason = "The reduce tree's control delay line is an ascending unpacked array (level_first, level_last, level_valid [0:LEVELS]), and the register-by-register comparison pairs its elements one index apart. The equivalence job of the partition proves the synthesized and routed netlists equal to the RTL, these registers included."
+
+# ============================================================================
+# Faults of release 1.5's records-lost status (STATUS bit 4)
+# ============================================================================
+
+# Its set: a late record no longer sets the bit
+[[fault]]
+patch = "tests/faults/records_lost_set_late.patch"
+fails = "bench"
+
+# Its clear: a write with bit 4 clear clears it too
+[[fault]]
+patch = "tests/faults/records_lost_clear_any.patch"
+fails = "bench"
+
+# Its read-out: STATUS bit 4 reads 0
+[[fault]]
+patch = "tests/faults/records_lost_read_out.patch"
+fails = "bench"
+
+# A clear in the cycle of a set wins over it
+[[fault]]
+patch = "tests/faults/records_lost_clear_wins.patch"
+fails = "bench"
