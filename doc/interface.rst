@@ -141,7 +141,9 @@ cleared by the core reset.
 ========================  ====================  ======  ==========  =======================================
 Address                   Name                  Access  Reset       Bits and side effects
 ========================  ====================  ======  ==========  =======================================
-0x0000                    ID                    RO      0x4C525801  31:0 block identifier
+0x0000                    ID                    RO      0x4C525802  31:8 block identifier 0x4C5258, 7:0
+                                                                    layout revision, raised by every
+                                                                    metal fix (0x02 in release 1.5)
 0x0004                    CONTROL               RW      0           0 run. While set, pixels start
                                                                     (block specification, section 5.1).
 0x0008                    HOP_PERIOD            RW      0           15:0 core cycles between hops, at
@@ -171,7 +173,9 @@ Address                   Name                  Access  Reset       Bits and sid
 0x1400 + 4 r              broadcast register r  WO      none        write to partition register r of all
                                                                     four channels, answered once all four
                                                                     have answered. A read answers SLVERR
-                                                                    with data zero.
+                                                                    with data zero. At 0x1418 (STATUS) a
+                                                                    write with bit 4 set clears bit 4 of
+                                                                    all four channels.
 0x1440-0xFFFC             unmapped                                  SLVERR
 ========================  ====================  ======  ==========  =======================================
 
@@ -197,8 +201,13 @@ r        Name             Access  Reset   Bits and side effects
 5        CAL_DATA         RW      none    31:0 calibration entry CAL_ADDR, phase
                                           offset in 31:16, gain in 15:0. Each read or
                                           write increments CAL_ADDR modulo 256.
-6        STATUS           RO      0       0 ready, 1 channel reset active, 2 blank_ack,
-                                          3 live (the next hop command would be live)
+6        STATUS[3:0]      RO      0       0 ready, 1 channel reset active, 2 blank_ack,
+                                          3 live (the next hop command would be live),
+                                          all read-only.
+6        STATUS[4]        RW1C    0       4 records lost: set by a placeholder or a
+                                          record dropped as late, cleared by a write
+                                          with bit 4 set. A write with bit 4 clear
+                                          changes nothing.
 7        RECORD_COUNT     RO      0       15:0 corrected records written, wraps
 8        MISSING_COUNT    RO      0       15:0 placeholders written, wraps
 9        LATE_COUNT       RO      0       15:0 records dropped as late, wraps
@@ -211,6 +220,35 @@ are unknown after power-up and must be written before the first hop. STATUS
 bit 1 follows the channel reset through its two-flop synchronizer, so it can
 read 1 in the first cycles after a core reset while ``rx_rst_n`` is returned.
 Reads have no side effect other than the CAL_ADDR increment of CAL_DATA.
+
+STATUS bit 4 (records lost) does not wrap, unlike MISSING_COUNT and
+LATE_COUNT. Its cycles at the partition's ports are given in the following
+table, for a request taken at edge t and a placeholder or late record counted
+at edge e, the edge at which MISSING_COUNT or LATE_COUNT moves.
+
+=============================================  ==================================
+Event                                          Bit 4
+=============================================  ==================================
+placeholder or late record counted at edge e   set at edge e
+read taken at edge t                           returns the bit as it stands after
+                                               edge t + 1, so a set at edge e is
+                                               first seen by a read taken at
+                                               edge e - 1
+write with bit 4 set taken at edge t           clears the bit at edge t + 2
+set at edge t + 2, the clear's own edge        the set wins: the bit is 1 after
+                                               edge t + 2
+read taken at edge r >= t + 4 after the write  1 if a set came at an edge from
+                                               t + 2 to r + 1, else 0
+write with bit 4 clear                         no change
+core reset                                     cleared
+channel reset                                  kept
+=============================================  ==================================
+
+A write to STATUS, direct or broadcast, answers OKAY whatever its data. At
+the AXI port the latency of a partition access is not fixed (section 4.1), so
+a read issued after the response of a clearing write returns bit 4 set
+exactly when a placeholder or late record of that channel was counted at the
+clear's edge or after it.
 
 4 Protocols
 ===========
@@ -235,7 +273,9 @@ with ``cfg_phase`` high. The slave obeys the following rules:
   fixed.
 * A write whose WSTRB is not 4'b1111 changes nothing and answers SLVERR.
 * An unmapped address answers SLVERR, with read data zero.
-* A write to a read-only register answers OKAY and changes nothing.
+* A write to a read-only register answers OKAY and changes nothing. STATUS of
+  each channel is read-only but for bit 4, which a write with bit 4 set clears
+  (section 3.2).
 * The master drives address bits 1:0 as zero.
 
 4.2 Partition configuration requests
@@ -400,13 +440,20 @@ The ready status rises at that marker and reaches ``clk_core`` through a
 two-flop synchronizer, where it shows as STATUS bit 0. The first hop command
 taken after that with ``rxN_blank_req`` low is live.
 
+STATUS bit 4 (records lost) is kept through a channel reset, like the
+partition's other registers. The placeholders of the hops that the reset
+makes lose their records set it, and a clearing write that meets one of them
+in its cycle leaves it set (section 6).
+
 5.4 Reset during a transfer
 ---------------------------
 
 A core reset that asserts during a transfer ends it at once. The slave's
 valid and ready outputs fall, and no response is given. Every register is
 cleared by the same reset, so only the calibration entry that a CAL_DATA write
-in progress was writing is left unknown. Points, results and records in
+in progress was writing is left unknown. STATUS bit 4 is among the cleared
+registers: a core reset that asserts in the cycle of a placeholder, a late
+record or a clearing write leaves it 0. Points, results and records in
 flight are lost, and the point stream restarts at pixel 0.
 
 A channel reset that asserts during a record FIFO write loses the partial
@@ -489,6 +536,13 @@ must accept either order.
 +----------------------------+----------------+------------------------------------------------+
 | AXI write and read pending | AXI slave      | The write is served first.                     |
 | together                   |                |                                                |
++----------------------------+----------------+------------------------------------------------+
+| write to STATUS with bit 4 | STATUS bit 4   | The set wins, and the bit reads 1 afterwards.  |
+| set, direct or broadcast   | of the channel | A set one cycle before the clear's edge is     |
+| (0x1418), and a            |                | cleared. A broadcast clear meets each channel's|
+| placeholder or late record |                | sets alone, at the same edge in all four.      |
+| counted in the cycle that  |                |                                                |
+| the clear takes effect     |                |                                                |
 +----------------------------+----------------+------------------------------------------------+
 | CAL_DATA increment and     | CAL_ADDR       | The order is the order of requests on the one  |
 | another access             |                | AXI port. Each access sees CAL_ADDR as left by |

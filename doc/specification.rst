@@ -358,6 +358,43 @@ the core reset. CAL_DATA reads or writes calibration entry CAL_ADDR, and
 CAL_ADDR then increments. The register map, with each register's reset value
 and side effects, is given in the interface specification, section 3.2.
 
+STATUS bit 4, records lost, tells the SoC's firmware that a hop of the
+channel has lost its record, without the wrap of MISSING_COUNT and
+LATE_COUNT. It sets at every placeholder written and every record dropped as
+late, and stays set until a write to STATUS with bit 4 set clears it (write
+one to clear). Bits 3:0 of STATUS stay read-only, and a write with bit 4
+clear changes nothing. The core reset clears the bit, and a channel reset
+keeps it, as it keeps the partition's other registers. A broadcast write to
+register 6 (AXI address 0x1418) with bit 4 set clears it in all four
+channels at the same edge.
+
+Its cycles follow the channel control's request handling. The following
+list names clk_core cycles by the edge that ends them, as the interface
+specification does (section 1), and counts edges at the partition's ports,
+with the request taken at edge t (``cfg_valid`` and ``cfg_ready`` high).
+
+* The request passes the partition's input register at edge t and is held at
+  edge t + 1. A write takes effect at edge t + 2. A read returns the
+  registers as they stand after edge t + 1, captured at edge t + 2, and its
+  response, ``cfg_rvalid`` high, is in the cycle that ends at edge t + 3.
+* A placeholder or late record is counted, by MISSING_COUNT or LATE_COUNT,
+  at some edge e, and bit 4 sets at the same edge e. A read taken at edge
+  e - 1 or later is the first to return the bit set; a read taken at edge
+  e - 2 or earlier returns it as it was before.
+* A write with bit 4 set taken at edge t clears the bit at edge t + 2. A set
+  at edge t + 1 or earlier is cleared. A set at edge t + 2, the clear's own
+  edge, wins: the bit is set after that edge.
+* ``cfg_ready`` rises again at edge t + 3, so the next request is taken at
+  edge t + 4 or later. A read taken at edge r after the clearing write
+  returns bit 4 set if and only if a placeholder or late record was counted
+  at an edge from t + 2 to r + 1, and 0 otherwise. A read taken at edge t
+  itself is not possible, since a partition takes one request at a time.
+
+At the AXI port these cycles are not fixed (interface specification,
+section 4.1), so a read issued after the response of a clearing write
+returns bit 4 set exactly when a placeholder or late record of the channel
+was counted at the clear's edge or after it.
+
 5 Top eldana_lrx
 ================
 
@@ -438,6 +475,11 @@ answers SLVERR, with read data zero. A write to a read-only register answers
 OKAY and changes nothing. The slave has no AWPROT or ARPROT inputs, and the
 interconnect leaves them unconnected. The register map is given in the
 interface specification, section 3.1.
+
+ID, at address 0x0000, reads 0x4C525802. Bits 31:8 are the block identifier
+0x4C5258 ("LRX"). Bits 7:0 are the layout's revision, which every metal fix
+raises by one: 0x01 was release 1.4's layout, and 0x02 is release 1.5's,
+the metal fix that added STATUS bit 4 of each channel (section 4.7).
 
 5.5 Memories
 ------------
@@ -700,6 +742,14 @@ flops are not, because the tree builder stops on a dont_touch flop. No spare
 flop is in a scan chain. Spare cells are named ``spare_UNIT_N_CELL_M`` and
 their tie cells ``spare_UNIT_N_tie_M``.
 
+A flop that a fix takes into use stays off the scan chains, with its scan
+enable (SE) and scan input (SI) still tied low: a metal fix cannot stitch it
+into a chain without re-routing the chain's own wiring. It then loads only
+its functional D input in capture, and no chain shifts its state in or out.
+So its faults, and those of the gates that only feed its D input, are not
+tested in scan capture. This is the handling chosen in release 1.5, whose
+records-lost flop in each partition is such a flop.
+
 10 Budgets
 ==========
 
@@ -885,7 +935,8 @@ axi            register map, responses, collisions on the calibration and flag
 backpressure   pt_ready held low past both assembler buffers, with one band
                flagged by all four channels
 interference   flagging and frequency avoidance
-restart        hop commands that restart a busy front end
+restart        hop commands that restart a busy front end, then STATUS bit 4
+               (section 12.4)
 =============  ================================================================
 
 12.2 Reset rules
@@ -976,3 +1027,38 @@ asserted in between. The run checks the following:
 The run prints its seed, its length, each channel's stop, reset, restart and
 release cycles, and the counts of records checked, placeholders and late
 records, as lines that begin with ``blanking:``.
+
+12.4 Records lost
+-----------------
+
+The restart run ends with the checks of STATUS bit 4 (section 4.7), each
+after a core reset, in the following order:
+
+#. Every channel reads 0 after the core reset. One hop is issued with every
+   ADC clock stopped before the hop can load. Before the hop's deadline the
+   bit reads 0; after it, with the clocks still stopped, MISSING_COUNT is 1,
+   LATE_COUNT 0 and the bit reads 1: set by a placeholder alone.
+#. A write of 0xFFFFFFEF to channel 0's STATUS leaves the bit set. A write
+   of 0x10 to channel 0 and one of 0xFFFFFFFF to channel 1 clear their own
+   channel's bit, and channels 2 and 3 still read 1.
+#. The clocks run again, and the hop's record comes after its deadline and
+   is dropped as late. Channels 0 and 1, cleared before, read LATE_COUNT 1,
+   MISSING_COUNT 1 and the bit 1: set by a late record alone.
+#. All four channel resets are asserted and released, and every channel
+   still reads 1. A broadcast write of 0x10 to 0x1418 then clears all four.
+#. With every channel blanked, each hop gets its placeholder when it is
+   taken. Channel 0 is probed once a hop, at AXI handshakes swept one cycle
+   at a time from 16 cycles before the hop at the top's port to 8 after it,
+   by a read of MISSING_COUNT and, on other hops, by a write of 0x10 to
+   STATUS followed by a read of STATUS. By section 4.7, the first offset at
+   which a read sees the hop's placeholder must be the first at which a
+   clear leaves the bit at 0, and the clear one offset earlier meets the
+   placeholder in its own cycle and leaves the bit set. The bench cannot see
+   the partition's edges, so this rests on the top carrying a read and a
+   write handshaken at one edge to the partition alike. The run prints the
+   offsets as lines that begin with ``clear meets set:``.
+#. Every channel reads 1 at the end of the blanked hops, and 0 after the
+   next core reset.
+
+The axi run reads bit 4 as 0 after the power-on reset, and after a write of
+0xFFFFFFFF to STATUS, and reads ID as 0x4C525802.
