@@ -54,6 +54,13 @@ fd6ca82    the partition's clock gates take ``scan_en`` as      review finding P
            their test enable instead of ``test_mode``, which    ``test_mode`` held the 24 gates open in
            keeps only the reset bypasses                        scan capture, so their enable logic
                                                                 was untestable by scan
+ef3fcaa    lrx_channel_control.sv: STATUS bit 4 of each         the SoC firmware's request (release
+           partition, records lost, a flop set by a             1.5) for a lost-record status bit that
+           placeholder or a late record, cleared by a write     does not wrap, as MISSING_COUNT and
+           to STATUS with bit 4 set, a set in the clear's       LATE_COUNT do; and the revision byte of
+           cycle winning; lrx_register_file.sv: ID              the metal fix, which every metal fix
+           0x4C525801 to 0x4C525802                             raises (release 1.4's files kept in
+                                                                rtl/release_1_4)
 =========  ===================================================  =======================================
 
 The freeze was reopened three times. Release 1.2's only RTL change, 45c8648,
@@ -67,3 +74,11 @@ passes on them. The later change, fd6ca82, moves only the gates' test
 enable, which the functional mode holds low as it held ``test_mode``, so it
 changes no functional value either, and the locked bench passes on it. Each
 reopening is signed off with the grade's constraints.
+
+The fourth reopening, ef3fcaa, is release 1.5's metal-only change of
+release 1.4's layout. It adds one flop and its gates to each partition's
+channel control, made from the spare cells, and changes one constant of the
+top's register file. Every other STATUS bit, every counter and every latency
+that the specification fixes stay as they were. The bench checks each rule
+of the new bit at the end of its restart run (specification, section 12.4),
+and reads ID as 0x4C525802.
