@@ -141,6 +141,7 @@ set used_area 0.0
 set places {}
 set planned_clusters 0
 set complete_clusters {}
+set placed_clusters {}
 set used_spares {}
 set loose_ties {}
 puts [format "%-28s %-14s %6s %5s %9s %9s %8s %9s" cluster cells count used x_um y_um spread complete]
@@ -287,7 +288,13 @@ foreach unit $spare_units {
     foreach cx $xs cy $ys {
       set spread [expr {max($spread, hypot($cx - $x, $cy - $y))}]
     }
-    if {$ties != $needed || $members_used > 0} {
+    if {$ties != $needed} {
+      set complete 0
+    }
+    if {$complete} {
+      lappend placed_clusters [list $x $y]
+    }
+    if {$members_used > 0} {
       set complete 0
     }
     if {$complete} {
@@ -332,9 +339,13 @@ dict for {inst_name inst} $spares {
 
 
 puts ""
-puts "Manhattan distance in um from the unit's registers to the nearest complete cluster and to the"
-puts "nearest spare of each type, median / 90th percentile, and the share of registers within $spare_reach um"
-set header [format "%-20s %9s %13s %7s" unit registers cluster within]
+# The reach rule is the placement's, which a metal-only change cannot alter,
+# so it is judged on every cluster as placed. The share that still has a
+# complete unused cluster within reach is given beside it.
+puts "Manhattan distance in um from the unit's registers to the nearest cluster as placed and to the"
+puts "nearest spare of each type, median / 90th percentile, the share of registers within $spare_reach um"
+puts "of a cluster as placed, and of a complete unused cluster"
+set header [format "%-20s %9s %13s %7s %7s" unit registers cluster within unused]
 foreach {cell planned} $spare_cluster {
   append header [format " %13s" [regsub {^sg13g2_} $cell ""]]
 }
@@ -352,13 +363,22 @@ foreach unit $spare_units {
     lappend centres [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
   }
   set distances {}
+  set unused_inside 0
   foreach centre $centres {
     set nearest 1e30
-    foreach place $complete_clusters {
+    foreach place $placed_clusters {
       set nearest [expr {min($nearest, abs([lindex $centre 0] - [lindex $place 0]) +
                                        abs([lindex $centre 1] - [lindex $place 1]))}]
     }
     lappend distances $nearest
+    set nearest_unused 1e30
+    foreach place $complete_clusters {
+      set nearest_unused [expr {min($nearest_unused, abs([lindex $centre 0] - [lindex $place 0]) +
+                                                     abs([lindex $centre 1] - [lindex $place 1]))}]
+    }
+    if {$nearest_unused <= $spare_reach} {
+      incr unused_inside
+    }
   }
   set inside 0
   foreach distance $distances {
@@ -367,10 +387,11 @@ foreach unit $spare_units {
     }
   }
   set within [expr {100.0 * $inside / [llength $distances]}]
-  set row [format "%-20s %9d %6.0f / %4.0f %6.0f%%" $name [llength $registers] \
-    [percentile $distances 0.5] [percentile $distances 0.9] $within]
+  set within_unused [expr {100.0 * $unused_inside / [llength $distances]}]
+  set row [format "%-20s %9d %6.0f / %4.0f %6.0f%% %6.0f%%" $name [llength $registers] \
+    [percentile $distances 0.5] [percentile $distances 0.9] $within $within_unused]
   if {$within < $spare_share} {
-    fail "unit $name: [format %.0f $within]% of its registers have a complete cluster within $spare_reach um, under $spare_share%"
+    fail "unit $name: [format %.0f $within]% of its registers have a cluster within $spare_reach um, under $spare_share%"
   }
   foreach {cell planned} $spare_cluster {
     if {![dict exists $places $cell]} {
