@@ -332,3 +332,13 @@ change-paths:
 	$(call change_session,$(level),$(corner)) && cat $(CHANGE_PATHS)/$(level).$(corner).txt \
 	  || { tail -3 $(CHANGE_PATHS)/$(level).$(corner).log; failed="$$failed $(level).$(corner)"; }; )) \
 	if [ -n "$$failed" ]; then echo "change-paths: failed at$$failed"; exit 1; fi
+
+# Routed length of the change's nets in the base and in the changed layout
+.PHONY: change-wires
+change-wires:
+	@mkdir -p $(CHANGE_PATHS)
+	@$(foreach level,$(LEVELS),$(foreach layout,$(BASE_BUILD)/$(level) $(BUILD)/$(level),\
+	CHANGE_RECORD=$(BUILD)/$(level)/8_change.txt CHANGE_DB=$(layout)/final.odb \
+	  $(PNR_RUN) $(ROOT)/scripts/change_wires.tcl > $(CHANGE_PATHS)/wires.$(level).$(notdir $(patsubst %/$(level),%,$(layout))).txt 2>&1 \
+	  && echo "$(level) $(layout): $$(tail -1 $(CHANGE_PATHS)/wires.$(level).$(notdir $(patsubst %/$(level),%,$(layout))).txt)" \
+	  || { tail -3 $(CHANGE_PATHS)/wires.$(level).*.txt; exit 1; };))
