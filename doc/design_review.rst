@@ -537,3 +537,95 @@ section 8 lists what changed in it.
      - Sign-off's record check compares the cell area with the recorded figure.
      - The release run records release 1.4's figures with --record.
      - r38
+
+8 Review for the metal-only change
+==================================
+
+The findings of the review of release 1.4 (F-1 to F-4) and of the reading of
+the change plan of release 1.5 (P-1 to P-11) are listed in the following
+table. The plan (r40) was read before the first change was routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 28 40 18
+
+   * - ID
+     - Severity
+     - Finding
+     - Fix, or why none
+     - Covered by
+   * - F-1
+     - low
+     - The generated tables in the README and in doc/figures named the build machine's cache folder as their source.
+     - scripts/release_figures.py names the release run and the commit it was built from, and refuses a path as either. The tables of release 1.5 are generated from r43.
+     - tests/test_release_figures.py; r43
+   * - F-2
+     - low
+     - The top's IR drop rose from 0.115% to 0.212% (VSS) without a stated cause.
+     - Traced in r39. Channel 0's 25 ADC port buffers were sized from buf_4 to buf_8 by the repair after the tree, and their wires to the moved partition pins grew from 36 to 85 um, so they draw twice the current in a row that takes VSS from two via stacks 513 and 630 um away. Within the limit, so no grid change.
+     - r39
+   * - F-3
+     - low
+     - The spare plan keeps spare flops off the chains, so a flop that a fix uses is not tested in capture.
+     - The specification's spare section says so, with the 34 stuck-at faults per partition of release 1.5 that capture does not test. The flop was not joined to a chain.
+     - specification 9.4
+   * - F-4
+     - low
+     - The 125 MHz grade was last signed off on release 1.2's layout.
+     - Kept marked as not rebuilt. A 125 MHz sign-off of both levels is a second whole sign-off run of about 50 minutes, which did not fit in the release run's time.
+     - README
+   * - P-1
+     - high
+     - Equivalence might not pair the new register, which is the spare flop in the layout and ``records_lost`` in the resynthesized netlist.
+     - Sign-off's equivalence pairs it by function. The spare keeps its name, since a renamed cell would count as removed and added in the frozen check.
+     - r41, r43 equiv
+   * - P-2
+     - high
+     - The clock net query could take a net that feeds clock gates, or a leaf far from the read data register's latency, and hold was not planned.
+     - The flop takes the read data register's own clock or reset net where it has room, and otherwise only a net whose sinks are all register clock pins. make change-paths gives the hold slack through every net of the change at the fast corner, in make signoff.
+     - r41, r43 change-paths
+   * - P-3
+     - high
+     - The top's query might find no net, because the register's clock gate, not its D input, might take the request's valid.
+     - The query was run and proved before the route: a net of exactly that function exists (4 copies).
+     - r41
+   * - P-4
+     - medium
+     - A net that matches the random patterns need not be equal, the choice among copies was arbitrary, and a tie-high cell was simulated as 1 rather than all ones.
+     - Every net found is proved over every value of its inputs, which must all be named in the query. The least loaded copy with room is taken. Constant cells give all zeros or all ones. tests/test_find_nets.py shows a wrong function failing the proof.
+     - r41; make script-test
+   * - P-5
+     - medium
+     - The router's antenna option was untried, an antenna or routing violation did not stop the change, and whole wires of touched nets, the clock leaf among them, are routed again.
+     - The change stops on any routing violation or antenna. The touched nets are routed again, the clock leaf with them, and the frozen check confirms the tree's cells, places and sinks (27 nets rerouted in the partition, 26 at the top). The clock check of sign-off covers the leaf's arrivals.
+     - r41, r43 frozen, clocks
+   * - P-6
+     - medium
+     - No bench, model or interface text covered the new bit.
+     - The bench tests each rule of the request, the model and the interface document follow the change, and five faults (set, clear, clear with bit 4 low, priority, read-out, and the ID revision at the top) must each fail the bench.
+     - r43 bench, faults
+   * - P-7
+     - medium
+     - The spare report would fail on the used spares.
+     - The report finds used spares from their connections, lists what they drive, and judges only the unused ones.
+     - r43 spares
+   * - P-8
+     - low
+     - The frozen exception names the spare flop by hand, and the plan started the frozen check from the database where the integration notes said DEF.
+     - The flow is deterministic, so a rebuilt base gives the same spare; if it did not, the frozen check would fail rather than pass. The start is the base's final DEF, since sign-off's reader refuses the router's database schema (r41).
+     - r41, r43 frozen
+   * - P-9
+     - low
+     - Two gates came from a cluster 92 um away, so one net ran there and back.
+     - The event gate is taken near the record writer and the last gate is an AOI in the control cluster. One NOR of the read select still comes from 92 um away (r41).
+     - r41
+   * - P-10
+     - low
+     - The scan consequence gave no figure.
+     - The specification gives the 34 faults per partition. No ATPG is run, so no coverage figure exists.
+     - specification 9.4
+   * - P-11
+     - low
+     - The script clears dont_touch on design nets while it moves a pin, which the plan did not say.
+     - The plan says so. Each flag is set again as it was, and the spare report checks the tie nets.
+     - r40; r43 spares
