@@ -602,7 +602,7 @@ table. The plan (r40) was read before the first change was routed.
    * - P-6
      - medium
      - No bench, model or interface text covered the new bit.
-     - The bench tests each rule of the request, the model and the interface document follow the change, and five faults (set, clear, clear with bit 4 low, priority, read-out, and the ID revision at the top) must each fail the bench.
+     - The bench tests each rule of the request, and the model and the interface document follow the change. Four faults in the partition (no set by a late record, a clear by a write with bit 4 low, a clear winning over a set, bit 4 read as 0) and one at the top (the revision left at 0x01) must each fail the bench.
      - r43 bench, faults
    * - P-7
      - medium
