@@ -561,9 +561,11 @@ cluster's tie net, or when its output drives a load. The report finds such
 cells by their connections and lists each one with its cluster, its cell,
 the nets and drivers of its inputs, and the loads or ports that it drives.
 Every other spare is judged as unused, with every input tied low and every
-output open. A cluster with a cell in use is no longer complete, so it
-counts for no register in the 80% rule, although its unused cells still
-count as spares of their type. A spare whose output drives a load while all
+output open. The 80% rule belongs to the placement, which a metal-only
+change cannot alter, so it is judged on every cluster as placed. Beside it,
+the report gives the share of each unit's registers that still has a
+complete unused cluster within 100 um, since a cluster with a cell in use is
+no longer complete. A spare whose output drives a load while all
 of its inputs are still tied gives a constant, and fails the report instead
 of being listed as used. The 1% share counts every spare cell placed, used
 or not, since it is a rule of the placement.
@@ -578,44 +580,55 @@ leakage.
 10.2 Metal-only changes
 -----------------------
 
-A functional fix after tape-out is made on the release's final database in a
-stage of its own, so that make still rebuilds the release. Its inputs are the
-release's ``final.odb`` of the level, a change script in ``eco/`` and the
-level's constraints. The RTL change is a patch in ``eco/`` that make applies
-to a copy of the RTL, and the patched copy is synthesized to give the
-netlist that equivalence compares with.
+A functional fix after tape-out is made on the release's final layout in
+stages of their own, so that make still rebuilds the release. Release 1.5 is
+built so. The RTL files that the fix changes are kept in their release 1.4
+form in ``rtl/release_1_4``, and the flow builds release 1.4's layout of each
+level from them into ``build/base``. The changed RTL is synthesized as well,
+and that netlist is what equivalence compares with. Each level then has a
+change stage, with these steps and no placement, sizing, repair, filler or
+diode step:
 
-The change script disconnects the chosen spares' inputs from their tie nets
-and joins their pins to the design's nets. It clears dont_touch on the
-spares and tie nets that it touches, and must set it again on every tie net
-that still holds an unused spare, because the spare report fails an unused
-spare on a tie net without it. The stage then runs these steps, and no
-placement, sizing or timing repair:
+1. ``eco/find_nets.py`` finds the nets that the fix taps by their logic
+   function in the base netlist. It simulates random patterns from the
+   register outputs, takes the least loaded net of the wanted function with
+   fewer than eight loads, and proves it over every value of its inputs. A
+   query that finds no net, or no net with room, or fails the proof stops the
+   stage.
+2. The level's change script (``eco/LEVEL.tcl``, with ``eco/change.tcl``)
+   takes for each new gate the free spare of its type nearest the register
+   that the gate serves, moves its input pins from the tie net to the found
+   nets, and gives its output a new net. dont_touch is cleared on the spare
+   and the two nets of a pin only while the pin is moved, and set again as it
+   was.
+3. ``global_route -start_incremental``, ``odb::dbWire_destroy`` on every net
+   whose pins changed, ``global_route -end_incremental``, and
+   ``detailed_route`` with its antenna cure by metal bridges only. Any
+   routing violation or antenna stops the stage.
+4. The final stage writes the database, DEF, netlist and parasitics, and
+   the GDS is merged with the changed partition's GDS at the top.
 
-1. ``global_route -start_incremental``, the change script, and
-   ``odb::dbWire_destroy`` on every net whose pins changed.
-2. ``global_route -end_incremental`` and ``detailed_route``.
-3. ``repair_antennas -jumper_only`` where an antenna rule is broken, then
-   ``detailed_route`` again. A diode would be a new cell, so none is added.
-4. A new final database, DEF, netlist, parasitics and GDS.
-
-A spare flop needs a clock and a reset. Its clock comes from the nearest
-clock-tree leaf that drives fewer than eight sinks, since eight is the
-library's fanout limit, or from the cluster's spare buffer on a leaf net,
-whose delay must then be checked at the fast corner. Its reset comes from
-the nearest reset buffer of its domain with fewer than eight loads, or
-through the cluster's spare buffer. A spare flop joins no scan chain.
+A spare flop takes the clock net of the register that it serves where that
+net has fewer than eight sinks, since eight is the library's fanout limit,
+and otherwise the nearest net whose sinks are all register clock pins of
+the same ungated tree. Its reset comes the same way from that register's
+reset net. Its scan enable and scan input stay tied low, so it joins no
+chain. ``make change-paths`` gives the worst setup path at the slow corner
+and hold path at the fast one through every net of the change, on
+sign-off's parasitics, and ``make change-wires`` the routed length of every
+touched net before and after.
 
 The cells, their places and the fill stay as released. The router may
 change any wire and via of Metal1 to Metal5 and Via1 to Via4 in a partition,
 and also TopMetal1 and TopVia1 at the top, since it moves neighbouring wires
-as well as the changed nets. The change has its own sign-off configuration,
-with the same limits, the resynthesized netlist as ``files.synth``, and a
-``[frozen]`` table whose ``start`` is the release's final DEF and whose
-``keep`` holds ``base_layers``, ``ports``, ``pins`` and ``outline``.
+as well as the changed nets. Each level's sign-off configuration has the
+same limits, the resynthesized netlist as ``files.synth``, and a
+``[frozen]`` table whose ``start`` is the base's final DEF (sign-off's own
+reader refuses the router's database) and whose ``keep`` holds
+``base_layers``, ``ports``, ``pins``, ``outline`` and ``clock_tree``.
 ``base_layers`` fails on any added, removed or moved cell, fill included.
-``clock_tree`` is kept as well, with ``except`` naming the spare flops that
-the change clocks.
+``except`` names the spare flops that the change clocks, which the clock
+tree check would otherwise count as new sinks.
 
 The foundry makes again only the masks that differ. ``make handoff`` compares
 each level's GDS with release 1.4's (``MASK_BASE``, by default the base
