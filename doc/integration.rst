@@ -30,15 +30,15 @@ outline is given in the following table.
 =========================  =========================  ==========================
 Item                       Value                      Source
 =========================  =========================  ==========================
-die                        4,582.56 x 1,527.12 um     release sign-off (run r38)
-area                       6.998 mm2                  release sign-off (run r38)
-aspect ratio               3.0008                     release sign-off (run r38)
-partition                  1,125.60 x 1,171.80 um     release sign-off (run r38)
-partition row              18.9 um above the south    release sign-off (run r38)
+die                        4,582.56 x 1,527.12 um     release sign-off (run r43)
+area                       6.998 mm2                  release sign-off (run r43)
+aspect ratio               3.0008                     release sign-off (run r43)
+partition                  1,125.60 x 1,171.80 um     release sign-off (run r43)
+partition row              18.9 um above the south    release sign-off (run r43)
                            edge
-channel width              20 um, between             release sign-off (run r38)
+channel width              20 um, between             release sign-off (run r43)
                            partitions
-strip height               336.42 um, above the       release sign-off (run r38)
+strip height               336.42 um, above the       release sign-off (run r43)
                            partitions
 =========================  =========================  ==========================
 
@@ -56,8 +56,8 @@ continue the data bits northwards at the same pitch, so the SoC sees one
 144-bit bus on each edge in the order of the RTL's concatenation.
 
 The positions are those of the top's pin table (flow/eldana_lrx/pins.txt),
-which the floorplan holds every pin to. They are release 1.4's, signed off
-in run r38. The south pins follow the partition's ADC and clock pins, which
+which the floorplan holds every pin to. They are release 1.4's, which
+release 1.5 keeps, signed off in run r43. The south pins follow the partition's ADC and clock pins, which
 moved in run r36. The pins are grouped by edge in the following table, with
 the positions of their centres measured from the south-west corner.
 
@@ -154,7 +154,7 @@ north interfaces           x = 2,151.36 to 2,430.72 um, buses out of  x = 2,156.
 
 ``clk_core`` and ``clk_rx0`` to ``clk_rx3`` enter at their ports with a
 6.667 ns period at the 150 MHz grade (8.0 ns at release 1.1's 125 MHz
-grade, which release 1.4's layout was not signed off at). Each
+grade, which releases 1.4 and 1.5 were not signed off at). Each
 ``clk_rxN`` is forwarded by ADC N and is asynchronous to ``clk_core`` and to
 the other ADC clocks. ``clk_cfg`` (13.333 ns, or 16.0 ns at 125 MHz) is not a
 port.
@@ -194,9 +194,9 @@ partitions' at the slow corner (1.937 ns against 1.827 to 1.846 ns, flat
 timing). The top's tree is built through its clock gates in one run, so its
 gated and free registers are balanced (1.829 to 2.059 ns and 1.728 to 2.081 ns, flat timing
 at the slow corner). In flat timing at 150 MHz the paths from the top's
-registers into the partitions meet setup (recovery included) by 1.377 ns
+registers into the partitions meet setup (recovery included) by 1.378 ns
 at the slow corner and hold by 0.815 ns at the fast corner, and the paths
-from the partitions into the top by 1.375 ns and 0.255 ns (run r38,
+from the partitions into the top by 1.374 ns and 0.255 ns (run r43,
 ``make flat-timing``).
 
 4 Resets
@@ -650,10 +650,33 @@ apart from polygons, by string and position. ``make mask-list-fault`` moves
 one standard cell of the base GDS by three sites and must fail on Activ,
 GatPoly and Cont.
 
+10.3 Release 1.5
+----------------
+
+Release 1.5 was made by this procedure on release 1.4's layouts. Each
+partition takes one spare flop and eight spare gates for STATUS bit 4, and
+the top three spare gates for the ID revision (runs/r42). No cell was added,
+removed, resized or moved at either level, and sign-off's frozen check
+passed at both. The layers that differ from release 1.4's GDS are given in
+the following table, from the release run r43's hand-off.
+
+===============  ==========================================================
+Level            Layers that differ from release 1.4
+===============  ==========================================================
+``lrx_channel``  Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+``eldana_lrx``   Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+===============  ==========================================================
+
+The partition's pins and outline are unchanged. Its abstract's
+obstructions follow the new wires inside it, and its timing views are
+written again from the changed layout. A chip that uses release
+1.4 takes release 1.5 by replacing these eight masks.
+
 11 Open items
 =============
 
-The items that stay open are kept in ``signoff/pending``. At release 1.4 it
-is empty: both levels give SIGNOFF PASS in the release run r38, and flat
-timing of both levels together met every item in the same run (section 8).
-The 125 MHz grade was not signed off on release 1.4's layout.
+The items that stay open are kept in ``signoff/pending``. At release 1.5 it
+is empty: both levels give SIGNOFF PASS in the release run r43, frozen
+check included, and flat timing of both levels together met every item in
+the same run (section 8). The 125 MHz grade was not signed off on release
+1.4's or release 1.5's layout.

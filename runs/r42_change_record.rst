@@ -59,3 +59,87 @@ register_file_2 mux2_1_0        mux2       A0 on its tie, A1 net13484 (old bit 0
 bridge_2 inv_1_0                inv        net13475 (old bit 1)                                  nand2_1_0 A
 bridge_2 nand2_1_0              nand2      old bit 1 low, _02133_                                resp_rdata[1] D
 ==============================  =========  ====================================================  ==============================
+
+4 Clock, reset and scan of the new flop
+=======================================
+
+The read data register ``cfg_rdata[4]`` sits on ``clknet_leaf_203_clk_core``,
+which already drives 8 sinks, so the records-lost flop takes the nearest
+ungated clk_core leaf whose sinks are all register clocks and which has
+room: ``clknet_leaf_209_clk_core``, 7 sinks before and 8 after. Its reset is
+``net2997``, the core reset net of ``cfg_rdata[4]``, 7 loads before and 8
+after. Its scan enable and scan input stay tied low, so it is on no chain.
+The specification's spare section gives the 34 stuck-at faults per
+partition that scan capture does not test.
+
+5 Wire added
+============
+
+``make change-wires`` gives the routed length of every net that the change
+touched, before and after. The router routes each of these nets anew, the
+clock leaf and the tie nets included, and may move wires of neighbouring
+nets, which the frozen check counts (27 nets in the partition, 26 at the
+top).
+
+=========  ====  ==========  ===========  ==========
+Level      Nets  Base (um)   Change (um)  Added (um)
+=========  ====  ==========  ===========  ==========
+partition  27    1,470.8     3,570.3      2,099.5
+top        9     111.4       490.7        379.3
+=========  ====  ==========  ===========  ==========
+
+6 Timing of the new paths
+=========================
+
+``make change-paths`` reads each level alone with sign-off's parasitics, one
+corner a session, and gives the worst setup path at the slow corner and the
+worst hold path at the fast one through each net of the change. Its results
+are given in the following table.
+
+=============================  ==========  =========  =================================================
+Net                            Setup slow  Hold fast  Worst setup path
+=============================  ==========  =========  =================================================
+change_status_request          +3.240      +0.424     held_addr[2] to cfg_rdata[4]
+change_status_ready            +3.267      +0.570     held_addr[1] to cfg_rdata[4]
+change_status_read_n           +3.240      +0.424     held_addr[2] to cfg_rdata[4]
+change_status_bit4             +2.026      +0.226     held_addr[2] to cfg_rdata[4]
+u_control.records_lost         +5.389      +0.226     records-lost flop to cfg_rdata[4]
+change_clear_bit_n             +2.870      +0.332     held_addr[1] to the records-lost flop
+change_keep_n                  +2.683      +0.252     held_addr[2] to the records-lost flop
+change_event_n                 +4.298      +0.389     record_late to the records-lost flop
+change_records_lost_next       +2.683      +0.252     held_addr[2] to the records-lost flop
+change_id_bit0 (top)           +3.395      +0.282     bridge_done to resp_rdata[0]
+change_id_bit1_n (top)         +2.704      +0.291     hop[1] to resp_rdata[1]
+change_id_bit1 (top)           +2.704      +0.291     hop[1] to resp_rdata[1]
+=============================  ==========  =========  =================================================
+
+The worst hold path of the change is the flop's own Q through the mux into
+``cfg_rdata[4]`` (+0.226 ns at the fast corner), since the two registers
+sit on different leaves. Flat timing names the worst setup and hold path
+through each of these nets in every mode and corner of the four partitions
+and the top, in its path listing.
+
+7 Mask list
+===========
+
+The hand-off's mask list compares each level's GDS with the base GDS, layer
+by layer. At both levels Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and
+Metal5 differ, and no other layer: Metal1, TopVia1 and TopMetal1 and every
+front-end layer are unchanged. A new mask set therefore needs these eight
+masks, the same at both levels since the top's own change routes on the
+same layers::
+
+    PASS lrx_channel: 8 of 34 layers differ, on Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+    PASS eldana_lrx: 8 of 38 layers differ, on Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+
+8 Spare report after the change
+===============================
+
+runs/r43_spares.txt holds the spare report of the release run. In the
+partition 9 spare cells are in use, in 3 clusters, and 20 of 23 clusters are
+complete and unused. At the top 3 spare cells are in use, in 2 clusters,
+and 26 of 28 are complete and unused. Every unit keeps at least 81% of its
+registers within 100 um of a cluster as placed. The share with a complete
+unused cluster within reach fell for the top's bridge (86% to 76%) and
+register file (89% to 82%), and for the partition's channel control (99%
+to 87%) and record writer (98% to 81%).

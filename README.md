@@ -12,81 +12,93 @@ register stages.
 
 The block has two levels: the partition `lrx_channel`, hardened once and
 placed four times (the two eastern copies mirrored), and the top
-`eldana_lrx`. It holds 15 SRAMs. In the release run r38 the partition has
-22,953 cells after synthesis and 28,856 placed, and the top 15,735 and
-26,103 of its own. Sign-off counts 103,883 logic cells in the two levels
-together.
+`eldana_lrx`. It holds 15 SRAMs. In the release run r43 the partition has
+22,994 cells after synthesis of release 1.5's RTL and 28,856 placed, and the
+top 15,736 and 26,103 of its own. Sign-off counts 104,015 logic cells in the
+two levels together.
 
 ![Routed top with its four partitions](runs/eldana_lrx_route.png)
 
 ## Status
 
-Release 1.4 is the layout of commit 2b3290b, built in the release run r38
-(runs/r38_release.rst): one `make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout with an empty build folder, then `make handoff`, which took
-3,007 s in all. Both levels give SIGNOFF PASS at 150 MHz, and flat
-timing, the clock gates' enable slack, the target check, the scan shift, the
-four-state runs, the monitors, the spare report and the hand-off passed in
-the same run. `signoff/pending` is empty. The figures of this README and of
-the integration notes are that run's.
+Release 1.5 is a metal-only change of release 1.4. Its layout is built by
+commit RELCOMMIT in the release run r43 (runs/r43_release.rst): one `make
+signoff SIGNOFF_FLAGS=--record` from a clean checkout with an empty build
+folder, then `make handoff`, which took RELTIME in all. The flow first
+rebuilds release 1.4's layout of both levels (commit 2b3290b, run r38) from
+release 1.4's RTL files, kept in `rtl/release_1_4`, and its DEFs equal those
+of run r38. It then makes the change on that layout with release 1.4's spare
+cells alone. Both levels give SIGNOFF PASS at 150 MHz, with the frozen check
+applicable and passing, and flat timing, the clock gates' enable slack, the
+paths through the change, the target check, the scan shift, the four-state
+runs, the monitors, the spare report and the hand-off passed in the same
+run. `signoff/pending` is empty. The figures of this README and of the
+integration notes are that run's.
 
-Release 1.4 adds spare cells to both levels, so that the next functional fix
-can be made in the metal and via layers alone:
+The change asked by the SoC's firmware:
 
-- Each partition has 23 clusters and the top 28, beside the control logic
-  that a late fix is most likely to touch (specification section 9.4, plan
-  and review in runs/r35_spare_plan.rst). A cluster holds two scan flops
-  with reset and ten or eleven gates, with every input tied low and every
-  output open. The spares take 1.02% of the partition's cell area and
-  1.45% of the top's, and at least 81% of each unit's registers have a
-  complete cluster within 100 um. `make spares` lists them by query and
-  fails on a layout that lacks a planned cluster.
-- The partition stays under its 62% utilization (61.8%) because constant
-  inputs now share tie cells eight pins to a cell: the SRAMs' test and delay
-  pins (522 ties before, 69 now) and the clears of the 3,678 flops without
-  reset, which the repair had fed through 647 buffers and inverters
-  (runs/r37_spare_runs.rst). Repair cells that drive nothing are removed.
-- Integration notes section 10 gives the spares and the procedure of a
-  metal-only change.
+- Bit 4 of each channel's STATUS register reads 1 once a placeholder has
+  been written or a record dropped as late, and is cleared by writing 1 to
+  it, also by a broadcast write to 0x1418. A set in the cycle of a clear
+  wins. The channel reset keeps it and the core reset clears it (interface
+  document, sections 3.2, 5 and 6).
+- ID reads 0x4C525802. Its low byte is the layout's revision, which every
+  metal fix raises.
 
-The release also fixes the findings of release 1.3's review
-(doc/design_review.rst, section 7):
+How it was made (runs/r40 plan and review, r41 deciding runs, r42 change
+record, integration notes section 10):
 
-- The top's clock tree is built in one run through its gates, so gated and
-  free registers are balanced. The top's `clk_core` insertion is 1.937 ns
-  (release 1.3: 2.887 ns), against 1.827 to 1.846 ns in the partitions, and the
-  top's clock-tree power fell from 12.61 to 11.88 mW (runs/r34).
-- The sequencer's port registers stand beside their pins, so `hop_code` no
-  longer sets the flat setup margin, which is +0.310 ns (release 1.3:
-  +0.054 ns). Flat timing prints the worst paths of every clock.
-- The partition's 24 RTL clock gates take `scan_en` as their test enable,
-  so capture patterns reach their enables (runs/r36, an RTL change in the
-  freeze record). Only the `clk_cfg` gate stays on `test_mode`.
-- The worst enable slack of the clock gates is given for both levels.
+- A change stage of each level finds the nets that it taps by their logic
+  function in the base netlist, each proved over every value of its inputs,
+  and wires the nearest free spares to them. Each partition takes one spare
+  flop and eight spare gates, and the top three spare gates. Only the
+  touched nets are routed again, with metal bridges for antennas.
+- No cell is added, removed, resized or moved at either level, fill
+  included. The mask list of the hand-off gives Via1, Metal2, Via2, Metal3,
+  Via3, Metal4, Via4 and Metal5 as the only layers that differ from release
+  1.4's GDS, at both levels.
+- The new flop takes a clk_core leaf with room and the core reset of the
+  register that it feeds. Its worst hold path meets by 0.226 ns at the fast
+  corner, and every path through the change meets setup by at least 2.026 ns.
+- The flop stays off the scan chains, so 34 stuck-at faults per partition
+  are not tested in capture (specification section 9.4).
+
+The release also answers the findings of release 1.4's review
+(doc/design_review.rst, section 8): the generated tables name the release
+run and its commit instead of a build folder, and the top's IR drop rise of
+release 1.4 is traced to channel 0's ADC port buffers (runs/r39).
 
 What is closed and open:
 
-- Closed: every target of the requirements at 150 MHz, in the table below.
+- Closed: every target of the requirements at 150 MHz, in the table below,
+  on the changed layout.
 - Not rebuilt: the 125 MHz grade was last signed off on release 1.2's
-  layout (r27). Release 1.4 did not run `make signoff-125`, and the `-125`
+  layout (r27). A 125 MHz sign-off of both levels is a second whole
+  sign-off run, which was not made for release 1.4 or 1.5, and the `-125`
   rows of runs/signoff.csv are release 1.2's.
-- Not tried: a metal-only change on this base. The procedure is written
-  (integration notes section 10.2) but no spare has been used.
-- Not covered: the `clk_cfg` gate's enable in scan capture, and the fault
-  coverage of capture, since the project has no pattern generation.
+- Not covered: the new flop's faults and the `clk_cfg` gate's enable in scan
+  capture, and the fault coverage of capture as a whole, since the project
+  has no pattern generation.
 - Not checked: the kit's own metal and via decks on the merged GDS
   (sign-off's DRC passed at both levels), and density, since fill is the
   chip's.
-- Weaknesses: the top's registers still arrive about 0.1 ns after the
-  partitions'; the bench does not drive `test_mode`; the setup uncertainty
-  stays at the locked floor of 0.24 ns (3.6% of the period), stricter than
-  the grade's 3%.
+- Weaknesses: the bench checks the clear meeting a set in one cycle by
+  sweeping its accesses, which assumes that the top delivers a read and a
+  write taken at one AXI edge to the partition with equal delay; one gate of
+  the partition's read select is taken from a cluster 92 um away; after the
+  change the top's bridge unit has a complete unused spare cluster within
+  100 um for only 76% of its registers (86% as placed); the top's registers
+  still arrive about 0.1 ns after the partitions'; the bench does not drive
+  `test_mode`; the setup uncertainty stays at the locked floor of 0.24 ns.
 
-Releases 1.3 (layout commit 8b003a9, run r33), 1.2 (commit f86d645, run
-r27) and 1.1 (commit c1c0a14, run r18) stay buildable from their commits.
-The grade is one variable, `LRX_GRADE` (150 by default, or 125), which the
-constraints, the flow and the project's own checks read; sign-off takes it
-as `-D grade=N`. The port budgets stay in ns at both grades.
+Releases 1.4 (layout commit 2b3290b, run r38), 1.3 (commit 8b003a9, run
+r33), 1.2 (commit f86d645, run r27) and 1.1 (commit c1c0a14, run r18) stay
+buildable from their commits; none of them was rebuilt from its own commit
+in this release's work, though the release run rebuilt release 1.4's layout
+as its base. The grade is one variable, `LRX_GRADE` (150 by default, or
+125), which the constraints, the flow and the project's own checks read;
+sign-off takes it as `-D grade=N`. The port budgets stay in ns at both
+grades.
 
 The block's GDS is unfilled, and the kit's density rules were not checked at
 block level: fill is the chip's.
