@@ -67,3 +67,7 @@ r37,lrx_channel,6_final,0.565,0.000,0.117,2,,1125.60 x 1171.80,61.8,spares with 
 r37,eldana_lrx,6_final,0.296,0.000,0.126,0,,4582.56 x 1527.12,57.2,28 spare clusters (1.45%) with the tree built in one run (r34)
 r38,lrx_channel,6_final,0.565,0.000,0.117,2,0,1125.60 x 1171.80,61.8,release 1.4 from a clean checkout (2b3290b); SIGNOFF PASS (setup +0.585 hold +0.130); 32.38 mW; 23 spare clusters (1.02%)
 r38,eldana_lrx,6_final,0.296,0.000,0.126,0,0,4582.56 x 1527.12,57.2,release 1.4; SIGNOFF PASS (setup +0.281 hold +0.127); 171.55 mW with partitions; 28 spare clusters (1.45%); flat setup +0.310
+r41,lrx_channel,8_change,0.565,0.000,0.117,,0,1125.60 x 1171.80,61.8,first change routed clean but read_answer_n took a ninth load (electrical failed); rebuilt from nets with room; frozen from the base DEF passed
+r41,eldana_lrx,8_change,0.296,0.000,0.126,,0,4582.56 x 1527.12,57.2,ID revision from three spare gates; frozen passed (0 cells changed; 26 nets rerouted)
+r43,lrx_channel,8_change,0.565,0.000,0.117,,0,1125.60 x 1171.80,61.8,release 1.5 from a clean checkout; metal-only change on release 1.4's rebuilt layout; SIGNOFF PASS with frozen (setup +0.585 hold +0.130); 32.39 mW; 1 spare flop and 8 gates used
+r43,eldana_lrx,8_change,0.296,0.000,0.126,,0,4582.56 x 1527.12,57.2,release 1.5; SIGNOFF PASS with frozen (setup +0.281 hold +0.128); 171.59 mW with partitions; 3 spare gates used; 8 masks differ from release 1.4
