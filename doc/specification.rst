@@ -601,6 +601,16 @@ utilization, taking 20 um2 for an average placed cell after scan, the clock
 tree and repair. It is re-derived from the first synthesis. The SRAM macros
 have the sizes in the following table.
 
+A level's utilization is the area of its own standard cells and SRAM macros,
+with filler and decap cells left out, divided by its own core area. For the
+partition that is the whole core. For the top it is the strip, the full
+width of the core from the partitions' north edge to the core's north edge,
+because the partitions and the channels and gap around them are not the
+top's to fill. The top's port buffers and repeaters in the gap and channels
+are still counted among its cells, so the figure errs high. The flow, the
+floorplan check, the target check and the spare report all use this
+definition, and the 62% target applies to it at both levels.
+
 ===============================  ===================  ==========
 Macro                            Size (um)            Area (um2)
 ===============================  ===================  ==========
@@ -728,7 +738,12 @@ OAI cells. The spares take at least 1% of each level's standard-cell area.
 The clusters are placed at the centres of groups of the unit's registers,
 found after global placement, and each moves to the least filled room
 within 25 um of its centre. At least 80% of each unit's registers must have
-a complete cluster within 100 um, counted along x and y. Over 100 um of
+a complete cluster within 100 um, counted along x and y. A cluster that a
+fix has drawn on is no longer complete and does not count, since it cannot
+serve the next fix. The spare report also gives the share within 100 um of
+any cluster as placed, as a figure without a bar. After release 1.5's
+change, 76% of the top's bridge registers have a complete cluster within
+reach, which is a listed miss until the next spare plan adds clusters. Over 100 um of
 Metal2 or Metal3 and back, a patch adds about 35 fF of wire to the net that
 it taps, which costs a one-drive gate about 0.15 to 0.2 ns at the slow
 corner, and the spare gate itself 0.3 ns more.

@@ -224,19 +224,27 @@ def check(level, layout, sizes, settings, limits, figures):
     if missing:
         raise InputError(f"no LEF size for {', '.join(missing[:5])}")
 
-    # Utilization of the level's own rows; hardened blocks stand outside them,
-    # and filler cells of a routed layout are not logic
+    # Utilization over the level's own core area, which at the top is the
+    # strip above the partitions (specification, section 9.1). Filler cells
+    # of a routed layout are not logic.
     core = core_box(layout, sizes)
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    bottom = core[1]
     used = 0.0
-    for component in layout["components"].values():
-        if component["master"] == "lrx_channel" or component["master"].startswith(FILLER_PREFIXES):
+    for name, component in layout["components"].items():
+        if component["master"].startswith(FILLER_PREFIXES):
+            continue
+        if component["master"] == "lrx_channel":
+            if component["place"] is None:
+                raise InputError(f"{name} is not placed")
+            bottom = max(bottom, outline(component, sizes)[3])
             continue
         width, height = sizes[component["master"]]
         used += width * height
-    utilization = 100.0 * used / core_area
+    if core[3] <= bottom:
+        raise InputError("the core is covered by partitions")
+    utilization = 100.0 * used / ((core[2] - core[0]) * (core[3] - bottom))
     result("utilization", utilization <= UTILIZATION_PCT,
-           f"{utilization:.1f}% of the core (target at most {UTILIZATION_PCT:.0f}%)")
+           f"{utilization:.1f}% of the level's own core area (target at most {UTILIZATION_PCT:.0f}%)")
 
     # Pin sides and layers
     top_layer = limits["routing"]["top_layer"]

@@ -251,9 +251,9 @@ class Results:
 
 
 def utilization(layout, sizes, blocks):
-    """Cells and macros over the core, with hardened blocks taken out of both."""
+    """Cells and macros over the level's own core area, at the top the strip above its blocks."""
     core = core_box(layout)
-    core_area = box_area(core)
+    bottom = core[1]
     used = 0.0
     for component in layout["components"]:
         master = component["master"]
@@ -262,13 +262,14 @@ def utilization(layout, sizes, blocks):
         if master not in sizes:
             raise InputError(f"{layout['design']}: no size for master {master}")
         if master in blocks:
-            core_area -= overlap(core, outline(component, sizes[master]))
+            bottom = max(bottom, outline(component, sizes[master])[3])
             continue
         width, height = sizes[master]
         used += width * height
-    if core_area <= 0:
+    area = (core[2] - core[0]) * (core[3] - bottom)
+    if area <= 0:
         raise InputError(f"{layout['design']}: the core is covered by blocks")
-    return 100.0 * used / core_area
+    return 100.0 * used / area
 
 
 def check_utilization(results, top, partition, sizes):

@@ -116,13 +116,13 @@ def test_layout_failures(capsys, tmp_path, changes, key):
     assert states[key] == "FAIL"
 
 
-def test_top_utilization_leaves_out_the_partitions(capsys, tmp_path):
+def test_top_utilization_is_taken_over_the_strip(capsys, tmp_path):
     top = check_targets.read_def(case("top.def"))
     partition = check_targets.read_def(case("partition.def"))
     sizes = check_targets.read_lef_sizes([case("cells.lef")])
     sizes["lrx_channel"] = (75.0, 80.0)
     value = check_targets.utilization(top, sizes, {"lrx_channel"})
-    assert value == pytest.approx(100.0 * 3000.0 / (360.0 * 120.0 - 4 * 75.0 * 80.0))
+    assert value == pytest.approx(100.0 * 3000.0 / (360.0 * (120.0 - 80.0)))
     assert check_targets.utilization(partition, sizes, set()) == pytest.approx(60.0)
 
 
