@@ -17,6 +17,11 @@ include $(ROOT)/tools/equiv.mk
 # netlists and corner SPEF files stand in, before sign-off has run.
 FLAT_SIGNOFF             ?= $(BUILD)/signoff
 FLAT_FROM                ?= signoff
+
+# The sign-off variant whose reports the checks read, empty for the grade of
+# LRX_GRADE's default and -125 for the 125 MHz grade. Each variant writes its
+# own folders.
+SIGNOFF_VARIANT          ?=
 ifeq ($(FLAT_FROM),flow)
 FLAT_TOP_NETLIST         ?= $(BUILD)/$(CHECKS_TOP)/final.v
 FLAT_PARTITION_NETLIST   ?= $(BUILD)/$(CHECKS_BLOCK)/final.v
@@ -25,12 +30,12 @@ FLAT_TOP_SPEF_fast       ?= $(BUILD)/$(CHECKS_TOP)/final_fast.spef
 FLAT_PARTITION_SPEF_slow ?= $(BUILD)/$(CHECKS_BLOCK)/final_slow.spef
 FLAT_PARTITION_SPEF_fast ?= $(BUILD)/$(CHECKS_BLOCK)/final_fast.spef
 else
-FLAT_TOP_NETLIST         ?= $(FLAT_SIGNOFF)/$(CHECKS_TOP)/layout/final.v
-FLAT_PARTITION_NETLIST   ?= $(FLAT_SIGNOFF)/$(CHECKS_BLOCK)/layout/final.v
-FLAT_TOP_SPEF_slow       ?= $(FLAT_SIGNOFF)/$(CHECKS_TOP)/parasitics/slow_1p08V_125C.spef
-FLAT_TOP_SPEF_fast       ?= $(FLAT_SIGNOFF)/$(CHECKS_TOP)/parasitics/fast_1p32V_m40C.spef
-FLAT_PARTITION_SPEF_slow ?= $(FLAT_SIGNOFF)/$(CHECKS_BLOCK)/parasitics/slow_1p08V_125C.spef
-FLAT_PARTITION_SPEF_fast ?= $(FLAT_SIGNOFF)/$(CHECKS_BLOCK)/parasitics/fast_1p32V_m40C.spef
+FLAT_TOP_NETLIST         ?= $(FLAT_SIGNOFF)/$(CHECKS_TOP)$(SIGNOFF_VARIANT)/layout/final.v
+FLAT_PARTITION_NETLIST   ?= $(FLAT_SIGNOFF)/$(CHECKS_BLOCK)$(SIGNOFF_VARIANT)/layout/final.v
+FLAT_TOP_SPEF_slow       ?= $(FLAT_SIGNOFF)/$(CHECKS_TOP)$(SIGNOFF_VARIANT)/parasitics/slow_1p08V_125C.spef
+FLAT_TOP_SPEF_fast       ?= $(FLAT_SIGNOFF)/$(CHECKS_TOP)$(SIGNOFF_VARIANT)/parasitics/fast_1p32V_m40C.spef
+FLAT_PARTITION_SPEF_slow ?= $(FLAT_SIGNOFF)/$(CHECKS_BLOCK)$(SIGNOFF_VARIANT)/parasitics/slow_1p08V_125C.spef
+FLAT_PARTITION_SPEF_fast ?= $(FLAT_SIGNOFF)/$(CHECKS_BLOCK)$(SIGNOFF_VARIANT)/parasitics/fast_1p32V_m40C.spef
 endif
 
 FLAT_MODES       ?= func shift
@@ -40,7 +45,7 @@ FLAT_SDC_func    ?= $(ROOT)/constraints/$(CHECKS_TOP).func.sdc
 FLAT_SDC_shift   ?= $(ROOT)/constraints/$(CHECKS_TOP).shift.sdc
 FLAT_MACROS      ?= RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
                     RM_IHPSG13_1P_512x64_c2_bm_bist
-FLAT_BUILD       ?= $(BUILD)/flat
+FLAT_BUILD       ?= $(BUILD)/flat$(SIGNOFF_VARIANT)
 FLAT_SESSIONS    := $(FLAT_BUILD)/flat_timing
 
 flat_libs = $(call cell_lib,$1) $(foreach m,$(FLAT_MACROS),$(call sram_lib,$m,$1))
@@ -144,7 +149,7 @@ flat-timing-faults:
 # parasitics that flat timing reads
 GATING_FROM   ?= $(FLAT_FROM)
 GATING_CELL   ?= sg13g2_slgcp_1
-GATING_BUILD  ?= $(BUILD)/gating
+GATING_BUILD  ?= $(BUILD)/gating$(SIGNOFF_VARIANT)
 GATING_LEVELS := $(CHECKS_BLOCK) $(CHECKS_TOP)
 
 gating_corner_slow := slow_1p08V_125C
@@ -152,7 +157,7 @@ gating_corner_fast := fast_1p32V_m40C
 ifeq ($(GATING_FROM),flow)
 gating_spef = $(BUILD)/$1/final_$2.spef
 else
-gating_spef = $(FLAT_SIGNOFF)/$1/parasitics/$(gating_corner_$2).spef
+gating_spef = $(FLAT_SIGNOFF)/$1$(SIGNOFF_VARIANT)/parasitics/$(gating_corner_$2).spef
 endif
 
 # One session of level $1 at corner $2, into the files named $3. The settings
@@ -239,12 +244,12 @@ check-targets:
 	@$(PYTHON) $(ROOT)/scripts/check_targets.py \
 	  --top-def $(call targets_def,$(CHECKS_TOP)) \
 	  --partition-def $(call targets_def,$(CHECKS_BLOCK)) \
-	  --top-report $(FLAT_SIGNOFF)/$(CHECKS_TOP)/report.json \
-	  --partition-report $(FLAT_SIGNOFF)/$(CHECKS_BLOCK)/report.json \
+	  --top-report $(FLAT_SIGNOFF)/$(CHECKS_TOP)$(SIGNOFF_VARIANT)/report.json \
+	  --partition-report $(FLAT_SIGNOFF)/$(CHECKS_BLOCK)$(SIGNOFF_VARIANT)/report.json \
 	  --flat-timing $(FLAT_BUILD)/flat_timing.txt \
 	  --reset-trees $(FLAT_BUILD)/reset_trees.txt \
-	  > $(CHECKS_BUILD)/check_targets.txt; \
-	status=$$?; cat $(CHECKS_BUILD)/check_targets.txt; exit $$status
+	  > $(CHECKS_BUILD)/check_targets$(SIGNOFF_VARIANT).txt; \
+	status=$$?; cat $(CHECKS_BUILD)/check_targets$(SIGNOFF_VARIANT).txt; exit $$status
 
 # ----------------------------------------------------------------------------
 # Equivalence of each level's last netlist with its RTL
@@ -271,17 +276,23 @@ equiv:
 # that a metal-only change has put to use, and the distance from each unit
 # to its unused clusters. Two bad layouts must fail: one with a cluster taken
 # out, and one with a spare output loaded while its input stays tied, which
-# must not count as a use.
+# must not count as a use. So must a pending row on an item that passes.
 SPARES_FAULT_LEVEL   ?= lrx_channel
 SPARES_FAULT_CLUSTER ?= spare_record_writer_3
 SPARES_FAULT_TIED    ?= spare_record_writer_2_inv_1_0
+SPARES_FAULT_STALE   ?= spares/eldana_lrx/reach/axi_slave
+
+# Listed misses of the report, with keys spares/LEVEL/ITEM. Each must still
+# fail when the report runs without the list.
+SPARES_PENDING ?= $(ROOT)/signoff/pending
 
 .PHONY: spares
 spares:
 	@mkdir -p $(CHECKS_BUILD)
 	@failed=""; \
 	$(foreach level,$(LEVELS),\
-	$(call flow_env,$(level)) $(PNR_RUN) $(ROOT)/scripts/spares.tcl > $(CHECKS_BUILD)/spares_$(level).log 2>&1; \
+	$(call flow_env,$(level)) SPARES_PENDING=$(SPARES_PENDING) $(PNR_RUN) $(ROOT)/scripts/spares.tcl \
+	  > $(CHECKS_BUILD)/spares_$(level).log 2>&1; \
 	status=$$?; grep -v '^\[\|^generated-by' $(CHECKS_BUILD)/spares_$(level).log; \
 	grep -q "^spares: $(level) passed" $(CHECKS_BUILD)/spares_$(level).log && [ $$status = 0 ] || failed="$$failed $(level)"; \
 	) \
@@ -307,6 +318,32 @@ spares:
 	else \
 	  echo "spares: the layout with $(SPARES_FAULT_TIED) loaded and tied failed, but not on that spare"; \
 	  tail -5 $(CHECKS_BUILD)/spares_fault_tied.log; failed="$$failed fault_tied"; \
+	fi; \
+	$(foreach level,$(LEVELS),\
+	listed=$$(grep -o '^spares/$(level)/[^ ]*' $(SPARES_PENDING)); \
+	if [ -n "$$listed" ]; then \
+	  $(call flow_env,$(level)) SPARES_PENDING=/dev/null $(PNR_RUN) $(ROOT)/scripts/spares.tcl \
+	    > $(CHECKS_BUILD)/spares_$(level)_unlisted.log 2>&1; \
+	  for key in $$listed; do \
+	    if grep -q "FAIL $$key: " $(CHECKS_BUILD)/spares_$(level)_unlisted.log; then \
+	      echo "spares: $$key fails without the pending list, as listed"; \
+	      grep "FAIL $$key: " $(CHECKS_BUILD)/spares_$(level)_unlisted.log; \
+	    else \
+	      echo "spares: $$key does not fail without the pending list"; failed="$$failed $$key"; \
+	    fi; \
+	  done; \
+	fi; \
+	) \
+	echo "$(SPARES_FAULT_STALE)   a listed item that passes" > $(CHECKS_BUILD)/spares_stale.pending; \
+	$(call flow_env,eldana_lrx) SPARES_PENDING=$(CHECKS_BUILD)/spares_stale.pending $(PNR_RUN) $(ROOT)/scripts/spares.tcl \
+	  > $(CHECKS_BUILD)/spares_fault_stale.log 2>&1; \
+	if [ $$? = 0 ]; then \
+	  echo "spares: the pending row $(SPARES_FAULT_STALE) on a passing item passed"; failed="$$failed fault_stale"; \
+	elif grep -q "FAIL $(SPARES_FAULT_STALE) is on the pending list but passes" $(CHECKS_BUILD)/spares_fault_stale.log; then \
+	  echo "spares: the pending row $(SPARES_FAULT_STALE) on a passing item failed, as it must"; \
+	else \
+	  echo "spares: the pending row $(SPARES_FAULT_STALE) on a passing item failed, but not on that row"; \
+	  tail -5 $(CHECKS_BUILD)/spares_fault_stale.log; failed="$$failed fault_stale"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "spares: failed in$$failed"; exit 1; fi
 

@@ -25,6 +25,43 @@ proc fail {message} {
   puts "spares: FAIL $message"
 }
 
+# Listed misses, rows of the sign-off pending list whose key is
+# spares/LEVEL/ITEM. A listed item that passes fails too, so that no row
+# outlives its miss.
+set pending_file [file join [file dirname $::env(FLOW_DIR)] signoff pending]
+if {[info exists ::env(SPARES_PENDING)]} {
+  set pending_file $::env(SPARES_PENDING)
+}
+if {![file exists $pending_file]} {
+  puts "spares: FAIL pending list $pending_file is missing"
+  exit 1
+}
+set pending_keys {}
+set handle [open $pending_file]
+foreach line [split [read $handle] "\n"] {
+  set key [lindex [regexp -inline {^\S+} [string trim $line]] 0]
+  if {[string match spares/${level}/* $key]} {
+    lappend pending_keys $key
+  }
+}
+close $handle
+set pending_seen {}
+
+proc judge {item ok message} {
+  global level pending_keys pending_seen
+  set key spares/$level/$item
+  if {[lsearch -exact $pending_keys $key] >= 0} {
+    lappend pending_seen $key
+    if {$ok} {
+      fail "$key is on the pending list but passes: $message"
+    } else {
+      puts "spares: OPEN $key (pending): $message"
+    }
+  } elseif {!$ok} {
+    fail "$key: $message"
+  }
+}
+
 # A bad layout for the check's own test: one planned cluster taken out
 if {[info exists ::env(SPARES_DROP)] && $::env(SPARES_DROP) ne ""} {
   set dropped 0
@@ -339,13 +376,13 @@ dict for {inst_name inst} $spares {
 
 
 puts ""
-# The reach rule is the placement's, which a metal-only change cannot alter,
-# so it is judged on every cluster as placed. The share that still has a
-# complete unused cluster within reach is given beside it.
+# The reach bar counts complete unused clusters only, since a used cluster
+# cannot serve the next fix. The share within reach of any cluster as placed
+# is printed beside it as a figure.
 puts "Manhattan distance in um from the unit's registers to the nearest cluster as placed and to the"
 puts "nearest spare of each type, median / 90th percentile, the share of registers within $spare_reach um"
-puts "of a cluster as placed, and of a complete unused cluster"
-set header [format "%-20s %9s %13s %7s %7s" unit registers cluster within unused]
+puts "of a complete unused cluster (the bar, $spare_share%), and of a cluster as placed"
+set header [format "%-20s %9s %13s %7s %7s" unit registers cluster unused placed]
 foreach {cell planned} $spare_cluster {
   append header [format " %13s" [regsub {^sg13g2_} $cell ""]]
 }
@@ -389,10 +426,9 @@ foreach unit $spare_units {
   set within [expr {100.0 * $inside / [llength $distances]}]
   set within_unused [expr {100.0 * $unused_inside / [llength $distances]}]
   set row [format "%-20s %9d %6.0f / %4.0f %6.0f%% %6.0f%%" $name [llength $registers] \
-    [percentile $distances 0.5] [percentile $distances 0.9] $within $within_unused]
-  if {$within < $spare_share} {
-    fail "unit $name: [format %.0f $within]% of its registers have a cluster within $spare_reach um, under $spare_share%"
-  }
+    [percentile $distances 0.5] [percentile $distances 0.9] $within_unused $within]
+  judge reach/$name [expr {$within_unused >= $spare_share}] \
+    "unit $name: [format %.0f $within_unused]% of its registers have a complete unused cluster within $spare_reach um, bar $spare_share%"
   foreach {cell planned} $spare_cluster {
     if {![dict exists $places $cell]} {
       fail "no spare $cell for unit $name"
@@ -428,8 +464,18 @@ if {$share < 1.0} {
   fail "spares take [format %.2f $share]% of the standard-cell area, under 1%"
 }
 
+foreach key $pending_keys {
+  if {[lsearch -exact $pending_seen $key] < 0} {
+    fail "$key is on the pending list but names no item of this report"
+  }
+}
+
 if {[llength $failures] > 0} {
   puts "spares: $level FAILED, [llength $failures] faults"
   exit 1
 }
-puts "spares: $level passed"
+if {[llength $pending_seen] > 0} {
+  puts "spares: $level passed, listed misses open: [llength $pending_seen]"
+} else {
+  puts "spares: $level passed"
+}
