@@ -177,14 +177,19 @@ SIGNOFF_FLAGS ?=
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -D grade=$(LRX_GRADE) $(SIGNOFF_FLAGS)
 
-# The same layout signed off at the 125 MHz grade of release 1.1, as a
-# variant of each level with its own design description and record rows. It
-# runs the sign-off command alone, on the layout that the flow built.
+# The same layout signed off at the requirements' 125 MHz grade, as a
+# variant of each level with its own design description and record rows,
+# then flat timing, the clock gates' enable slack and the target check at
+# that grade, each into folders of its own. It reads the layout that make
+# signoff built and builds nothing.
 .PHONY: signoff-125
 signoff-125:
 	@failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -D grade=125 -D variant=-125 $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
+	done; \
+	for step in flat-timing gating-slack check-targets; do \
+	  $(MAKE) --no-print-directory $$step LRX_GRADE=125 SIGNOFF_VARIANT=-125 || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-125 failed:$$failed"; exit 1; fi
 
