@@ -203,6 +203,8 @@ RELEASE_NAME   ?=
 RELEASE_COMMIT ?=
 RELEASE_FLAT   ?=
 RELEASE_GATING ?=
+# A second grade of the same run beside the first, as MHZ:VARIANT (125:-125)
+RELEASE_ALSO   ?=
 
 .PHONY: release-figures
 release-figures:
@@ -211,7 +213,8 @@ release-figures:
 	@rm -rf $(BUILD)/release_figures
 	$(PYTHON) scripts/release_figures.py $(RELEASE_RUN) --name "$(RELEASE_NAME)" --commit "$(RELEASE_COMMIT)" \
 	  --out $(BUILD)/release_figures \
-	  $(if $(RELEASE_FLAT),--flat $(RELEASE_FLAT)) $(if $(RELEASE_GATING),--gating $(RELEASE_GATING))
+	  $(if $(RELEASE_FLAT),--flat $(RELEASE_FLAT)) $(if $(RELEASE_GATING),--gating $(RELEASE_GATING)) \
+	  $(if $(RELEASE_ALSO),--also $(RELEASE_ALSO))
 
 # Shift through every chain of the final netlists, and a cut chain that must
 # fail

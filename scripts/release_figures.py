@@ -163,11 +163,14 @@ def read_spares(path):
                        text, re.M)
     if not amount:
         raise Missing(f"{path}: no amount line in the spare report")
-    passed = re.search(r"^spares: \S+ (passed|FAILED)", text, re.M)
+    passed = re.search(r"^spares: \S+ (passed|FAILED)(?:, listed misses open: (\d+))?$", text, re.M)
     if not passed:
         raise Missing(f"{path}: no verdict in the spare report")
+    listed = re.findall(r"^spares: OPEN spares/\S+/(\S+) \(pending\): unit \S+: (\d+)% ", text, re.M)
+    if len(listed) != int(passed.group(2) or 0):
+        raise Missing(f"{path}: {passed.group(2) or 0} listed misses counted, {len(listed)} read")
     return int(amount.group(1)), int(amount.group(2)), float(amount.group(3)), float(amount.group(4)), \
-        passed.group(1) == "passed"
+        passed.group(1) == "passed", listed
 
 
 # ----------------------------------------------------------------------------
@@ -175,12 +178,17 @@ def read_spares(path):
 # ----------------------------------------------------------------------------
 
 class Run:
-    def __init__(self, folder, name, flat_folder=None, gating_folder=None):
+    """One grade's reports of a release run. The variant's suffix names its
+    sign-off, flat timing, gating slack and target check folders; the scan,
+    four-state and spare runs belong to the first grade alone."""
+
+    def __init__(self, folder, name, flat_folder=None, gating_folder=None, variant=""):
         self.folder = folder
         self.name = name
-        flat = flat_folder or os.path.join(folder, "flat")
-        gating = gating_folder or os.path.join(folder, "gating")
-        self.reports = {level: Report(os.path.join(folder, "signoff", level, "report.json"), level)
+        self.variant = variant
+        flat = flat_folder or os.path.join(folder, f"flat{variant}")
+        gating = gating_folder or os.path.join(folder, f"gating{variant}")
+        self.reports = {level: Report(os.path.join(folder, "signoff", f"{level}{variant}", "report.json"), level)
                         for level in LEVELS}
         try:
             self.timing = check_targets.read_flat_timing(os.path.join(flat, "flat_timing.txt"))
@@ -188,8 +196,10 @@ class Run:
         except check_targets.InputError as error:
             raise Missing(str(error))
         self.paths = read_summaries(os.path.join(flat, "flat_timing.txt"))
-        self.targets = read_check_targets(os.path.join(folder, "checks", "check_targets.txt"))
+        self.targets = read_check_targets(os.path.join(folder, "checks", f"check_targets{variant}.txt"))
         self.gating = read_gating(os.path.join(gating, "gating_slack.txt"))
+        if variant:
+            return
         self.scan = {run: read_scan(os.path.join(folder, "scan_shift", run)) for run, _, _ in SCAN_RUNS}
         self.spares = {level: read_spares(os.path.join(folder, "checks", f"spares_{level}.log"))
                        for level in LEVELS}
@@ -298,7 +308,20 @@ def clean(report, check):
     return report.check(check)["status"] == "pass"
 
 
-def readme_targets(run):
+def readme_targets(run, second=None):
+    """The targets against the first grade's results, and the second
+    grade's beside them where one is given."""
+    rows = target_rows(run)
+    if second is None:
+        return markdown_table(("Target", "Required", "Measured", "Source"), rows)
+    second_rows = target_rows(second[1])
+    if [row[:2] for row in rows] != [row[:2] for row in second_rows]:
+        raise Missing("the two grades' target tables have other rows")
+    header = ("Target", "Required", f"Measured, {run.grade} MHz", f"Measured, {second[0]} MHz", "Source")
+    return markdown_table(header, [first[:3] + (other[2], first[3]) for first, other in zip(rows, second_rows)])
+
+
+def target_rows(run):
     part, top = run.reports[PARTITION], run.reports[TOP]
     signoff = run.source("sign-off")
     flat = run.source("flat timing")
@@ -416,7 +439,7 @@ def readme_targets(run):
                  f"{POWER_LIMIT_MW[TOP]} mW top with partitions",
                  f"{part.figure('power_mw'):.2f} mW a partition, {top.figure('power_mw'):.2f} mW top with partitions",
                  signoff))
-    return markdown_table(("Target", "Required", "Measured", "Source"), rows)
+    return rows
 
 
 def readme_checks(run):
@@ -438,10 +461,13 @@ def readme_checks(run):
                  f"failed ({caught.group(1)})" if caught else "did not fail on a cut reset",
                  run.source("four-state, build/four_state/cut_reset")))
     for level, label in ((PARTITION, "partition"), (TOP, "top")):
-        clusters, cells, area, share, passed = run.spares[level]
-        rows.append((f"Spare cells, {label}", ">= 1% of the cell area, 80% of each unit's registers within 100 um",
-                     f"{clusters} clusters, {cells} cells, {grouped(area, 0)} um2, {share:.2f}%, "
-                     f"{'passed' if passed else 'failed'}",
+        clusters, cells, area, share, passed, listed = run.spares[level]
+        verdict = "passed" if passed else "failed"
+        if listed:
+            verdict += ", listed miss " + ", ".join(f"{item.split('/')[-1]} at {share_of}%" for item, share_of in listed)
+        rows.append((f"Spare cells, {label}", ">= 1% of the cell area, 80% of each unit's registers within 100 um "
+                     "of a complete unused cluster",
+                     f"{clusters} clusters, {cells} cells, {grouped(area, 0)} um2, {share:.2f}%, {verdict}",
                      run.source(f"spare report, build/checks/spares_{level}.log")))
     missing = re.search(r"FAIL (cluster \S+ is missing)", run.spares_fault)
     rows.append(("Spare report, partition with one cluster taken out", "must fail",
@@ -655,6 +681,8 @@ def main(argv=None):
     parser.add_argument("--out", required=True)
     parser.add_argument("--flat", help="flat timing folder, if not the run's own flat/")
     parser.add_argument("--gating", help="gating slack folder, if not the run's own gating/")
+    parser.add_argument("--grade", default="150", help="the first grade's clk_core frequency in MHz")
+    parser.add_argument("--also", help="a second grade of the same run, as MHZ:VARIANT, such as 125:-125")
     args = parser.parse_args(argv)
 
     if not re.fullmatch(r"[0-9a-f]{7,40}", args.commit):
@@ -664,10 +692,27 @@ def main(argv=None):
         print(f"release_figures: run name '{args.name}' is not a run name such as r34", file=sys.stderr)
         return 1
 
+    second = None
+    if args.also:
+        found = re.fullmatch(r"(\d+):(-[A-Za-z0-9]+)", args.also)
+        if not found:
+            print(f"release_figures: second grade '{args.also}' is not MHZ:VARIANT such as 125:-125", file=sys.stderr)
+            return 1
+        second = found.groups()
+
     folder = os.path.abspath(args.run)
     try:
         run = Run(folder, args.name, args.flat, args.gating)
+        run.grade = args.grade
         tables = [(file, kind, make(run)) for file, kind, make in TABLES]
+        if second:
+            other = Run(folder, args.name, variant=second[1])
+            other.grade = second[0]
+            tables[0] = (tables[0][0], tables[0][1], readme_targets(run, (second[0], other)))
+            for file, kind, make in TABLES:
+                if kind == "rst":
+                    stem, extension = os.path.splitext(file)
+                    tables.append((f"{stem}_{second[0]}{extension}", kind, make(other)))
     except Missing as error:
         print(f"release_figures: {error}", file=sys.stderr)
         return 1

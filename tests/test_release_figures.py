@@ -137,3 +137,60 @@ def test_missing_figure_fails(capsys, tmp_path, edit, message):
     assert status == 1
     assert message in err
     assert not (tmp_path / "tables").exists()
+
+
+# ----------------------------------------------------------------------------
+# A second grade and listed misses
+# ----------------------------------------------------------------------------
+
+def add_second_grade(folder, variant="-125"):
+    for level in ("lrx_channel", "eldana_lrx"):
+        shutil.copytree(folder / "signoff" / level, folder / "signoff" / f"{level}{variant}")
+    shutil.copytree(folder / "flat", folder / f"flat{variant}")
+    shutil.copytree(folder / "gating", folder / f"gating{variant}")
+    shutil.copy(folder / "checks" / "check_targets.txt", folder / "checks" / f"check_targets{variant}.txt")
+
+
+def test_second_grade_stands_beside_the_first(capsys, tmp_path):
+    folder = tmp_path / "run"
+    shutil.copytree(CASE, folder)
+    add_second_grade(folder)
+    for _ in range(2):
+        replace_text("flat-125/flat_timing.txt", "  0.061", "  1.061")(folder)
+    status, out, err = run(capsys, folder, tmp_path / "tables", extra=("--also", "125:-125"))
+    assert status == 0, err
+    text = (tmp_path / "tables" / "readme_targets.md").read_text()
+    assert "| Target | Required | Measured, 150 MHz | Measured, 125 MHz | Source |" in text
+    assert "| Setup, flat, func, slow | >= 0 | +0.061 ns (clk_core) | +0.602 ns (clk_rx0) | flat timing (run r99) |" in text
+    for name, kind, _ in release_figures.TABLES:
+        if kind == "rst":
+            stem, extension = os.path.splitext(name)
+            assert (tmp_path / "tables" / f"{stem}_125{extension}").is_file()
+
+
+def test_second_grade_without_its_reports_fails(capsys, tmp_path):
+    status, out, err = run(capsys, CASE, tmp_path / "tables", extra=("--also", "125:-125"))
+    assert status == 1
+    assert "lrx_channel-125" in err
+    assert not (tmp_path / "tables").exists()
+
+
+def test_listed_spare_miss_is_named(capsys, tmp_path):
+    folder = tmp_path / "run"
+    shutil.copytree(CASE, folder)
+    replace_text("checks/spares_eldana_lrx.log", "spares: eldana_lrx passed",
+                 "spares: OPEN spares/eldana_lrx/reach/bridge (pending): unit bridge: 76% of its registers\n"
+                 "spares: eldana_lrx passed, listed misses open: 1")(folder)
+    status, out, err = run(capsys, folder, tmp_path / "tables")
+    assert status == 0, err
+    assert "passed, listed miss bridge at 76%" in (tmp_path / "tables" / "readme_checks.md").read_text()
+
+
+def test_listed_spare_miss_count_must_match(capsys, tmp_path):
+    folder = tmp_path / "run"
+    shutil.copytree(CASE, folder)
+    replace_text("checks/spares_eldana_lrx.log", "spares: eldana_lrx passed",
+                 "spares: eldana_lrx passed, listed misses open: 1")(folder)
+    status, out, err = run(capsys, folder, tmp_path / "tables")
+    assert status == 1
+    assert "1 listed misses counted, 0 read" in err
