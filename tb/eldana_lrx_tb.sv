@@ -42,6 +42,11 @@ module eldana_lrx_tb;
   logic [15:0]  fb_in_side, fb_out_side;
 
   logic [19:0]  scan_out;
+  logic         test_mode = 1'b0;
+
+  // Never raised: in the scanned netlist it shifts every flop, so no check
+  // at the ports would hold
+  logic         scan_en = 1'b0;
 
   initial begin
     forever begin
@@ -108,8 +113,8 @@ module eldana_lrx_tb;
     .fb_in_side      (fb_in_side),
     .fb_out_data     (fb_out_data),
     .fb_out_side     (fb_out_side),
-    .scan_en         (1'b0),
-    .test_mode       (1'b0),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
     .scan_in         (20'd0),
     .scan_out        (scan_out)
   );
@@ -484,9 +489,9 @@ module eldana_lrx_tb;
       first_ack_edge = '{-1, -1, -1, -1};
     end else begin
       // The signals seen now were launched by edge edges_since_release
-      if (cfg_phase !== ((edges_since_release + 1) % 2 == 1 && edges_since_release + 1 >= FIRST_CFG_PHASE_EDGE)) begin
+      if (cfg_phase !== ((edges_since_release + 1) % 2 == 1 && edges_since_release + 1 >= first_cfg_phase_edge())) begin
         tb_error($sformatf("cfg_phase %b in the cycle ending at edge %0d after the core reset, expected high in the cycles ending at odd edges from %0d",
-                           cfg_phase, edges_since_release + 1, FIRST_CFG_PHASE_EDGE));
+                           cfg_phase, edges_since_release + 1, first_cfg_phase_edge()));
       end
       if (edges_since_release < FIRST_AXI_READY_EDGE &&
           (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 || axi_bvalid !== 1'b0 ||
@@ -1904,6 +1909,7 @@ module eldana_lrx_tb;
     logic [1:0] resp;
     logic [1:0] wresp;
     logic [1:0] rresp;
+    test_mode_checks();
     configure(1'b1);
     u_points.ready_mode = 1;
     start_run();
@@ -3206,6 +3212,115 @@ module eldana_lrx_tb;
     end
     return total;
   endfunction
+
+  // ==========================================================================
+  // Test mode
+  // ==========================================================================
+
+  // With test_mode high every reset tree follows its own port, so after a
+  // core reset released in test mode the top's logic first changes state
+  // at edge 0 and cfg_phase is first high in the cycle ending at edge 1
+  bit           release_in_test_mode = 1'b0;
+
+  always @(posedge rst_core_n) begin
+    release_in_test_mode = test_mode;
+  end
+
+  function automatic longint first_cfg_phase_edge();
+    return release_in_test_mode ? 1 : FIRST_CFG_PHASE_EDGE;
+  endfunction
+
+  // AXI outputs that change at an edge ending a cycle with cfg_phase low,
+  // where functional mode has no clk_cfg edge
+  bit           axi_watch = 1'b0;
+  int           axi_changes_off_phase = 0;
+  logic [40:0]  axi_outputs_last;
+  logic         cfg_phase_last;
+
+  always @(negedge clk_core) begin
+    logic [40:0] outputs;
+    outputs = {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_bresp, axi_rvalid, axi_rdata, axi_rresp};
+    if (axi_watch && cfg_phase_last === 1'b0 && outputs !== axi_outputs_last) begin
+      axi_changes_off_phase++;
+    end
+    axi_outputs_last = outputs;
+    cfg_phase_last = cfg_phase;
+  end
+
+  task automatic expect_ready(int ch, logic expected, realtime marker_time, string label);
+    logic [31:0] status;
+    u_axi.read_ok(channel_reg(ch, CH_STATUS), status);
+    if (status[0] !== expected) begin
+      tb_error($sformatf("channel %0d STATUS 0x%08h %s, expected ready %b", ch, status, label, expected));
+    end
+    if ($realtime > marker_time + (MARKER_CYCLES - 4) * source_period(ch)) begin
+      tb_error($sformatf("channel %0d STATUS read %s ended after the next marker, so it tells nothing", ch, label));
+    end
+  endtask
+
+  // Capture mode, scan_en low and test_mode high, on an idle block
+  task automatic test_mode_checks();
+    logic [31:0] data;
+    realtime marker_time;
+
+    // Values for the core reset to clear
+    u_axi.write_ok(REG_HOP_DWELL, 32'h2A5);
+    for (int ch = 0; ch < 4; ch++) begin
+      u_axi.write_ok(channel_reg(ch, CH_SEARCH_K0), 32'hA5C0 + ch);
+    end
+    u_axi.read_expect(channel_reg(0, CH_STATUS), 1, 32'h1, "channel 0 STATUS.ready before test mode");
+
+    // clk_cfg on every clk_core edge: the slave answers a master that
+    // runs on every edge, and some of its outputs change between the
+    // clk_cfg edges of functional mode
+    @(posedge clk_core);
+    #1.0;
+    test_mode = 1'b1;
+    wait_cycles(2);
+    u_axi.every_edge = 1'b1;
+    axi_watch = 1'b1;
+    u_axi.read_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID in test mode");
+    u_axi.read_expect(REG_HOP_DWELL, 32'h2A5, 32'hFFFF_FFFF, "HOP_DWELL in test mode");
+    axi_watch = 1'b0;
+    u_axi.every_edge = 1'b0;
+    if (axi_changes_off_phase == 0) begin
+      tb_error("test mode: no AXI output changed between the clk_cfg edges of functional mode");
+    end
+
+    // Core reset just after a marker of channel 0. It clears the top and
+    // every partition's core side, but not the clk_rx trees, so the front
+    // ends keep their ready status without a new marker.
+    source_wait_marker(0, marker_time);
+    @(posedge clk_core);
+    #1.0;
+    core_reset_pulse(8.0 * core_period);
+    wait_cycles(8);
+    test_mode = 1'b0;
+    expect_ready(0, 1'b1, marker_time, "after a core reset in test mode");
+    u_axi.read_expect(REG_HOP_DWELL, 0, 32'hFFFF_FFFF, "HOP_DWELL after a core reset in test mode");
+    for (int ch = 0; ch < 4; ch++) begin
+      u_axi.read_expect(channel_reg(ch, CH_SEARCH_K0), 0, 32'hFFFF_FFFF,
+                        $sformatf("channel %0d SEARCH_K0 after a core reset in test mode", ch));
+    end
+
+    // Channel reset released mid-cycle, two clk_rx edges ahead of the one
+    // that takes a marker. Through the synchronizer that marker would be
+    // missed; in test mode the front end is already out of reset.
+    test_mode = 1'b1;
+    source_wait_marker(0, marker_time);
+    source_wait_edges(0, MARKER_CYCLES - 6);
+    #(0.5 * source_period(0));
+    rx_rst_n[0] = 1'b0;
+    source_wait_edges(0, 4);
+    #(0.5 * source_period(0));
+    rx_rst_n[0] = 1'b1;
+    source_wait_edges(0, 5);
+    wait_cycles(4);
+    test_mode = 1'b0;
+    expect_ready(0, 1'b1, marker_time + MARKER_CYCLES * source_period(0),
+                 "after a channel reset in test mode");
+    $display("test mode: %0d AXI output changes between functional clk_cfg edges", axi_changes_off_phase);
+  endtask
 
   // ==========================================================================
   // Main sequence and watchdog

@@ -45,6 +45,9 @@ module lrx_axi_master (
   event        cfg_reset;
   bit          aborted = 1'b0;
 
+  // In test mode clk_cfg runs on every clk_core edge, and so does the master
+  bit          every_edge = 1'b0;
+
   bit          busy = 1'b0;
   realtime     last_drive_ns = -1.0;
 
@@ -84,7 +87,7 @@ module lrx_axi_master (
 
   // Handshakes happen at the clk_cfg edge after this sample
   always @(negedge clk_core) begin
-    if (cfg_phase === 1'b1 && rst_core_n === 1'b1) begin
+    if ((cfg_phase === 1'b1 || every_edge) && rst_core_n === 1'b1) begin
       if (axi_awvalid && axi_awready === 1'b1) begin
         aw_edge = edge_number + 1;
       end
@@ -104,7 +107,7 @@ module lrx_axi_master (
   end
 
   always @(negedge clk_core) begin
-    if (cfg_phase === 1'b1) begin
+    if (cfg_phase === 1'b1 || every_edge) begin
       s_awready = axi_awready;
       s_wready  = axi_wready;
       s_bvalid  = axi_bvalid;
