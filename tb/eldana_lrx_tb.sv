@@ -3193,6 +3193,7 @@ module eldana_lrx_tb;
       wait_cycles(2 * 1100);
     end
     start_run();
+    blank_beside_record();
     wait_points(4 * 32, 32 * 8 * hop_period + 32 * PIXEL_CYCLES + 4000);
     run_records_lost();
     run_clear_meets_set();
@@ -3206,6 +3207,47 @@ module eldana_lrx_tb;
     end
     return total;
   endfunction
+
+  // ==========================================================================
+  // Top control checks
+  // ==========================================================================
+
+  // Channels 0 and 1 skip single hops while the hop period is swept across
+  // the time that the previous hop's record takes to reach the writer. At
+  // some period that record arrives while the skipped hop's placeholder is
+  // still queued, and it must wait in the intake and still be written as a
+  // valid record.
+  task automatic blank_beside_record();
+    int base_period;
+    int first_period;
+    base_period = hop_period;
+
+    // HOP_PERIOD is at least 64 while the run is set
+    first_period = settle + hop_dwell + 24 < 64 ? 64 : settle + hop_dwell + 24;
+    for (int trial = 0; trial < 24; trial++) begin
+      int period;
+      int next;
+      period = first_period + trial % 8;
+      wait_hops(hops_issued + 1);
+      if (hops_issued % 8 == 7) begin
+        wait_hops(hops_issued + 1);
+      end
+
+      // The sequencer takes the period at the hop before the skipped one
+      next = hops_issued;
+      u_axi.write_ok(REG_HOP_PERIOD, period);
+      wait_hops(next + 1);
+      hop_period = period;
+      fork
+        blank_one_hop(0, next + 1);
+        blank_one_hop(1, next + 1);
+      join
+    end
+
+    u_axi.write_ok(REG_HOP_PERIOD, base_period);
+    wait_hops(hops_issued + 1);
+    hop_period = base_period;
+  endtask
 
   // ==========================================================================
   // Main sequence and watchdog
