@@ -3194,6 +3194,7 @@ module eldana_lrx_tb;
     end
     start_run();
     wait_points(4 * 32, 32 * 8 * hop_period + 32 * PIXEL_CYCLES + 4000);
+    record_meets_placeholder();
     run_records_lost();
     run_clear_meets_set();
   endtask
@@ -3206,6 +3207,36 @@ module eldana_lrx_tb;
     end
     return total;
   endfunction
+
+  // ==========================================================================
+  // Partition control checks
+  // ==========================================================================
+
+  // A record that reaches the writer in the cycle that the partition takes
+  // a hop blanked alone waits behind that hop's placeholder, and must then
+  // be written, not dropped as late. Channel 0's SETTLE steps by one per
+  // pair of hops, so that the live hop's record sweeps across the next
+  // command, around the point where their cycles meet.
+  localparam int MEET_SPAN = 6;
+
+  task automatic record_meets_placeholder();
+    int centre;
+    core_reset_pulse(CORE_RESET_NS);
+    hop_period = 64;
+    hop_dwell = 16;
+    settle = 4;
+    configure(1'b0);
+    start_run();
+    wait_hops(3);
+    centre = hop_period - hop_dwell - int'(RECORD_READ_CYCLES);
+    for (int value = centre - MEET_SPAN; value <= centre + MEET_SPAN; value++) begin
+      u_axi.write_ok(channel_reg(0, CH_SETTLE), value);
+      blank_one_hop(0, hops_issued + 1);
+    end
+    stop_and_settle();
+    wait_cycles(centre + MEET_SPAN);
+    check_sweep_counters(0, "records beside single-hop placeholders");
+  endtask
 
   // ==========================================================================
   // Main sequence and watchdog
