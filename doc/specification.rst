@@ -432,7 +432,10 @@ each interference flag adds one to the flag count. When AGE_INTERVAL is not
 zero, all counts are halved after the last hop of every AGE_INTERVAL-th pixel
 issued. The halving pass updates one entry at a time, in the same arbitration
 as the other updates, and ends within 4,096 core cycles. AGE_INTERVAL = 0
-disables aging. A 256-bit over-threshold vector is
+disables aging. Note that a pass takes at least 1,280 cycles and only one
+further halving can wait, so short intervals lose halvings: at AGE_INTERVAL
+1 a bench probe saw 6 halvings in 13 pixels. The bench uses intervals of 9
+to 15, and shorter ones are not verified. A 256-bit over-threshold vector is
 updated on every write of an entry, so a change of FLAG_LIMIT takes effect for
 each entry at its next write. An AXI access to the table and an update are
 served one at a time, in arrival order, and neither is lost.
