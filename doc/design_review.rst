@@ -629,3 +629,61 @@ table. The plan (r40) was read before the first change was routed.
      - The script clears dont_touch on design nets while it moves a pin, which the plan did not say.
      - The plan says so. Each flag is set again as it was, and the spare report checks the tie nets.
      - r40; r43 spares
+
+9 Review for release 1.5.1
+==========================
+
+Release 1.5 was read as the block owner would accept it, and five findings
+followed (S-1 to S-5). Release 1.5.1 keeps release 1.5's layout and answers
+them, as the following table gives, together with the findings that the
+work itself turned up (S-6 to S-8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 28 40 18
+
+   * - ID
+     - Severity
+     - Finding
+     - Fix, or why none
+     - Covered by
+   * - S-1
+     - high
+     - The requirements' 125 MHz clock was last signed off on release 1.2's layout, and the ``-125`` rows of the sign-off record were release 1.2's.
+     - ``make signoff-125`` signs off both levels of the built layout at 125 MHz and runs flat timing, the clock gates' enable slack and the target check at that grade, into folders of their own. The release run makes it after the 150 MHz sign-off, and the README gives both grades side by side.
+     - r45
+   * - S-2
+     - medium
+     - Fifteen mutants survived with neither a test nor a written reason.
+     - Three are now caught (partition 18 and 106, top 103). Eight have a written reason why no legal stimulus can catch them, from the specification where it gives the rule (partition 14, 16, 94 and 102, top 12, 18, 26 and 92), and top 109 needs 32,768 pixels, far beyond the bench's run time. Three have neither a test nor a proof of their absence (partition 110, top 7 and 108); for top 7 the reason rests on the RTL's two-entry search, and for 110 and 108 a legal stimulus probably exists. Each is named by its RTL line in r44.
+     - r44; r45 mutants
+   * - S-3
+     - medium
+     - The bench never drove ``test_mode``.
+     - The reset_core run checks scan capture: ``clk_cfg`` at the core rate, the core reset clearing registers straight from its port without reaching the front end, a channel reset released without the synchronizer's edges, and ``cfg_phase`` after a test-mode reset. Partition mutant 18 is caught by it.
+     - r44; r45 bench, gatesim
+   * - S-4
+     - medium
+     - The spare report's reach rule had been changed to count used clusters, which hid the top's bridge unit falling to 76%.
+     - The 80% bar counts complete unused clusters again, with the share as placed printed as a figure. The bridge unit is a listed miss under ``spares/eldana_lrx/reach/bridge`` in ``signoff/pending``, which the report reads. ``make spares`` shows it failing without the list, and a row on a passing unit failing. The next spare plan must restore the reach.
+     - r45 spares
+   * - S-5
+     - low
+     - The target check gave the top 51.9% utilization, the spare report and the run table 57.2%, and the floorplan check 12.5%.
+     - Specification 9.1 defines a level's utilization once, over its own core area, which at the top is the strip above the partitions. Every check now gives the top 57.2%.
+     - r45 check-targets; make check-floorplan
+   * - S-6
+     - medium
+     - At AGE_INTERVAL 1 the flag table halved its entries 6 times in 13 pixels, where specification 5.1 asks for 13. A pass of 256 entries takes at least 1,280 cycles and only one further request can wait, so requests are dropped. The specification gives no minimum interval.
+     - Not fixed: the release keeps release 1.5's layout. The bench uses intervals of 9 to 15. A minimum interval, or counted requests, is left to the next RTL release.
+     - r44 (bench probe)
+   * - S-7
+     - low
+     - The sequencer's use update is correct only if the flag table grants it within 11 cycles, before the next hop is issued, which the arrival-order rule of specification 5.1 does not guarantee.
+     - Not fixed, and no run has reached it (mutant 108).
+     - r44
+   * - S-8
+     - low
+     - Stage 0's result skid never fills its spare entry, so its second entry is dead logic while the search holds two results.
+     - Kept: it guards a later change of the search. No bench run can observe it.
+     - r44

@@ -153,8 +153,8 @@ north interfaces           x = 2,151.36 to 2,430.72 um, buses out of  x = 2,156.
 ------------------------
 
 ``clk_core`` and ``clk_rx0`` to ``clk_rx3`` enter at their ports with a
-6.667 ns period at the 150 MHz grade (8.0 ns at release 1.1's 125 MHz
-grade, which releases 1.4 and 1.5 were not signed off at). Each
+6.667 ns period at the 150 MHz grade, or 8.0 ns at the requirements'
+125 MHz grade. Release 1.5.1 is signed off at both. Each
 ``clk_rxN`` is forwarded by ADC N and is asynchronous to ``clk_core`` and to
 the other ADC clocks. ``clk_cfg`` (13.333 ns, or 16.0 ns at 125 MHz) is not a
 port.
@@ -308,35 +308,44 @@ Ports                                       Clock               Input delay     
 
 In functional mode ``rst_core_n`` and ``rxN_rst_n`` are asynchronous. Only
 their wires inside the block are bounded: to one period for the core reset
-(6.667 ns at 150 MHz), and for a channel reset to half a period up to the
-partition and half a period inside it (3.333 ns each at 150 MHz). The port
+(6.667 ns at 150 MHz, 8.0 ns at 125 MHz), and for a channel reset to half a
+period up to the partition and half a period inside it (3.333 or 4.0 ns
+each). The port
 budgets of the table are the same in ns at both grades. In
 scan shift the ADC ports keep their window, the resets are timed as in
 section 4.2, and every other port has 0.0 to 8.0 ns of the 40 ns period on
 each side.
 
-The worst slack against these budgets is given in the following table,
-setup at the slow corner and hold at the fast corner. It was read by ``make
-port-slack`` on the delivered database, parasitics and functional
-constraints of the release run r38 at 150 MHz, with the flow's own timer,
-which reads paths up to about 0.25 ns slower than sign-off does (run r15).
-Sign-off's own worst setup slack of the top in that run, over every path,
-ports included, is +0.281 ns.
+The budgets are the requirements' in ns at both grades, so the shorter
+150 MHz period leaves the block 1.333 ns less of each ``clk_core`` path. The
+worst slack against them is given in the following table, setup at the slow
+corner and hold at the fast corner. It was read by ``make port-slack`` on the
+hand-off views, parasitics and functional constraints of the release run r45
+at each grade, with the flow's own timer, which reads paths up to about
+0.25 ns slower than sign-off does (run r15).
 
-=================================  ============  ============
-Ports                              Setup (ns)    Hold (ns)
-=================================  ============  ============
-``pt_ready``                       0.747         0.321
-``pt_valid``, ``pt_data``          1.491         0.175
-``axi_*`` inputs                   4.190         0.152
-``axi_*`` outputs                  5.566         0.166
-``fb_in_*``                        0.217         0.246
-``fb_out_*``                       0.856         0.110
-``hop_valid``, ``hop_code``        1.625         0.207
-``rxN_blank_req``                  0.813         0.190
-``rxN_blank_ack``                  0.747         0.239
-``cfg_phase``                      1.562         0.197
-=================================  ============  ============
+=================================  ============  ============  ============
+Ports                              Setup,        Setup,        Hold, both
+                                   150 MHz (ns)  125 MHz (ns)  grades (ns)
+=================================  ============  ============  ============
+``pt_ready``                       0.747         2.080         0.321
+``pt_valid``, ``pt_data``          1.491         2.824         0.175
+``axi_*`` inputs                   4.188         6.854         0.152
+``axi_*`` outputs                  5.567         8.233         0.166
+``fb_in_*``                        0.217         1.550         0.246
+``fb_out_*``                       0.856         2.189         0.110
+``hop_valid``, ``hop_code``        1.625         2.958         0.207
+``rxN_blank_req``                  0.813         2.146         0.190
+``rxN_blank_ack``                  0.747         2.080         0.239
+``cfg_phase``                      1.562         2.895         0.197
+=================================  ============  ============  ============
+
+At both grades the frame bus's 4.4 ns input budget binds setup, followed by
+``pt_ready`` and ``rxN_blank_ack``, whose 3.2 and 3.6 ns budgets leave the
+least to paths inside the block. Hold is bound by the frame bus's outputs
+and is the same at both grades, since the budgets and the fast corner do
+not change with the period. The AXI4-Lite budgets, counted on the 13.333 or
+16.0 ns ``clk_cfg`` period, bind at neither grade.
 
 5.2 Point stream and hop code
 -----------------------------
@@ -519,6 +528,20 @@ databases and sign-off's parasitics, is given in the following table.
 
 .. include:: figures/integration_gating.rst
 
+At the requirements' 125 MHz grade the same layout is signed off again with
+the 8.0 ns constraints (``make signoff-125``), and flat timing and the gate
+enables are read from that sign-off's netlists and parasitics. Their worst
+slacks are given in the following three tables, and the workload power at
+that grade in the fourth.
+
+.. include:: figures/integration_flat_timing_125.rst
+
+.. include:: figures/integration_reset_trees_125.rst
+
+.. include:: figures/integration_gating_125.rst
+
+.. include:: figures/integration_power_125.rst
+
 9 GDS and fill
 ==============
 
@@ -672,11 +695,22 @@ obstructions follow the new wires inside it, and its timing views are
 written again from the changed layout. A chip that uses release
 1.4 takes release 1.5 by replacing these eight masks.
 
+10.4 Release 1.5.1
+------------------
+
+Release 1.5.1 keeps release 1.5's layout. Its release run r45 rebuilt both
+levels from a clean checkout, and their final DEFs are byte for byte those
+of r43 and their GDS equal r43's by KLayout's layout comparison. It adds the
+125 MHz sign-off of that layout and the bench's new tests, and a chip that
+uses release 1.5 needs no new mask for it.
+
 11 Open items
 =============
 
-The items that stay open are kept in ``signoff/pending``. At release 1.5 it
-is empty: both levels give SIGNOFF PASS in the release run r43, frozen
-check included, and flat timing of both levels together met every item in
-the same run (section 8). The 125 MHz grade was not signed off on release
-1.4's or release 1.5's layout.
+The items that stay open are kept in ``signoff/pending``. At release 1.5.1
+it holds one row, ``spares/eldana_lrx/reach/bridge``: after release 1.5's
+change only 76% of the top's bridge registers have a complete unused spare
+cluster within 100 um, against the 80% of specification section 9.4. The
+spare report reads the row, and no sign-off check is open. Both levels give
+SIGNOFF PASS at 150 MHz and at 125 MHz in the release run r45, and flat
+timing of both levels together met every item at both grades (section 8).

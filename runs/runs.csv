@@ -71,3 +71,5 @@ r41,lrx_channel,8_change,0.565,0.000,0.117,,0,1125.60 x 1171.80,61.8,first chang
 r41,eldana_lrx,8_change,0.296,0.000,0.126,,0,4582.56 x 1527.12,57.2,ID revision from three spare gates; frozen passed (0 cells changed; 26 nets rerouted)
 r43,lrx_channel,8_change,0.565,0.000,0.117,,0,1125.60 x 1171.80,61.8,release 1.5 from a clean checkout; metal-only change on release 1.4's rebuilt layout; SIGNOFF PASS with frozen (setup +0.585 hold +0.130); 32.39 mW; 1 spare flop and 8 gates used
 r43,eldana_lrx,8_change,0.296,0.000,0.126,,0,4582.56 x 1527.12,57.2,release 1.5; SIGNOFF PASS with frozen (setup +0.281 hold +0.128); 171.59 mW with partitions; 3 spare gates used; 8 masks differ from release 1.4
+r45,lrx_channel,8_change,0.565,0.000,0.117,,0,1125.60 x 1171.80,61.8,release 1.5.1; release 1.5's layout (DEF equal to r43's); SIGNOFF PASS at 150 MHz (setup +0.585 hold +0.130) and 125 MHz (setup +1.679); mutants 28 of 30 and 17 of 20
+r45,eldana_lrx,8_change,0.296,0.000,0.126,,0,4582.56 x 1527.12,57.2,release 1.5.1; SIGNOFF PASS at 150 MHz (setup +0.281 hold +0.128) and 125 MHz (setup +1.614); 143.02 mW with partitions at 125 MHz; bridge spare reach 76% listed
