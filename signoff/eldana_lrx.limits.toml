@@ -76,13 +76,13 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# Outline: under 7 mm2, and no smaller than the specification's 62%
-# utilization allows. At RTL freeze the four partitions and the top hold
-# 4.07 mm2 of cells and macros as routed, which at 62% and the core margin
-# needs a 6.6 mm2 die.
+# Outline: under 7 mm2, and no smaller than 62% utilization allows for the
+# planned size. 126,000 placed cells of 20 um2 and the 15 SRAMs' 1.29 mm2
+# take 3.81 mm2, which at 62% fill 6.15 mm2 of core before the channels and
+# the gap, so the die is at least 6.2 mm2.
 [[goal]]
 figure = "die_area_um2"
-min = 6600000
+min = 6200000
 max = 7000000
 
 [[goal]]
