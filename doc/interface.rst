@@ -141,9 +141,10 @@ cleared by the core reset.
 ========================  ====================  ======  ==========  =======================================
 Address                   Name                  Access  Reset       Bits and side effects
 ========================  ====================  ======  ==========  =======================================
-0x0000                    ID                    RO      0x4C525802  31:8 block identifier 0x4C5258, 7:0
+0x0000                    ID                    RO      0x4C525803  31:8 block identifier 0x4C5258, 7:0
                                                                     layout revision, raised by every
-                                                                    metal fix (0x02 in release 1.5)
+                                                                    new layout or metal fix (0x03 in
+                                                                    release 1.6)
 0x0004                    CONTROL               RW      0           0 run. While set, pixels start
                                                                     (block specification, section 5.1).
 0x0008                    HOP_PERIOD            RW      0           15:0 core cycles between hops, at

@@ -479,10 +479,18 @@ OKAY and changes nothing. The slave has no AWPROT or ARPROT inputs, and the
 interconnect leaves them unconnected. The register map is given in the
 interface specification, section 3.1.
 
-ID, at address 0x0000, reads 0x4C525802. Bits 31:8 are the block identifier
-0x4C5258 ("LRX"). Bits 7:0 are the layout's revision, which every metal fix
-raises by one: 0x01 was release 1.4's layout, and 0x02 is release 1.5's,
-the metal fix that added STATUS bit 4 of each channel (section 4.7).
+ID, at address 0x0000, reads 0x4C525803. Bits 31:8 are the block identifier
+0x4C5258 ("LRX"). Bits 7:0 are the layout's revision, which every new layout
+or metal fix raises by one. The following table lists the revisions.
+
+========  ========  ==========================================================
+Revision  Release   Layout
+========  ========  ==========================================================
+0x01      1.4       First layout of release 1.4's RTL
+0x02      1.5       Metal fix of 0x01 that adds STATUS bit 4 of each channel
+0x03      1.6       New layout with the repairs of the record writer, aging
+                    and the calibration SRAM's controls
+========  ========  ==========================================================
 
 5.5 Memories
 ------------
@@ -1081,4 +1089,4 @@ after a core reset, in the following order:
    next core reset.
 
 The axi run reads bit 4 as 0 after the power-on reset, and after a write of
-0xFFFFFFFF to STATUS, and reads ID as 0x4C525802.
+0xFFFFFFFF to STATUS, and reads ID as 0x4C525803.

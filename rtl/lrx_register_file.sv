@@ -45,7 +45,7 @@ module lrx_register_file (
 );
 
   // The low byte is the layout's revision, raised by every metal fix
-  localparam logic [31:0] ID_VALUE = 32'h4C52_5802;
+  localparam logic [31:0] ID_VALUE = 32'h4C52_5803;
 
   // Address decode
   logic        local_hit;

@@ -35,7 +35,7 @@ package lrx_tb_pkg;
   localparam int CH_LATE_COUNT     = 9;
   localparam int CH_RESULT_COUNT   = 10;
 
-  localparam logic [31:0] ID_VALUE = 32'h4C52_5802;
+  localparam logic [31:0] ID_VALUE = 32'h4C52_5803;
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;

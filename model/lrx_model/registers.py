@@ -4,7 +4,7 @@
 
 # ID at 0x0000. The low byte is the layout's revision, which every metal fix
 # raises: 0x01 for release 1.4, 0x02 for release 1.5's metal fix.
-ID_VALUE = 0x4C52_5802
+ID_VALUE = 0x4C52_5803
 ID_REVISION = ID_VALUE & 0xFF
 
 # Partition register 6, and the broadcast address that reaches it in all four

@@ -16,8 +16,8 @@ def command(pixel, hop, dwell=20):
 # ID
 
 def test_id_value_and_revision():
-    assert ID_VALUE == 0x4C525802
-    assert ID_REVISION == 0x02
+    assert ID_VALUE == 0x4C525803
+    assert ID_REVISION == 0x03
     assert ID_VALUE >> 8 == 0x4C5258
 
 

@@ -172,7 +172,7 @@ module eldana_lrx_four_state_tb;
       end
       if (axi_rvalid === 1'b1 && axi_rready && cfg_phase === 1'b1) begin
         reads++;
-        if (axi_rdata !== 32'h4C52_5802) begin
+        if (axi_rdata !== 32'h4C52_5803) begin
           errors++;
           $error("four_state: ID read %h", axi_rdata);
         end

@@ -508,7 +508,7 @@ module eldana_lrx_unit_tb;
     read_expect(16'h0020, 32'h1, 2'b00);
 
     // Register map and response rules
-    read_expect(16'h0000, 32'h4C525802, 2'b00);
+    read_expect(16'h0000, 32'h4C525803, 2'b00);
     write_check(16'h0008, 32'hFFFF_0050);
     read_expect(16'h0008, 32'h0000_0050, 2'b00);
     axi_write(16'h0008, 32'h0000_0077, 4'b0111, resp);
@@ -516,7 +516,7 @@ module eldana_lrx_unit_tb;
     read_expect(16'h0008, 32'h0000_0050, 2'b00);
     axi_write(16'h0000, 32'h1234_5678, 4'b1111, resp);
     if (resp != 2'b00) fail("read-only write not OKAY");
-    read_expect(16'h0000, 32'h4C525802, 2'b00);
+    read_expect(16'h0000, 32'h4C525803, 2'b00);
     read_expect(16'h0100, 32'h0, 2'b10);
     read_expect(16'h2000, 32'h0, 2'b10);
     read_expect(16'h1040, 32'h0, 2'b10);
@@ -672,7 +672,7 @@ module eldana_lrx_unit_tb;
     wait_cycles(3000);
     core_reset(6);
     wait_cycles(4);
-    read_expect(16'h0000, 32'h4C525802, 2'b00);
+    read_expect(16'h0000, 32'h4C525803, 2'b00);
     read_expect(16'h0004, 32'h0, 2'b00);
     read_expect(16'h0400 + 4 * 116, 32'h0, 2'b00);
     read_expect(16'h1308, 32'h0, 2'b00);
