@@ -161,6 +161,12 @@ port.
 It is made in the top by a clock gate on ``clk_core`` that opens on alternate
 cycles, and it clocks the AXI4-Lite slave and its register file.
 
+The record deadline counts SETTLE and the dwell as ``clk_core`` cycles, so
+``clk_rxN`` may be at most 1% slower than ``clk_core``, and at the 150 MHz
+grade the ADCs must run at 150 MHz. A slower ADC clock turns the records of
+long hops into placeholders. The limit is derived in the block
+specification, section 3.1.
+
 The output ``cfg_phase`` is the gate's enable flop. It is high in the
 ``clk_core`` cycle that ends on a ``clk_cfg`` rising edge, so the SoC can find
 the ``clk_cfg`` edges from it. ``cfg_phase`` is low during a core reset, and
@@ -386,11 +392,15 @@ The SoC stops an ADC clock through the blank handshake of channel N:
    length, restarts the clock, releases the reset and drops the request.
 #. ``rxN_blank_ack`` falls after the request falls.
 #. Hops of channel N are live again once the request is low and the front end
-   has seen its first marker after the reset. The first valid record is due
-   within two hops of the later of the two.
+   has seen its first marker after the reset. The hops that are then live are
+   given in the interface specification, section 4.5.
 
 The SoC may also stop ``clk_rxN`` or assert ``rxN_rst_n`` without the
 handshake. Records in flight are then lost, and their hops get placeholders.
+Every stop of ``clk_rxN`` must be followed by ``rxN_rst_n`` before the
+channel's records are used again. Without it the sample count keeps an
+origin that the stop has moved against the laser, and every later record of
+the channel has a wrong phase until the next channel reset.
 
 5.5 ADC samples and marker
 --------------------------

@@ -146,6 +146,11 @@ Address                   Name                  Access  Reset       Bits and sid
                                                                     metal fix (0x02 in release 1.5)
 0x0004                    CONTROL               RW      0           0 run. While set, pixels start
                                                                     (block specification, section 5.1).
+                                                                    Clearing it stops pixel starts. A
+                                                                    pixel in progress completes its
+                                                                    eight hops, and a pixel can still
+                                                                    start up to one hop period after
+                                                                    the response of the clearing write.
 0x0008                    HOP_PERIOD            RW      0           15:0 core cycles between hops, at
                                                                     least 64 while run is set
 0x000C                    HOP_DWELL             RW      0           9:0 dwell in clk_rx cycles
@@ -266,16 +271,20 @@ with ``cfg_phase`` high. The slave obeys the following rules:
   raised together.
 * One transfer is served at a time. No address is accepted between the
   acceptance of a transfer and the handshake of its response.
-* When a write (address and data both valid) and a read are pending in the
-  same cycle, the write is served first.
+* The slave chooses the next transfer at a ``clk_cfg`` edge at which it is
+  idle. A write whose address and data are both valid at that edge goes
+  first, and otherwise a valid read is chosen. The chosen transfer is
+  accepted at the next ``clk_cfg`` edge, even if a transfer of the other kind
+  arrives in between.
 * Every access gets exactly one response. The response of a flag-table or
   partition register access waits on ``clk_core`` work, so its latency is not
   fixed.
-* A write whose WSTRB is not 4'b1111 changes nothing and answers SLVERR.
+* A write whose WSTRB is not 4'b1111 changes nothing and answers SLVERR at
+  every address, the read-only registers included.
 * An unmapped address answers SLVERR, with read data zero.
-* A write to a read-only register answers OKAY and changes nothing. STATUS of
-  each channel is read-only but for bit 4, which a write with bit 4 set clears
-  (section 3.2).
+* A whole-word write to a read-only register answers OKAY and changes
+  nothing. STATUS of each channel is read-only but for bit 4, which a write
+  with bit 4 set clears (section 3.2).
 * The master drives address bits 1:0 as zero.
 
 4.2 Partition configuration requests
@@ -334,15 +343,27 @@ The blank handshake of channel N runs in the following order:
    high while the request is high.
 #. The SoC stops ``clk_rxN``, asserts ``rxN_rst_n`` for at least its minimum
    length, restarts the clock, releases the reset and drops the request.
-#. ``rxN_blank_ack`` falls after the request falls.
+#. ``rxN_blank_ack`` falls after the request falls. When the port first
+   samples the request low at edge d, the acknowledge is low from cycle
+   d + 4 onwards.
 #. Hops are live again once the request is low and the front end has returned
    its ready status, which rises at the first marker after the front-end
-   reset. The first valid record is due within two hops of the later of the
-   two.
+   reset. Counting ``hop_valid`` pulses after the later of the request's drop
+   at the port and the rise of the channel's STATUS bit 0 (section 3.2), the
+   second hop and every later one is live and gets its record. The first may
+   be either.
+
+The SoC may drop the request at any point, before the acknowledge too, and
+without stopping the clock. ``rxN_blank_ack`` can then still be high in
+cycles d + 1 to d + 3, and it is low from the cycle given in step 5. Hops
+taken after the drop are live as in step 6.
 
 The SoC can stop ``clk_rxN`` or assert ``rxN_rst_n`` without a request, at any
 point. Records in flight are then lost, and their hops get placeholders at
-their deadlines.
+their deadlines. Every stop of ``clk_rxN`` must be followed by ``rxN_rst_n``
+before the channel's records are used again. Without it the sample count
+keeps an origin that the stop has moved against the laser, and every later
+record of the channel has a wrong phase until the next channel reset.
 
 4.6 Buffer credits
 ------------------
@@ -498,8 +519,8 @@ must accept either order.
 |                            |                | writes its record. blank_ack follows when no   |
 |                            |                | live hop is outstanding.                       |
 +----------------------------+----------------+------------------------------------------------+
-| request drop and ready     | live decision  | The first valid record is due within two hops  |
-| status return              |                | of the later of the two.                       |
+| request drop and ready     | live decision  | The live hops are counted from the later of    |
+| status return              |                | the two, as given in section 4.5, step 6.      |
 +----------------------------+----------------+------------------------------------------------+
 | four channels' results in  | assembler SRAM | All are kept by the skid stages. The assembler |
 | one cycle                  |                | writes them one per cycle in a free order, and |
@@ -534,8 +555,8 @@ must accept either order.
 | end                        |                | old hop's record is never written, and the old |
 |                            |                | hop gets a placeholder at its deadline.        |
 +----------------------------+----------------+------------------------------------------------+
-| AXI write and read pending | AXI slave      | The write is served first.                     |
-| together                   |                |                                                |
+| AXI write and read pending | AXI slave      | Decided by the valid inputs at the edge at     |
+| together                   |                | which the slave chooses (section 4.1).         |
 +----------------------------+----------------+------------------------------------------------+
 | write to STATUS with bit 4 | STATUS bit 4   | The set wins, and the bit reads 1 afterwards.  |
 | set, direct or broadcast   | of the channel | A set one cycle before the clear's edge is     |

@@ -142,6 +142,35 @@ It is high in the ``clk_core`` cycle that ends on a ``clk_cfg`` rising edge.
 Because ``clk_cfg`` and ``clk_core`` share one source, transfers between them
 are timed as ordinary synchronous paths, without exceptions.
 
+The record deadline (section 4.4) counts SETTLE and the dwell as ``clk_core``
+cycles, while the front end counts them on ``clk_rxN``. ``clk_rxN`` may
+therefore be at most 1% slower than ``clk_core``, and at the 150 MHz grade
+the ADCs must run at 150 MHz. The limit follows from the latest arrival of a
+live record at the record writer, counted from the core cycle in which the
+partition takes its command, which is made up as in the following table.
+
+===============================================  ========  ====================
+Step                                             Clock     Cycles, at most
+===============================================  ========  ====================
+request toggle of the hop crossing               clk_core  1
+crossing synchronizer with its sampling, load    clk_rx    5
+and accept
+settle margin, SETTLE and dwell                  clk_rx    SETTLE + dwell + 3
+flush, CORDIC and FIFO write                     clk_rx    17
+FIFO pointer synchronizer with its sampling,     clk_core  5
+and the two further flops
+intake register of the writer                    clk_core  1
+===============================================  ========  ====================
+
+With both clocks at one period this is SETTLE + dwell + 32 cycles against
+the deadline's SETTLE + dwell + DEADLINE_MARGIN, and the record must arrive
+before the deadline cycle, so 48 - 32 - 1 = 15 core cycles are spare. A
+longer ``clk_rxN`` period stretches the SETTLE + dwell + 25 cycles on
+``clk_rx``. The longest hop (SETTLE 255 and dwell 1,023, the widest values
+of the interface specification, section 3) takes 1,303 of them, which may
+grow by at most 15 core cycles, so the ``clk_rxN`` period may exceed the
+``clk_core`` period by at most 15 / 1,303 = 1.15%. The limit is set at 1%.
+
 3.2 Modes
 ---------
 
@@ -471,13 +500,12 @@ transfer is lost or duplicated. The frame bus ``fb_in_data[127:0]`` and
 -------------------
 
 The slave runs on clk_cfg with a 16-bit address and 32-bit data. It serves one
-transfer at a time. When a write and a read are both pending, the write is
-served first. Every register is written as a whole word, and a write whose
-WSTRB is not 4'b1111 changes nothing and answers SLVERR. An unmapped address
-answers SLVERR, with read data zero. A write to a read-only register answers
-OKAY and changes nothing. The slave has no AWPROT or ARPROT inputs, and the
-interconnect leaves them unconnected. The register map is given in the
-interface specification, section 3.1.
+transfer at a time, and every register is written as a whole word. The
+choice between a write and a read that are both pending, and the response to
+every access, are given in the interface specification, section 4.1. The
+slave has no AWPROT or ARPROT inputs, and the interconnect leaves them
+unconnected. The register map is given in the interface specification,
+section 3.1.
 
 ID, at address 0x0000, reads 0x4C525802. Bits 31:8 are the block identifier
 0x4C5258 ("LRX"). Bits 7:0 are the layout's revision, which every metal fix
@@ -576,8 +604,8 @@ by its deadline (section 4.4). A record that arrives after its deadline is
 dropped by its pixel and hop tag. Every pixel therefore completes, and a pixel
 with a missing hop carries that hop in its missing field.
 
-After the later of the request's drop and the returned ready status, the first
-valid record is due within two hops.
+Which hops are live after the later of the request's drop and the returned
+ready status is given in the interface specification, section 4.5.
 
 7.3 Sample-count origin after a restart
 ---------------------------------------
