@@ -26,7 +26,7 @@ SIGNOFF_LEVELS := lrx_channel eldana_lrx
 # ----------------------------------------------------------------------------
 
 # Every step runs, and the target fails if any of them failed
-CI_STEPS := model-test script-test bench mutants monitors coverage four-state flow scan-gate-fault four-state-final early check-floorplan spares mask-list-fault equiv
+CI_STEPS := model-test script-test bench mutants monitors coverage four-state flow scan-gate-fault four-state-final early check-floorplan spares equiv
 
 .PHONY: test
 test: prereqs
@@ -67,7 +67,7 @@ model-test:
 .PHONY: script-test
 script-test:
 	$(PYTHON) -m pytest -q tests/test_check_targets.py tests/test_check_prereqs.py tests/test_check_pins.py \
-	  tests/test_activity.py tests/test_release_figures.py tests/test_find_nets.py
+	  tests/test_activity.py tests/test_release_figures.py
 
 # ----------------------------------------------------------------------------
 # Testbench and mutants
@@ -108,8 +108,8 @@ early: $(addprefix early-,$(SIGNOFF_LEVELS))
 
 $(addprefix early-,$(SIGNOFF_LEVELS)): early-%:
 	@mkdir -p $(SIGNOFF_WORK)
-	@test -f $(LAYOUT_BUILD)/$*/3_place.def || { echo "early: $(LAYOUT_BUILD)/$*/3_place.def is missing"; exit 1; }
-	$(SIGNOFF) run signoff/$*.toml --early $(LAYOUT_BUILD)/$*/3_place.def --out $(SIGNOFF_WORK)/$*.early
+	@test -f $(BUILD)/$*/3_place.def || { echo "early: $(BUILD)/$*/3_place.def is missing"; exit 1; }
+	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/3_place.def --out $(SIGNOFF_WORK)/$*.early
 
 # The top's pin table against its bit order: every bus on one edge, bit 0
 # at the west or south end, at one pitch, and each frame-bus bit's input
@@ -156,8 +156,8 @@ check-floorplan: check-pins
 views: views-lrx_channel
 
 # Sign-off of both levels, then the project's own checks: flat timing, the
-# worst enable slack of each level's clock gates, the paths through the
-# metal-only change, the targets that the command does not measure, a shift through every chain, the four-state
+# worst enable slack of each level's clock gates, the targets that the
+# command does not measure, a shift through every chain, the four-state
 # reset simulation of the final netlists, the bridge monitor that stands in
 # for the proof of one mutant, and the spare cells
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_LEVELS))
@@ -166,7 +166,7 @@ signoff: prereqs flow
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory signoff-$$level || failed="$$failed $$level"; \
 	done; \
-	for step in flat-timing gating-slack change-paths check-targets scan-shift four-state-final monitors spares; do \
+	for step in flat-timing gating-slack check-targets scan-shift four-state-final monitors spares; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi

@@ -3,12 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
-# The routed stage, or the metal-only change on it
-set from 5_3_eco
-if {[info exists ::env(FLOW_FINAL_FROM)]} {
-  set from $::env(FLOW_FINAL_FROM)
-}
-load_design $from
+load_design 5_3_eco
 read_constraints_after_tree
 
 # Written before extraction, which drops the router's patches

@@ -50,21 +50,9 @@ LEVELS := lrx_channel eldana_lrx
 
 RTL_SOURCES ?= $(ROOT)/rtl/lrx_pkg.sv $(filter-out %/lrx_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
 
-# Release 1.4's layout, the base of release 1.5's metal-only change, is
-# built by the same stages from release 1.4's RTL (the files that release
-# 1.5 changed, kept in rtl/release_1_4) into a folder of its own. The
-# change then writes the final layout of each level into build/LEVEL.
-BASE_BUILD ?= $(BUILD)/base
-BASE_RTL   := $(ROOT)/rtl/release_1_4
-base_source = $(if $(wildcard $(BASE_RTL)/$(notdir $1)),$(BASE_RTL)/$(notdir $1),$1)
-BASE_MAKE   = $(MAKE) --no-print-directory -f $(ROOT)/Makefile LRX_BASE=1 BUILD=$(BASE_BUILD)
-
-ifeq ($(LRX_BASE),1)
-RTL_SOURCES := $(foreach file,$(RTL_SOURCES),$(call base_source,$(file)))
-LAYOUT_BUILD := $(BUILD)
-else
-LAYOUT_BUILD := $(BASE_BUILD)
-endif
+# Every stage runs from the current RTL into build/LEVEL. Release 1.5's
+# metal-only change on release 1.4's layout (eco/, rtl/release_1_4) is not
+# built any more; its rules last ran at commit d48c3f6 (release 1.5.1).
 
 lrx_channel_SOURCES  ?= $(RTL_SOURCES)
 lrx_channel_SDC      ?= $(ROOT)/constraints/lrx_channel.func.sdc
@@ -250,60 +238,8 @@ final-$1: eco-$1
 
 endef
 
-# ----------------------------------------------------------------------------
-# Metal-only change of release 1.5
-# ----------------------------------------------------------------------------
-
-# The stages up to the routed base are release 1.4's, built in the base
-# folder. The change finds its nets by function in the base netlist, wires
-# spares on the base database, routes the touched nets, and writes the
-# final database, netlist, parasitics and GDS of the level.
-CHANGE         := $(ROOT)/eco
-CHANGE_LIBERTY := $(call cell_lib,typ)
-BASE_STAGES    := floorplan scan pdn place picture stitch cts modes grt route eco congestion
-
-change_env = $(call flow_env_corners,$1) CHANGE_DIR=$(CHANGE) CHANGE_BASE=$(BASE_BUILD)/$1/final.odb \
-             CHANGE_NETS=$(BUILD)/$1/8_change_nets.tcl
-
-define change_rules
-
-.PHONY: base-$1 change-$1 final-$1 picture-final-$1 $(addsuffix -$1,$(BASE_STAGES))
-
-$(addsuffix -$1,$(BASE_STAGES)):
-	@$$(BASE_MAKE) $$@
-
-base-$1:
-	@$$(BASE_MAKE) final-$1
-
-change-$1: base-$1 synth-$1 $(if $($1_BLOCK_LEFS),change-lrx_channel views-lrx_channel)
-	$$(call stage,$1,8_change,$(BASE_BUILD)/$1/final.odb $(BASE_BUILD)/$1/final.v $(BUILD)/$1/synth/$1.v \
-	  $$($1_SDC) $(FLOW)/common.tcl $(FLOW)/final.tcl $(FLOW)/gds_merge.py $(FLOW)/$1/settings.tcl \
-	  $(CHANGE)/change.tcl $(CHANGE)/$1.tcl $(CHANGE)/find_nets.py $(CHANGE)/netlist_functions.py \
-	  $$($1_BLOCK_GDS) $$($1_BLOCK_LEFS) $$(call block_libs,$1,slow) $$(call block_libs,$1,fast),\
-	  $(CHANGE_LIBERTY) $(call gds_env,$1),\
-	  cp $(BASE_BUILD)/$1/*.figures $(BASE_BUILD)/$1/scan_chains.txt $(BUILD)/$1/ && \
-	  $$(PYTHON) $(CHANGE)/find_nets.py $1 --netlist $(BASE_BUILD)/$1/final.v --liberty $(CHANGE_LIBERTY) \
-	    --out $(BUILD)/$1/8_change_nets.tcl && \
-	  $$(call change_env,$1) $$(PNR_RUN) $(CHANGE)/$1.tcl && \
-	  $$(call flow_env_corners,$1) FLOW_FINAL_FROM=8_change $$(PNR_RUN) $(FLOW)/final.tcl && \
-	  $(KLAYOUT) -zz -r $(FLOW)/gds_merge.py $$(call gds_env,$1))
-
-final-$1: change-$1
-
-picture-final-$1: final-$1
-	$$(call stage,$1,8_picture,$(BUILD)/$1/final.def $(FLOW)/picture.tcl $(FLOW)/$1/settings.tcl,,\
-	  $$(call flow_env,$1) FLOW_PICTURE_DEF=$(BUILD)/$1/final.def FLOW_IMAGE=$(BUILD)/$1/$1_final.png \
-	  $$(IMAGE_RUN) $(FLOW)/picture.tcl)
-
-endef
-
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
-
-ifeq ($(LRX_BASE),1)
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
-else
-$(foreach level,$(LEVELS),$(eval $(call change_rules,$(level))))
-endif
 
 # The partition's floorplan with its search ring's gate put back on
 # test_mode must fail the scan step's gate check
@@ -313,7 +249,7 @@ SCAN_FAULT_GATE ?= *u_search*u_ring_gate*
 .PHONY: scan-gate-fault
 scan-gate-fault: floorplan-lrx_channel
 	@rm -rf $(SCAN_FAULT) && mkdir -p $(SCAN_FAULT)
-	@$(call flow_env,lrx_channel) FLOW_BUILD=$(SCAN_FAULT) SCAN_CASE_FROM=$(LAYOUT_BUILD)/lrx_channel/2_floorplan.odb \
+	@$(call flow_env,lrx_channel) FLOW_BUILD=$(SCAN_FAULT) SCAN_CASE_FROM=$(BUILD)/lrx_channel/2_floorplan.odb \
 	  SCAN_CASE_GATE='$(SCAN_FAULT_GATE)' $(PNR_RUN) $(ROOT)/tests/cases/scan/gate_on_test_mode.tcl \
 	  > $(SCAN_FAULT)/case.log 2>&1 || { tail -5 $(SCAN_FAULT)/case.log; exit 1; }
 	@grep "^scan case:" $(SCAN_FAULT)/case.log
@@ -334,10 +270,10 @@ LINE_REGISTERS := LINE_FROM='u_frame_pipe.west_stage\[%d\]$$_DFF_P_' \
 
 .PHONY: line-delay
 line-delay: grt-eldana_lrx
-	@$(call flow_env_corners,eldana_lrx) FLOW_BUILD=$(LAYOUT_BUILD)/eldana_lrx LINE_STAGE=5_1_grt $(LINE_REGISTERS) \
-	  $(PNR_RUN) $(ROOT)/scripts/line_delay.tcl > $(LAYOUT_BUILD)/eldana_lrx/5_1_line_delay.txt 2>&1 || \
-	  { tail -5 $(LAYOUT_BUILD)/eldana_lrx/5_1_line_delay.txt; exit 1; }
-	@grep "^line_delay: [0-9]* bits" $(LAYOUT_BUILD)/eldana_lrx/5_1_line_delay.txt
+	@$(call flow_env_corners,eldana_lrx) FLOW_BUILD=$(BUILD)/eldana_lrx LINE_STAGE=5_1_grt $(LINE_REGISTERS) \
+	  $(PNR_RUN) $(ROOT)/scripts/line_delay.tcl > $(BUILD)/eldana_lrx/5_1_line_delay.txt 2>&1 || \
+	  { tail -5 $(BUILD)/eldana_lrx/5_1_line_delay.txt; exit 1; }
+	@grep "^line_delay: [0-9]* bits" $(BUILD)/eldana_lrx/5_1_line_delay.txt
 
 # The top's pin table, the record of its pins, written anew by its pin plan
 # (flow/eldana_lrx/pins.tcl) in a floorplan session that stops there. The

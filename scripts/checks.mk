@@ -273,10 +273,10 @@ equiv:
 # ----------------------------------------------------------------------------
 
 # Every planned spare cluster of each level's final database, the spares
-# that a metal-only change has put to use, and the distance from each unit
-# to its unused clusters. Two bad layouts must fail: one with a cluster taken
-# out, and one with a spare output loaded while its input stays tied, which
-# must not count as a use. So must a pending row on an item that passes.
+# put to use, and the distance from each unit to its unused clusters. Two
+# bad layouts must fail: one with a cluster taken out, and one with a spare
+# output loaded while its input stays tied, which must not count as a use.
+# So must a pending row on an item that passes.
 SPARES_FAULT_LEVEL   ?= lrx_channel
 SPARES_FAULT_CLUSTER ?= spare_record_writer_3
 SPARES_FAULT_TIED    ?= spare_record_writer_2_inv_1_0
@@ -346,36 +346,3 @@ spares:
 	  tail -5 $(CHECKS_BUILD)/spares_fault_stale.log; failed="$$failed fault_stale"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "spares: failed in$$failed"; exit 1; fi
-
-# ----------------------------------------------------------------------------
-# Paths of the metal-only change
-# ----------------------------------------------------------------------------
-
-# The worst setup path at the slow corner and hold path at the fast one
-# through each net that the change made, on sign-off's parasitics, one
-# corner in a session
-CHANGE_PATHS := $(CHECKS_BUILD)/change_paths
-
-change_session = CHANGE_CORNER=$2 CHANGE_DB=$(BUILD)/$1/final.odb CHANGE_LIBS="$(call level_libs,$1,$2)" \
-  CHANGE_SPEF=$(FLAT_SIGNOFF)/$1/parasitics/$(gating_corner_$2).spef CHANGE_SDC=$($1_SDC) \
-  CHANGE_REPORT=$(CHANGE_PATHS)/$1.$2.txt $(PNR_RUN) $(ROOT)/scripts/change_paths.tcl \
-  > $(CHANGE_PATHS)/$1.$2.log 2>&1
-
-.PHONY: change-paths
-change-paths:
-	@rm -rf $(CHANGE_PATHS) && mkdir -p $(CHANGE_PATHS)
-	@failed=""; \
-	$(foreach level,$(LEVELS),$(foreach corner,slow fast,\
-	$(call change_session,$(level),$(corner)) && cat $(CHANGE_PATHS)/$(level).$(corner).txt \
-	  || { tail -3 $(CHANGE_PATHS)/$(level).$(corner).log; failed="$$failed $(level).$(corner)"; }; )) \
-	if [ -n "$$failed" ]; then echo "change-paths: failed at$$failed"; exit 1; fi
-
-# Routed length of the change's nets in the base and in the changed layout
-.PHONY: change-wires
-change-wires:
-	@mkdir -p $(CHANGE_PATHS)
-	@$(foreach level,$(LEVELS),$(foreach layout,$(BASE_BUILD)/$(level) $(BUILD)/$(level),\
-	CHANGE_RECORD=$(BUILD)/$(level)/8_change.txt CHANGE_DB=$(layout)/final.odb \
-	  $(PNR_RUN) $(ROOT)/scripts/change_wires.tcl > $(CHANGE_PATHS)/wires.$(level).$(notdir $(patsubst %/$(level),%,$(layout))).txt 2>&1 \
-	  && echo "$(level) $(layout): $$(tail -1 $(CHANGE_PATHS)/wires.$(level).$(notdir $(patsubst %/$(level),%,$(layout))).txt)" \
-	  || { tail -3 $(CHANGE_PATHS)/wires.$(level).*.txt; exit 1; };))

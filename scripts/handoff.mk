@@ -58,7 +58,7 @@ handoff_end  = test -z "$$failed" || { echo "$1: failed at$$failed"; exit 1; }
 handoff: final views
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-copy
 	@failed=""; \
-	for step in handoff-sdc handoff-scan handoff-masks handoff-check; do \
+	for step in handoff-sdc handoff-scan handoff-check; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step || failed="$$failed $$step"; \
 	done; \
 	ls -l $(HANDOFF); \
@@ -108,53 +108,6 @@ $(addprefix handoff-scan-,$(HANDOFF_LEVELS)): handoff-scan-%:
 	  HANDOFF_BLOCK_CHAINS="$(foreach block,$(if $(filter $*,$(HANDOFF_BLOCKS)),,$(HANDOFF_BLOCKS)),$(block) $(HANDOFF)/$(block).scan_chains.txt)" \
 	  HANDOFF_OUT=$(HANDOFF)/$*.scan_chains.txt $(PNR_RUN) $(HANDOFF_SCRIPTS)/scan_chains.tcl) \
 	$(call handoff_end,handoff-scan-$*)
-
-# ----------------------------------------------------------------------------
-# Mask list
-# ----------------------------------------------------------------------------
-
-# Layers of each level's GDS that differ from release 1.4's, the base that a
-# metal-only change starts from. Names are the kit's KLayout layer table's.
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
-MASK_BASE      ?= $(BUILD)/base
-MASK_LAYERS    ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-MASK_THREADS   ?= 4
-
-mask_list = $(KLAYOUT_PYTHON) $(HANDOFF_SCRIPTS)/mask_list.py --level $1 --new $2 --base $3 \
-            --layers $(MASK_LAYERS) --threads $(MASK_THREADS) --out $4
-
-.PHONY: handoff-masks
-handoff-masks:
-	@mkdir -p $(HANDOFF_CHECK)
-	@failed=""; \
-	$(foreach level,$(HANDOFF_LEVELS),\
-	$(call handoff_step,masks.$(level),\
-	  $(call mask_list,$(level),$(HANDOFF)/$(level).gds,$(MASK_BASE)/$(level)/final.gds,$(HANDOFF)/$(level).masks.txt))) \
-	$(call handoff_end,handoff-masks)
-
-# The base GDS with one standard cell moved by three sites must fail on
-# the front-end layers
-MASK_FAULT_LEVEL ?= lrx_channel
-MASK_FAULT_DIR   ?= $(BUILD)/masks_fault
-
-.PHONY: mask-list-fault
-mask-list-fault:
-	@rm -rf $(MASK_FAULT_DIR)
-	@mkdir -p $(MASK_FAULT_DIR)
-	@$(KLAYOUT_PYTHON) $(ROOT)/tests/cases/masks/move_cell.py --base $(MASK_BASE)/$(MASK_FAULT_LEVEL)/final.gds \
-	  --top $(MASK_FAULT_LEVEL) --out $(MASK_FAULT_DIR)/$(MASK_FAULT_LEVEL).gds
-	@if $(call mask_list,$(MASK_FAULT_LEVEL),$(MASK_FAULT_DIR)/$(MASK_FAULT_LEVEL).gds,\
-	     $(MASK_BASE)/$(MASK_FAULT_LEVEL)/final.gds,$(MASK_FAULT_DIR)/$(MASK_FAULT_LEVEL).masks.txt) \
-	     > $(MASK_FAULT_DIR)/mask_list.log 2>&1; then \
-	  echo "mask-list-fault: the moved cell passed"; cat $(MASK_FAULT_DIR)/mask_list.log; exit 1; \
-	elif tail -1 $(MASK_FAULT_DIR)/$(MASK_FAULT_LEVEL).masks.txt | \
-	     grep -q "^FAIL $(MASK_FAULT_LEVEL): differs on .*Activ.*Cont.*GatPoly"; then \
-	  echo "mask-list-fault: the moved cell failed, as it must:"; \
-	  tail -1 $(MASK_FAULT_DIR)/$(MASK_FAULT_LEVEL).masks.txt; \
-	else \
-	  echo "mask-list-fault: the moved cell failed, but not on Activ, GatPoly and Cont"; \
-	  cat $(MASK_FAULT_DIR)/mask_list.log; exit 1; \
-	fi
 
 # ----------------------------------------------------------------------------
 # Read-back

@@ -22,13 +22,6 @@ synth = "build/eldana_lrx/synth/eldana_lrx.v"
 def   = "$layout"
 gds   = "build/eldana_lrx/final.gds"
 
-# Release 1.5 is a metal-only change of release 1.4's layout, which the
-# flow rebuilds in build/base
-[frozen]
-start  = "build/base/eldana_lrx/final.def"
-keep   = ["base_layers", "ports", "pins", "outline", "clock_tree"]
-reason = "release 1.5 wires three spare gates at the top and no spare flop, so the clock tree is release 1.4's"
-
 # ============================================================================
 # Modes
 # ============================================================================

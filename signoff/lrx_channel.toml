@@ -22,14 +22,6 @@ synth = "build/lrx_channel/synth/lrx_channel.v"
 def   = "$layout"
 gds   = "build/lrx_channel/final.gds"
 
-# Release 1.5 is a metal-only change of release 1.4's layout, which the
-# flow rebuilds in build/base
-[frozen]
-start  = "build/base/lrx_channel/final.def"
-keep   = ["base_layers", "ports", "pins", "outline", "clock_tree"]
-except = ["spare_channel_control_2_sdfrbpq_1_1"]
-reason = "release 1.5 wires one spare flop, the records-lost register, to a clk_core leaf and the core reset tree; every other cell, wire of the tree and sink is release 1.4's"
-
 # ============================================================================
 # Modes
 # ============================================================================

@@ -99,8 +99,6 @@ def main():
                             f"constraints/{level}.{mode}.sdc by scripts/handoff/resolve_sdc.tcl")
         listing.add(f"{level}.scan_chains.txt", "scan chains traced through the netlist",
                     f"{level}.v by scripts/handoff/scan_chains.tcl")
-        listing.add(f"{level}.masks.txt", "layers that differ from the base layout's GDS",
-                    f"{level}.gds and the base GDS by scripts/handoff/mask_list.py")
 
     # Parasitics: the design's own, with the slow corner's capacitance unit
     # above the typical one's and that above the fast one's
@@ -154,17 +152,6 @@ def main():
             results.append(f"pass {path.name}: {len(chains)} chains, "
                            f"{sum(int(chain[3]) for chain in chains)} scan flops")
 
-    # Mask lists
-    for level in arguments.levels:
-        path = listing.handoff / f"{level}.masks.txt"
-        lines = check_lines(path)
-        if not lines:
-            continue
-        ok = lines[-1].startswith("PASS")
-        if not ok:
-            listing.faults.append(f"mask list of {level} failed, see {path}")
-        results.append(f"{'pass' if ok else 'FAIL'} {path.name}: {lines[-1]}")
-
     # Estimates: timing that rests on a block's abstract model or on a
     # typical-only library
     for level in arguments.levels:
@@ -205,11 +192,6 @@ def main():
                  "under set_max_delay -ignore_clock_latency would differ too, because the source leaves the "
                  "reference register's arrival out there. The read-back compares every port path with the "
                  "credit off, where only such a path can differ.")
-    notes.append("*.masks.txt: each GDS layer and datatype of the flattened top is compared with the base "
-                 "GDS by its polygons and, apart, by its texts (string and position). Pin and text datatypes "
-                 "make no mask of their own but count as the layer that they belong to, so a changed label on "
-                 "Metal2 is allowed and one on Activ fails like a changed Activ shape. A layer or datatype that "
-                 "the kit's layer table does not name fails the list.")
     notes.append("*.odb: written by the router's own database writer; tools that cannot read it take the DEF.")
 
     out = listing.handoff / "README.txt"
