@@ -150,11 +150,11 @@ set route_top_layer      TopMetal1
 # derating it overflowed the 336 um strip by 7,681 tracks, while the real
 # tracks leave one edge over, and the detailed route closes from either.
 set route_adjustments    {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
-# What misses at global route is the scan ports' paths to the partitions:
-# 4.0 ns outside and 4.0 ns inside the partition leave nothing for the wire
-# across the strip, which the constraints must give back. Detailed routing
-# goes on while those alone miss by under 1.2 ns.
-set grt_wns_limit        -1.2
+# Detailed routing starts while setup at global route misses by under
+# 0.3 ns, which the repair rounds after routing can mend. The frame bus's
+# inputs to its first stage are the closest paths there, and the scan
+# ports, with 1.0 ns outside, keep about 1 ns.
+set grt_wns_limit        -0.3
 set route_closed_regions {}
 set diode_cell           sg13g2_antennanp
 set antenna_rounds       3

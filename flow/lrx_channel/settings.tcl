@@ -89,6 +89,8 @@ set design_margin        0
 # Routing: Metal1 to Metal5, capacity as the kit's tracks allow
 set route_top_layer      Metal5
 set route_adjustments    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Detailed routing starts while setup at global route misses by under
+# 0.3 ns, which the repair rounds after routing can mend
 set grt_wns_limit        -0.3
 
 # Edge band closed to the partition's own wires but around its pins. An
