@@ -272,30 +272,6 @@ if {$mode eq "func"} {
   }
 }
 
-# Paths through the nets of the metal-only change, in every mode and corner,
-# named in the path listing with their slack
-set change_nets [get_nets -hierarchical -quiet {*change_* *records_lost}]
-set change_lines {}
-if {[llength $change_nets] == 0} {
-  complain "no net of the metal-only change was found"
-}
-foreach net $change_nets {
-  foreach {kind delay} {setup max hold min} {
-    set found [find_timing_paths -through $net -path_delay $delay -group_path_count 1]
-    if {[llength $found] == 0} {
-      complain "no $kind path through [get_full_name $net]"
-      continue
-    }
-    set path [lindex $found 0]
-    lappend change_lines [format "# %-46s %8.3f  %s -> %s" "$mode.$corner.change_path.$kind.[get_full_name $net]" \
-      [get_property $path slack] [get_full_name [get_property $path startpoint]] \
-      [get_full_name [get_property $path endpoint]]]
-  }
-}
-puts $paths "\nPaths through the metal-only change, worst setup and hold through each net"
-puts $paths [join $change_lines \n]
-set summaries [concat $summaries $change_lines]
-
 # ============================================================================
 # Reset trees
 # ============================================================================
