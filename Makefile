@@ -26,7 +26,7 @@ SIGNOFF_LEVELS := lrx_channel eldana_lrx
 # ----------------------------------------------------------------------------
 
 # Every step runs, and the target fails if any of them failed
-CI_STEPS := model-test script-test bench mutants monitors coverage four-state flow scan-gate-fault four-state-final early check-floorplan spares mask-list-fault equiv
+CI_STEPS := model-test script-test bench mutants monitors coverage four-state flow route-check scan-gate-fault four-state-final early check-floorplan spares mask-list-fault equiv
 
 .PHONY: test
 test: prereqs
@@ -67,7 +67,7 @@ model-test:
 .PHONY: script-test
 script-test:
 	$(PYTHON) -m pytest -q tests/test_check_targets.py tests/test_check_prereqs.py tests/test_check_pins.py \
-	  tests/test_activity.py tests/test_release_figures.py tests/test_find_nets.py
+	  tests/test_activity.py tests/test_release_figures.py tests/test_find_nets.py tests/test_check_route.py
 
 # ----------------------------------------------------------------------------
 # Testbench and mutants

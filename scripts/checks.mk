@@ -232,6 +232,37 @@ gating-slack-faults:
 	if [ -n "$$failed" ]; then echo "gating-slack-faults: wrong outcome in$$failed"; exit 1; fi
 
 # ----------------------------------------------------------------------------
+# Router violations and final slack
+# ----------------------------------------------------------------------------
+
+# The router's last DRC report of each level and the final worst setup and
+# hold slack of every mode and corner. Rows of signoff/pending keyed
+# route/LEVEL/ITEM are listed misses, and a listed item that passes fails.
+# The bad case, with router violations and negative slack in both modes,
+# must fail on each of them.
+ROUTE_FAULT := $(ROOT)/tests/cases/route/lrx_channel
+
+.PHONY: route-check
+route-check:
+	@mkdir -p $(CHECKS_BUILD)
+	@failed=""; \
+	$(PYTHON) $(ROOT)/scripts/check_route.py $(foreach level,$(LEVELS),$(BUILD)/$(level)) \
+	  > $(CHECKS_BUILD)/check_route.txt || failed="$$failed layout"; \
+	cat $(CHECKS_BUILD)/check_route.txt; \
+	if $(PYTHON) $(ROOT)/scripts/check_route.py $(ROUTE_FAULT) --pending /dev/null \
+	     > $(CHECKS_BUILD)/check_route_fault.txt; then \
+	  echo "route-check: the bad case passed"; failed="$$failed fault"; \
+	elif grep -q "^route/lrx_channel/drc  *FAIL  *3 violations" $(CHECKS_BUILD)/check_route_fault.txt && \
+	     grep -q "^route/lrx_channel/func/slow/setup  *FAIL  *-0.214 ns" $(CHECKS_BUILD)/check_route_fault.txt && \
+	     grep -q "^route/lrx_channel/shift/fast/hold  *FAIL  *-0.023 ns" $(CHECKS_BUILD)/check_route_fault.txt; then \
+	  echo "route-check: the bad case failed, as it must:"; grep "FAIL" $(CHECKS_BUILD)/check_route_fault.txt; \
+	else \
+	  echo "route-check: the bad case failed, but not on its violations and slack"; \
+	  cat $(CHECKS_BUILD)/check_route_fault.txt; failed="$$failed fault"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "route-check: failed in$$failed"; exit 1; fi
+
+# ----------------------------------------------------------------------------
 # Targets that sign-off does not measure
 # ----------------------------------------------------------------------------
 
