@@ -13,6 +13,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # Targets of the specification, sections 9 and 10
+UTILIZATION_MIN_PCT = 60.0
 UTILIZATION_PCT = 62.0
 CHANNEL_MAX_UM = 30.0
 IR_DROP_LEVEL_PCT = 1.0
@@ -28,10 +29,10 @@ CLOCK_TARGETS_NS = {
     "clk_rx3": (3.5, 0.5),
 }
 
-# Utilization is held to 62% at most, with no tolerance. The outline was
-# derived for exactly that figure after scan, the clock tree and repair, so a
-# final layout above it has used the routing margin that the plan counts on.
-# A figure below it passes, and is printed as it is.
+# Utilization is held to the 62% target within a band of 60 to 62%, judged
+# on the figure as printed to 0.1%. Above the band the layout has used the
+# routing margin that the outline was derived for, and below it the level
+# leaves area unused that the outline was sized to fill.
 
 # The aspect ratio is held to the third decimal, as the outline's limits do
 ASPECT_TOLERANCE = 0.01
@@ -228,18 +229,25 @@ class Results:
     def __init__(self, pending):
         self.rows = []
         self.pending = pending
+        self.judged = set()
 
     def add(self, key, figure, target, passed):
-        if passed:
-            state = "pass"
-        elif key in self.pending:
-            state = "pending"
+        self.judged.add(key)
+        if key in self.pending:
+            state = "FAIL" if passed else "pending"
+            if passed:
+                figure += ", listed as pending but passes"
         else:
-            state = "FAIL"
+            state = "pass" if passed else "FAIL"
         self.rows.append((key, figure, target, state))
 
     def broken(self, key, reason):
+        self.judged.add(key)
         self.rows.append((key, reason, "", "FAIL"))
+
+    def stale(self):
+        for key in sorted(self.pending - self.judged):
+            self.rows.append((key, "listed as pending but names no item of this check", "", "FAIL"))
 
     def failed(self):
         return any(state == "FAIL" for _, _, _, state in self.rows)
@@ -276,7 +284,7 @@ def check_utilization(results, top, partition, sizes):
     block_size = (partition["die"][2] - partition["die"][0], partition["die"][3] - partition["die"][1])
     top_sizes = dict(sizes)
     top_sizes[partition["design"]] = block_size
-    target = f"<= {UTILIZATION_PCT:.0f} %"
+    target = f"{UTILIZATION_MIN_PCT:.0f} to {UTILIZATION_PCT:.0f} %"
     for layout, layout_sizes, blocks in ((partition, sizes, set()), (top, top_sizes, {partition["design"]})):
         key = f"check_targets/utilization/{layout['design']}"
         try:
@@ -284,7 +292,8 @@ def check_utilization(results, top, partition, sizes):
         except InputError as error:
             results.broken(key, str(error))
             continue
-        results.add(key, f"{value:.1f} %", target, value <= UTILIZATION_PCT)
+        value = round(value, 1)
+        results.add(key, f"{value:.1f} %", target, UTILIZATION_MIN_PCT <= value <= UTILIZATION_PCT)
 
 
 def check_channels(results, top, partition, copies):
@@ -446,12 +455,13 @@ def check_reset_trees(results, table, copies):
 # ----------------------------------------------------------------------------
 
 def read_pending(path):
+    """Keys of the pending list that belong to this check."""
     keys = set()
     if path and os.path.isfile(path):
         with open(path) as handle:
             for line in handle:
                 words = line.split()
-                if words and not words[0].startswith("#") and ":" not in words[0]:
+                if words and words[0].startswith("check_targets/"):
                     keys.add(words[0])
     return keys
 
@@ -516,6 +526,7 @@ def main(argv=None):
     else:
         check_reset_trees(results, table, copies)
 
+    results.stale()
     results.print()
     return 1 if results.failed() else 0
 

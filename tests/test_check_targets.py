@@ -122,8 +122,61 @@ def test_top_utilization_is_taken_over_the_strip(capsys, tmp_path):
     sizes = check_targets.read_lef_sizes([case("cells.lef")])
     sizes["lrx_channel"] = (75.0, 80.0)
     value = check_targets.utilization(top, sizes, {"lrx_channel"})
-    assert value == pytest.approx(100.0 * 3000.0 / (360.0 * (120.0 - 80.0)))
+    assert value == pytest.approx(100.0 * 8700.0 / (360.0 * (120.0 - 80.0)))
     assert check_targets.utilization(partition, sizes, set()) == pytest.approx(60.0)
+
+
+# ----------------------------------------------------------------------------
+# Utilization band
+# ----------------------------------------------------------------------------
+
+def edited_def(tmp_path, name, added=0, removed=()):
+    """A layout case with cells of 6 um2 added or cells taken out."""
+    lines = []
+    with open(case(name)) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["-"] and words[1] in removed:
+                continue
+            if words[:1] == ["COMPONENTS"]:
+                line = f"COMPONENTS {int(words[1]) + added - len(removed)} ;\n"
+            if words[:2] == ["END", "COMPONENTS"]:
+                for index in range(added):
+                    x, y = index % 100 * 600, 20000 + index // 100 * 10000
+                    lines.append(f"    - u_trim{index} logic_6 + PLACED ( {x} {y} ) N ;\n")
+            lines.append(line)
+    path = tmp_path / name
+    path.write_text("".join(lines))
+    return str(path)
+
+
+def partition_with(tmp_path, added=0, removed=()):
+    """The partition case (60.0%) with steps of 0.1% added or logic taken out."""
+    return edited_def(tmp_path, "partition.def", added, removed)
+
+
+@pytest.mark.parametrize("added, removed, figure, state", [
+    (0, (), "60.0", "pass"),
+    (20, (), "62.0", "pass"),
+    (21, (), "62.1", "FAIL"),
+    (49, ("u_logic3",), "59.9", "FAIL"),
+])
+def test_utilization_band_edges(capsys, tmp_path, added, removed, figure, state):
+    path = partition_with(tmp_path, added, removed)
+    sizes = check_targets.read_lef_sizes([case("cells.lef")])
+    assert f"{check_targets.utilization(check_targets.read_def(path), sizes, set()):.1f}" == figure
+    status, states = run(capsys, tmp_path, partition_def=path)
+    assert states["check_targets/utilization/lrx_channel"] == state
+    assert status == (0 if state == "pass" else 1)
+
+
+def test_utilization_figure_is_printed(capsys, tmp_path):
+    check_targets.main(["--lef", case("cells.lef"), "--pending", os.devnull,
+                        "--top-def", case("top.def"), "--partition-def", partition_with(tmp_path, 21),
+                        "--top-report", case("top_report.json"), "--partition-report", case("partition_report.json"),
+                        "--flat-timing", case("flat_timing.txt"), "--reset-trees", case("reset_trees.txt")])
+    rows = [line for line in capsys.readouterr().out.splitlines() if "utilization" in line]
+    assert "62.1 %" in rows[0] and "60 to 62 %" in rows[0]
 
 
 # ----------------------------------------------------------------------------
@@ -205,12 +258,59 @@ def test_missing_flat_timing_fails(capsys, tmp_path):
     assert states["check_targets/flat"] == "FAIL"
 
 
-def test_pending_miss_does_not_fail(capsys, tmp_path):
+def run_listed(capsys, tmp_path, rows, **changes):
     pending = tmp_path / "pending"
-    pending.write_text("check_targets/utilization/lrx_channel   70.0% in a test\n")
-    argv = ["--lef", case("cells.lef"), "--pending", str(pending),
-            "--top-def", case("top.def"), "--partition-def", case("partition_crowded.def"),
-            "--top-report", case("top_report.json"), "--partition-report", case("partition_report.json"),
-            "--flat-timing", case("flat_timing.txt"), "--reset-trees", case("reset_trees.txt")]
-    assert check_targets.main(argv) == 0
-    assert "pending" in capsys.readouterr().out
+    pending.write_text("".join(row + "\n" for row in rows))
+    inputs = {
+        "top_def": case("top.def"),
+        "partition_def": case("partition.def"),
+        "top_report": case("top_report.json"),
+        "partition_report": case("partition_report.json"),
+        "flat_timing": case("flat_timing.txt"),
+        "reset_trees": case("reset_trees.txt"),
+    }
+    inputs.update(changes)
+    argv = ["--lef", case("cells.lef"), "--pending", str(pending)]
+    for key, value in inputs.items():
+        argv += ["--" + key.replace("_", "-"), value]
+    status = check_targets.main(argv)
+    states = {line.split()[0]: line.split()[1] for line in capsys.readouterr().out.splitlines()}
+    return status, states
+
+
+def test_pending_miss_does_not_fail(capsys, tmp_path):
+    status, states = run_listed(capsys, tmp_path, ["check_targets/utilization/lrx_channel   70.0% in a test"],
+                                partition_def=case("partition_crowded.def"))
+    assert status == 0
+    assert states["check_targets/utilization/lrx_channel"] == "pending"
+
+
+def test_listed_miss_under_the_band(capsys, tmp_path):
+    # The top's strip without one of its cells, 58.3%
+    top = edited_def(tmp_path, "top.def", removed=("u_stage1/u_logic11",))
+    status, states = run(capsys, tmp_path, top_def=top)
+    assert status == 1
+    assert states["check_targets/utilization/eldana_lrx"] == "FAIL"
+    status, states = run_listed(capsys, tmp_path, ["check_targets/utilization/eldana_lrx   58.3% in a test"],
+                                top_def=top)
+    assert status == 0
+    assert states["check_targets/utilization/eldana_lrx"] == "pending"
+
+
+@pytest.mark.parametrize("row", [
+    "check_targets/utilization/lrx_channel   a miss that is mended",
+    "check_targets/utilization/lrx_chanel    a level that does not exist",
+])
+def test_stale_pending_row_fails(capsys, tmp_path, row):
+    status, states = run_listed(capsys, tmp_path, [row])
+    assert status == 1
+    assert states[row.split()[0]] == "FAIL"
+
+
+def test_rows_of_other_checks_are_left_alone(capsys, tmp_path):
+    status, states = run_listed(capsys, tmp_path, ["spares/eldana_lrx/reach/bridge   a row of the spare report",
+                                                   "route/eldana_lrx/drc   a row of the route check",
+                                                   "eldana_lrx:slack   a row of sign-off"])
+    assert status == 0
+    assert set(states.values()) == {"pass"}
+

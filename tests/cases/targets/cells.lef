@@ -5,6 +5,11 @@ MACRO logic_30
   SIZE 30 BY 10 ;
 END logic_30
 
+MACRO logic_6
+  CLASS CORE ;
+  SIZE 0.6 BY 10 ;
+END logic_6
+
 MACRO memory
   CLASS BLOCK ;
   SIZE 60 BY 40 ;
