@@ -612,7 +612,8 @@ because the partitions and the channels and gap around them are not the
 top's to fill. The top's port buffers and repeaters in the gap and channels
 are still counted among its cells, so the figure errs high. The flow, the
 floorplan check, the target check and the spare report all use this
-definition, and the 62% target applies to it at both levels.
+definition, and the 62% target applies to it at both levels. A level meets
+the target when its figure, given to 0.1%, lies from 60% to 62%.
 
 ===============================  ===================  ==========
 Macro                            Size (um)            Area (um2)
