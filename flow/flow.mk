@@ -231,9 +231,9 @@ eco-$1: route-$1
 	  $$(call flow_env_corners,$1) $$(PNR_RUN) $(FLOW)/eco.tcl)
 
 final-$1: eco-$1
-	$$(call stage,$1,6_final,$(BUILD)/$1/5_3_eco.odb $$($1_SDC) $(FLOW)/common.tcl $(FLOW)/final.tcl \
+	$$(call stage,$1,6_final,$(BUILD)/$1/5_3_eco.odb $$($1_SDC) $$($1_MODE_SDCS) $(FLOW)/common.tcl $(FLOW)/final.tcl \
 	  $(FLOW)/gds_merge.py $(FLOW)/$1/settings.tcl $$($1_BLOCK_GDS),$(call gds_env,$1),\
-	  $$(call flow_env_corners,$1) $$(PNR_RUN) $(FLOW)/final.tcl && \
+	  $$(call flow_env_corners,$1) FLOW_MODE_SDCS="$$($1_MODE_SDCS)" $$(PNR_RUN) $(FLOW)/final.tcl && \
 	  $(KLAYOUT) -zz -r $(FLOW)/gds_merge.py $$(call gds_env,$1))
 
 endef
