@@ -26,7 +26,7 @@ SIGNOFF_LEVELS := lrx_channel eldana_lrx
 # ----------------------------------------------------------------------------
 
 # Every step runs, and the target fails if any of them failed
-CI_STEPS := model-test script-test bench mutants monitors coverage four-state flow scan-gate-fault four-state-final early check-floorplan spares mask-list-fault equiv
+CI_STEPS := model-test script-test memory-controls bench mutants monitors coverage four-state flow scan-gate-fault four-state-final early check-floorplan spares mask-list-fault equiv
 
 .PHONY: test
 test: prereqs

@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : flat timing, gate enables, targets and equivalence
+# checks.mk : flat timing, gate enables, targets, equivalence, memory pins
 # ============================================================================
 
 # Included from the Makefile after tools/tools.mk and flow/flow.mk
@@ -379,3 +379,45 @@ change-wires:
 	  $(PNR_RUN) $(ROOT)/scripts/change_wires.tcl > $(CHANGE_PATHS)/wires.$(level).$(notdir $(patsubst %/$(level),%,$(layout))).txt 2>&1 \
 	  && echo "$(level) $(layout): $$(tail -1 $(CHANGE_PATHS)/wires.$(level).$(notdir $(patsubst %/$(level),%,$(layout))).txt)" \
 	  || { tail -3 $(CHANGE_PATHS)/wires.$(level).*.txt; exit 1; };))
+
+# ----------------------------------------------------------------------------
+# Pins of the retained memories
+# ----------------------------------------------------------------------------
+
+# The calibration SRAMs are the only memories whose contents must survive a
+# core reset (integration notes, section 4.1). The flag table is rewritten
+# after every core reset, and the record and point buffers restart empty.
+# Every input pin of a retained macro but its clocks must follow registers
+# without an asynchronous clear or set, so that a reset asserted at any time
+# changes the pins only after a clk_core edge (interface specification,
+# section 5.4). A register listed in signoff/pending under
+# memory-controls/LEVEL/REGISTER is printed and not counted.
+MEMORY_CONTROLS_BUILD  := $(CHECKS_BUILD)/memory_controls
+MEMORY_CONTROLS_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+                          RM_IHPSG13_1P_512x64_c2_bm_bist
+MEMORY_CONTROLS_PENDING ?= $(ROOT)/signoff/pending
+
+memory_controls_lrx_channel := u_calibration.u_macro
+memory_controls_eldana_lrx  := u_channel*.u_calibration.u_macro
+
+# Level $1 into folder $2, with the options in $3
+memory_controls_run = $(PYTHON) $(ROOT)/scripts/check_memory_controls.py $1 \
+  --design $(ROOT)/designs/$1.json --memory '$(memory_controls_$1)' \
+  --clock-pin A_CLK --clock-pin A_BIST_CLK --liberty $(call cell_lib,typ) \
+  $(foreach m,$(MEMORY_CONTROLS_MACROS),--liberty $(call sram_lib,$m,typ)) --work $2 $3
+
+.PHONY: memory-controls
+memory-controls:
+	@mkdir -p $(MEMORY_CONTROLS_BUILD)
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) memory-controls-$$level || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "memory-controls: failed at$$failed"; exit 1; fi
+
+.PHONY: $(addprefix memory-controls-,$(LEVELS))
+$(addprefix memory-controls-,$(LEVELS)): memory-controls-%:
+	@mkdir -p $(MEMORY_CONTROLS_BUILD)
+	@$(call memory_controls_run,$*,$(MEMORY_CONTROLS_BUILD),--pending $(MEMORY_CONTROLS_PENDING)) \
+	  > $(MEMORY_CONTROLS_BUILD)/$*.txt; \
+	status=$$?; cat $(MEMORY_CONTROLS_BUILD)/$*.txt; exit $$status
