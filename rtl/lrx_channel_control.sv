@@ -171,21 +171,42 @@ module lrx_channel_control (
     if (!rst_n) begin
       cfg_ready  <= 1'b0;
       ready_seen <= 1'b0;
-      held_valid <= 1'b0;
-      held_write <= 1'b0;
-      held_addr  <= '0;
-      held_wdata <= '0;
     end else begin
       cfg_ready  <= !cfg_ready && !busy;
       ready_seen <= cfg_ready;
+    end
+  end
+
+  // The held request and CAL_ADDR drive the calibration SRAM's pins, and the
+  // SRAM keeps its contents through a core reset. They are therefore
+  // cleared synchronously, by the reset retimed once more on clk, so that a
+  // reset asserted at any time changes those pins only after an edge, and
+  // clears them all at the same edge.
+  logic port_rst_n;
+
+  always_ff @(posedge clk) begin
+    port_rst_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      held_valid <= 1'b0;
+      held_write <= 1'b0;
+      held_addr  <= '0;
+    end else begin
       if (request_taken) begin
         held_valid <= 1'b1;
         held_write <= cfg_write;
         held_addr  <= cfg_addr;
-        held_wdata <= cfg_wdata;
       end else if (held_done) begin
         held_valid <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_taken) begin
+      held_wdata <= cfg_wdata;
     end
   end
 
@@ -201,7 +222,6 @@ module lrx_channel_control (
       search_k0      <= '0;
       search_k1      <= '0;
       flag_threshold <= '0;
-      cal_pointer    <= '0;
     end else begin
       if (held_done && held_write) begin
         case (held_addr)
@@ -209,13 +229,20 @@ module lrx_channel_control (
           ADDR_SEARCH_K0:      search_k0      <= held_wdata[15:0];
           ADDR_SEARCH_K1:      search_k1      <= held_wdata[15:0];
           ADDR_FLAG_THRESHOLD: flag_threshold <= held_wdata[15:0];
-          ADDR_CAL_ADDR:       cal_pointer    <= held_wdata[7:0];
           default:             ;
         endcase
       end
-      if (cal_granted) begin
-        cal_pointer <= cal_pointer + 8'd1;
-      end
+    end
+  end
+
+  // CAL_ADDR, cleared with the held request
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      cal_pointer <= '0;
+    end else if (cal_granted) begin
+      cal_pointer <= cal_pointer + 8'd1;
+    end else if (held_done && held_write && held_addr == ADDR_CAL_ADDR) begin
+      cal_pointer <= held_wdata[7:0];
     end
   end
 

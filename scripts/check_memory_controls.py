@@ -227,19 +227,17 @@ def main():
     for (kind, name, source), targets in sorted(reaches.items()):
         where = "; ".join(f"{memory} {' '.join(sorted(pins))}" for memory, pins in sorted(targets.items()))
         if kind == "register":
-            what = f"{name} has an asynchronous clear or set ({source})"
+            what = f"{name} (asynchronous clear or set from {source}) reaches {where}"
         elif kind == "port":
-            what = f"input {name} reaches without a clocked register"
-        elif kind == "latch":
-            what = f"latch {name}"
+            what = f"input {name} reaches {where} through logic alone"
         else:
-            what = f"{kind} {name}"
+            what = f"{kind} {name} reaches {where}"
         rows = [row for row in listed if fnmatch.fnmatchcase(name, row)]
         used.update(rows)
         if rows:
-            print(f"listed {PENDING_PREFIX}/{arguments.level}/{rows[0]}: {what} and reaches {where}")
+            print(f"listed {PENDING_PREFIX}/{arguments.level}/{rows[0]}: {what}")
         else:
-            print(f"FAIL {what} and reaches {where}")
+            print(f"FAIL {what}")
             failures += 1
     for row in listed:
         if row not in used:
@@ -249,7 +247,7 @@ def main():
     if failures:
         print(f"memory_controls: {arguments.level} failed, {failures} items")
         return 1
-    print(f"memory_controls: {arguments.level} passed, {len(memories)} retained macros")
+    print(f"memory_controls: {arguments.level} passed, {len(memories)} retained macros, {len(used)} listed misses")
     return 0
 
 

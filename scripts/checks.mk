@@ -413,6 +413,7 @@ memory-controls:
 	for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) memory-controls-$$level || failed="$$failed $$level"; \
 	done; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) memory-controls-faults || failed="$$failed faults"; \
 	if [ -n "$$failed" ]; then echo "memory-controls: failed at$$failed"; exit 1; fi
 
 .PHONY: $(addprefix memory-controls-,$(LEVELS))
@@ -421,3 +422,39 @@ $(addprefix memory-controls-,$(LEVELS)): memory-controls-%:
 	@$(call memory_controls_run,$*,$(MEMORY_CONTROLS_BUILD),--pending $(MEMORY_CONTROLS_PENDING)) \
 	  > $(MEMORY_CONTROLS_BUILD)/$*.txt; \
 	status=$$?; cat $(MEMORY_CONTROLS_BUILD)/$*.txt; exit $$status
+
+# Each bad input must fail with its own message: a copy of the channel
+# control whose held request takes the asynchronous core reset again, one
+# whose SRAM enable is gated with the core reset, and a pending row on a
+# register that passes
+MEMORY_CONTROLS_FAULTS := $(MEMORY_CONTROLS_BUILD)/faults
+MEMORY_CONTROLS_STALE  := memory-controls/lrx_channel/u_control.held_valid
+
+.PHONY: memory-controls-faults
+memory-controls-faults:
+	@rm -rf $(MEMORY_CONTROLS_FAULTS) && mkdir -p $(MEMORY_CONTROLS_FAULTS)
+	@echo "$(MEMORY_CONTROLS_STALE)   a listed item that passes" > $(MEMORY_CONTROLS_FAULTS)/stale.pending
+	@failed=""; \
+	for fault in "held_request_async_clear:FAIL u_control.held_valid (asynchronous clear" \
+	             "enable_reset_gated:FAIL input rst_core_n reaches" \
+	             "stale:FAIL $(MEMORY_CONTROLS_STALE) is on the pending list but passes"; do \
+	  name=$${fault%%:*}; message=$${fault#*:}; \
+	  if [ $$name = stale ]; then \
+	    options="--pending $(MEMORY_CONTROLS_FAULTS)/stale.pending"; \
+	  elif patch -s -o $(MEMORY_CONTROLS_FAULTS)/$$name.sv $(ROOT)/rtl/lrx_channel_control.sv \
+	         < $(ROOT)/tests/cases/memory_controls/$$name.patch; then \
+	    options="--substitute rtl/lrx_channel_control.sv=$(MEMORY_CONTROLS_FAULTS)/$$name.sv"; \
+	  else \
+	    echo "memory-controls-faults: $$name.patch does not apply"; failed="$$failed $$name"; continue; \
+	  fi; \
+	  if $(call memory_controls_run,lrx_channel,$(MEMORY_CONTROLS_FAULTS)/$$name,$$options) \
+	       > $(MEMORY_CONTROLS_FAULTS)/$$name.txt; then \
+	    echo "memory-controls-faults: the $$name case passed"; failed="$$failed $$name"; \
+	  elif grep -q "^$$message" $(MEMORY_CONTROLS_FAULTS)/$$name.txt; then \
+	    echo "memory-controls-faults: the $$name case failed, as it must: $$(grep -m1 "^$$message" $(MEMORY_CONTROLS_FAULTS)/$$name.txt)"; \
+	  else \
+	    echo "memory-controls-faults: the $$name case failed without \"$$message\""; \
+	    tail -5 $(MEMORY_CONTROLS_FAULTS)/$$name.txt; failed="$$failed $$name"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "memory-controls-faults: wrong outcome in$$failed"; exit 1; fi
