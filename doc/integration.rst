@@ -223,6 +223,9 @@ Reset           Clears                                            Minimum length
 
 ``clk_cfg`` is stopped during the core reset and its domain is cleared
 asynchronously, so the length of the core reset is counted on ``clk_core``.
+``clk_core`` must run during every core reset, not only at power-up, because
+the registers that drive each calibration SRAM's pins are cleared
+synchronously on it (block specification, section 6).
 At power-up the SoC proceeds as follows:
 
 #. Start ``clk_core`` and every ``clk_rxN`` with both resets asserted.

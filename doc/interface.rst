@@ -451,10 +451,14 @@ in its cycle leaves it set (section 6).
 A core reset that asserts during a transfer ends it at once. The slave's
 valid and ready outputs fall, and no response is given. Every register is
 cleared by the same reset, so only the calibration entry that a CAL_DATA write
-in progress was writing is left unknown. STATUS bit 4 is among the cleared
-registers: a core reset that asserts in the cycle of a placeholder, a late
-record or a clearing write leaves it 0. Points, results and records in
-flight are lost, and the point stream restarts at pixel 0.
+in progress was writing is left unknown. That entry holds either its old value
+or the whole new word. A write that the partition holds is completed at its
+own entry at one of the first two ``clk_core`` edges after the reset asserts,
+and one that it does not yet hold is dropped. Every other entry keeps its
+contents. STATUS bit 4 is among the cleared registers: a core reset that
+asserts in the cycle of a placeholder, a late record or a clearing write
+leaves it 0. Points, results and records in flight are lost, and the point
+stream restarts at pixel 0.
 
 A channel reset that asserts during a record FIFO write loses the partial
 record, and its hop gets a placeholder at its deadline. No mixed record is
