@@ -8,6 +8,7 @@ BUILD := $(ROOT)/build
 include $(ROOT)/flow/flow.mk
 include $(ROOT)/scripts/checks.mk
 include $(ROOT)/tools/four_state.mk
+include $(ROOT)/tools/calibration_reset.mk
 include $(ROOT)/tools/monitor.mk
 include $(ROOT)/tools/activity.mk
 include $(ROOT)/scripts/handoff.mk
@@ -26,7 +27,7 @@ SIGNOFF_LEVELS := lrx_channel eldana_lrx
 # ----------------------------------------------------------------------------
 
 # Every step runs, and the target fails if any of them failed
-CI_STEPS := model-test script-test memory-controls bench mutants monitors coverage four-state flow scan-gate-fault four-state-final early check-floorplan spares mask-list-fault equiv
+CI_STEPS := model-test script-test memory-controls calibration-reset bench mutants monitors coverage four-state flow scan-gate-fault four-state-final early check-floorplan spares mask-list-fault equiv
 
 .PHONY: test
 test: prereqs
