@@ -554,9 +554,13 @@ first, are cleared at once. The held write data (``held_wdata``) has no reset.
 A structural check of both levels' RTL (``make memory-controls``) fails on
 every register with an asynchronous clear or set, and every input port, that
 reaches an input pin of these SRAMs other than a clock without passing a
-clocked register. The record writer's lookup valid and frequency also reach
-the SRAM's enables and address, and they still have asynchronous clears. They
-are listed as a miss in ``signoff/pending``.
+clocked register. A simulation of the channel control and its SRAM
+(``make calibration-reset``) cuts a CAL_DATA write, alone and behind lookups,
+with a core reset at seven points of the cycle, and fails on any pin change
+away from an edge and on any entry but the written one that changes. The
+record writer's lookup valid and frequency also reach the SRAM's enables and
+address, and they still have asynchronous clears. They are listed as a miss
+in ``signoff/pending``.
 
 No port accepts a transfer while the logic behind it is in reset. After
 ``rst_core_n`` the sequencer writes zero to all 256 flag-table entries, which
