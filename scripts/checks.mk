@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : flat timing, gate enables, targets and equivalence
+# checks.mk : flat timing, gate enables, targets, equivalence, memory pins
 # ============================================================================
 
 # Included from the Makefile after tools/tools.mk and flow/flow.mk
@@ -377,3 +377,82 @@ spares:
 	  tail -5 $(CHECKS_BUILD)/spares_fault_stale.log; failed="$$failed fault_stale"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "spares: failed in$$failed"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Pins of the retained memories
+# ----------------------------------------------------------------------------
+
+# The calibration SRAMs are the only memories whose contents must survive a
+# core reset (integration notes, section 4.1). The flag table is rewritten
+# after every core reset, and the record and point buffers restart empty.
+# Every input pin of a retained macro but its clocks must follow registers
+# without an asynchronous clear or set, so that a reset asserted at any time
+# changes the pins only after a clk_core edge (interface specification,
+# section 5.4). A register listed in signoff/pending under
+# memory-controls/LEVEL/REGISTER is printed and not counted.
+MEMORY_CONTROLS_BUILD  := $(CHECKS_BUILD)/memory_controls
+MEMORY_CONTROLS_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+                          RM_IHPSG13_1P_512x64_c2_bm_bist
+MEMORY_CONTROLS_PENDING ?= $(ROOT)/signoff/pending
+
+memory_controls_lrx_channel := u_calibration.u_macro
+memory_controls_eldana_lrx  := u_channel*.u_calibration.u_macro
+
+# Level $1 into folder $2, with the options in $3
+memory_controls_run = $(PYTHON) $(ROOT)/scripts/check_memory_controls.py $1 \
+  --design $(ROOT)/designs/$1.json --memory '$(memory_controls_$1)' \
+  --clock-pin A_CLK --clock-pin A_BIST_CLK --liberty $(call cell_lib,typ) \
+  $(foreach m,$(MEMORY_CONTROLS_MACROS),--liberty $(call sram_lib,$m,typ)) --work $2 $3
+
+.PHONY: memory-controls
+memory-controls:
+	@mkdir -p $(MEMORY_CONTROLS_BUILD)
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) memory-controls-$$level || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) memory-controls-faults || failed="$$failed faults"; \
+	if [ -n "$$failed" ]; then echo "memory-controls: failed at$$failed"; exit 1; fi
+
+.PHONY: $(addprefix memory-controls-,$(LEVELS))
+$(addprefix memory-controls-,$(LEVELS)): memory-controls-%:
+	@mkdir -p $(MEMORY_CONTROLS_BUILD)
+	@$(call memory_controls_run,$*,$(MEMORY_CONTROLS_BUILD),--pending $(MEMORY_CONTROLS_PENDING)) \
+	  > $(MEMORY_CONTROLS_BUILD)/$*.txt; \
+	status=$$?; cat $(MEMORY_CONTROLS_BUILD)/$*.txt; exit $$status
+
+# Each bad input must fail with its own message: a copy of the channel
+# control whose held request takes the asynchronous core reset again, one
+# whose SRAM enable is gated with the core reset, and a pending row on a
+# register that passes
+MEMORY_CONTROLS_FAULTS := $(MEMORY_CONTROLS_BUILD)/faults
+MEMORY_CONTROLS_STALE  := memory-controls/lrx_channel/u_control.held_valid
+
+.PHONY: memory-controls-faults
+memory-controls-faults:
+	@rm -rf $(MEMORY_CONTROLS_FAULTS) && mkdir -p $(MEMORY_CONTROLS_FAULTS)
+	@echo "$(MEMORY_CONTROLS_STALE)   a listed item that passes" > $(MEMORY_CONTROLS_FAULTS)/stale.pending
+	@failed=""; \
+	for fault in "held_request_async_clear:FAIL u_control.held_valid (asynchronous clear" \
+	             "enable_reset_gated:FAIL input rst_core_n reaches" \
+	             "stale:FAIL $(MEMORY_CONTROLS_STALE) is on the pending list but passes"; do \
+	  name=$${fault%%:*}; message=$${fault#*:}; \
+	  if [ $$name = stale ]; then \
+	    options="--pending $(MEMORY_CONTROLS_FAULTS)/stale.pending"; \
+	  elif patch -s -o $(MEMORY_CONTROLS_FAULTS)/$$name.sv $(ROOT)/rtl/lrx_channel_control.sv \
+	         < $(ROOT)/tests/cases/memory_controls/$$name.patch; then \
+	    options="--substitute rtl/lrx_channel_control.sv=$(MEMORY_CONTROLS_FAULTS)/$$name.sv"; \
+	  else \
+	    echo "memory-controls-faults: $$name.patch does not apply"; failed="$$failed $$name"; continue; \
+	  fi; \
+	  if $(call memory_controls_run,lrx_channel,$(MEMORY_CONTROLS_FAULTS)/$$name,$$options) \
+	       > $(MEMORY_CONTROLS_FAULTS)/$$name.txt; then \
+	    echo "memory-controls-faults: the $$name case passed"; failed="$$failed $$name"; \
+	  elif grep -q "^$$message" $(MEMORY_CONTROLS_FAULTS)/$$name.txt; then \
+	    echo "memory-controls-faults: the $$name case failed, as it must: $$(grep -m1 "^$$message" $(MEMORY_CONTROLS_FAULTS)/$$name.txt)"; \
+	  else \
+	    echo "memory-controls-faults: the $$name case failed without \"$$message\""; \
+	    tail -5 $(MEMORY_CONTROLS_FAULTS)/$$name.txt; failed="$$failed $$name"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "memory-controls-faults: wrong outcome in$$failed"; exit 1; fi
