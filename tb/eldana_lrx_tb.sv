@@ -2698,6 +2698,81 @@ module eldana_lrx_tb;
       end
     end
     u_axi.ready_delay_max = 0;
+    aging_faster_than_pass();
+  endtask
+
+  // ==========================================================================
+  // Aging requests closer together than a pass
+  // ==========================================================================
+
+  // AGE_INTERVAL is 1 from hop 2 of pixel 10 to hop 2 of pixel 15, so the
+  // last hops of pixels 10 to 14 request five halvings 672 cycles apart,
+  // while a pass over the table takes at least 1,280 cycles. Both counts of
+  // every entry start at 0xFFFF and no hop is flagged. Entry 32 h + p is
+  // used once, by hop h of pixel p, and that use ends at 2047 if it reached
+  // the entry before the first halving, else at 2048. Every halving has
+  // reached every entry within AGE_REACH_CYCLES of its request.
+  localparam int AGE_HALVINGS     = 5;
+  localparam int AGED_COUNT       = 65535 >> AGE_HALVINGS;
+  localparam int AGE_REACH_CYCLES = 2 * AGE_SWEEP_CYCLES;
+
+  task automatic aging_faster_than_pass();
+    longint first_request;
+    longint last_request;
+    core_reset_pulse(CORE_RESET_NS);
+    hop_period = 84;
+    hop_dwell = 16;
+    settle = 8;
+    point_check_enable = 1'b0;
+    configure(1'b0);
+    u_axi.write_ok(broadcast_reg(CH_FLAG_THRESHOLD), 16'hFFFF);
+    for (int f = 0; f < 256; f++) begin
+      u_axi.write_ok(REG_FLAG_TABLE + 16'(4 * f), 32'hFFFF_FFFF);
+    end
+    start_run();
+
+    wait_hops(8 * 10 + 3);
+    u_axi.write_ok(REG_AGE_INTERVAL, 1);
+    wait_hops(8 * 15 + 3);
+    u_axi.write_ok(REG_AGE_INTERVAL, 0);
+    first_request = hop_cycle_list[8 * 11 - 1];
+    last_request = hop_cycle_list[8 * 15 - 1];
+
+    // Frequency 255 is first used by the last hop of pixel 31
+    wait_hops(8 * 32);
+    u_axi.write_ok(REG_CONTROL, 0);
+    wait_cycles(2 * hop_period);
+
+    for (int f = 0; f < 256; f++) begin
+      logic [31:0] data;
+      int n;
+      int low;
+      int high;
+      n = 8 * (f % 32) + f / 32;
+      if (hop_freq[n] != f) begin
+        tb_error($sformatf("aging: hop %0d used frequency %0d, expected %0d", n, hop_freq[n], f));
+      end
+      low = hop_cycle_list[n] > last_request + AGE_REACH_CYCLES ? AGED_COUNT + 1 : AGED_COUNT;
+      high = hop_cycle_list[n] <= first_request ? AGED_COUNT : AGED_COUNT + 1;
+      for (int later = 8 * 32; later < hops_issued; later++) begin
+        if (hop_freq[later] == f) begin
+          low++;
+          high++;
+        end
+      end
+      u_axi.read_ok(REG_FLAG_TABLE + 16'(4 * f), data);
+      if (int'(data[31:16]) != AGED_COUNT) begin
+        tb_error($sformatf("aging: FLAG_TABLE[%0d] flag count %0d, expected %0d after %0d halvings",
+                           f, data[31:16], AGED_COUNT, AGE_HALVINGS), 2);
+      end
+      if (int'(data[15:0]) < low || int'(data[15:0]) > high) begin
+        tb_error($sformatf("aging: FLAG_TABLE[%0d] use count %0d, expected %0d to %0d after %0d halvings",
+                           f, data[15:0], low, high, AGE_HALVINGS), 2);
+      end
+      if (f == 255) begin
+        $display("aging: FLAG_TABLE[255] flag count %0d, use count %0d", data[31:16], data[15:0]);
+      end
+    end
   endtask
 
   task automatic run_backpressure();
