@@ -77,8 +77,17 @@ module lrx_flag_table (
   end
 
   // Aging sweep
+  // Halvings requested while a pass runs are counted, and the next pass
+  // applies all of them to each entry. Requests come at least 512 cycles
+  // apart and a pass ends within 4,096, so no more than eight can gather
+  // and the count never reaches its bound.
+  localparam logic [3:0] AGE_OWED_MAX = 4'd15;
+
   logic       age_active;
-  logic       age_queued;
+  logic [3:0] age_owed;
+  logic [3:0] age_total;
+  logic [3:0] age_shift;
+  logic       age_last;
   logic [7:0] age_addr;
 
   // Source order
@@ -144,24 +153,28 @@ module lrx_flag_table (
   assign use_ready  = grant[SOURCE_USE];
   assign flag_ready = grant[SOURCE_FLAG];
 
+  // Halvings owed
+  assign age_last  = grant[SOURCE_AGE] && age_addr == 8'd255;
+  assign age_total = age_start && age_owed != AGE_OWED_MAX ? age_owed + 4'd1 : age_owed;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       age_active <= 1'b0;
-      age_queued <= 1'b0;
+      age_owed   <= '0;
+      age_shift  <= '0;
       age_addr   <= '0;
     end else begin
       if (grant[SOURCE_AGE]) begin
         age_addr <= age_addr + 8'd1;
       end
-      if (grant[SOURCE_AGE] && age_addr == 8'd255) begin
-        age_active <= age_queued || age_start;
-        age_queued <= 1'b0;
-      end else if (age_start) begin
-        if (age_active) begin
-          age_queued <= 1'b1;
-        end else begin
-          age_active <= 1'b1;
-        end
+      if ((!age_active || age_last) && age_total != 4'd0) begin
+        age_active <= 1'b1;
+        age_shift  <= age_total;
+        age_owed   <= '0;
+      end else if (age_last) begin
+        age_active <= 1'b0;
+      end else begin
+        age_owed <= age_total;
       end
     end
   end
@@ -177,6 +190,7 @@ module lrx_flag_table (
   operation_t  operation;
   logic        op_write;
   logic [31:0] op_wdata;
+  logic [3:0]  op_shift;
   logic [31:0] modified;
   logic [15:0] flag_count;
   logic [15:0] use_count;
@@ -190,7 +204,7 @@ module lrx_flag_table (
       OP_AXI:  modified = op_wdata;
       OP_USE:  modified = {flag_count, use_count + {15'd0, use_count != 16'hFFFF}};
       OP_FLAG: modified = {flag_count + {15'd0, flag_count != 16'hFFFF}, use_count};
-      default: modified = {1'b0, flag_count[15:1], 1'b0, use_count[15:1]};
+      default: modified = {flag_count >> op_shift, use_count >> op_shift};
     endcase
   end
 
@@ -206,6 +220,7 @@ module lrx_flag_table (
       operation     <= OP_AXI;
       op_write      <= 1'b0;
       op_wdata      <= '0;
+      op_shift      <= '0;
       axi_done      <= 1'b0;
       axi_rdata     <= '0;
       scan_done     <= 1'b0;
@@ -270,6 +285,7 @@ module lrx_flag_table (
             end else begin
               operation <= OP_AGE;
               op_write  <= 1'b1;
+              op_shift  <= age_shift;
               sram_addr <= age_addr;
             end
             state <= READ;
