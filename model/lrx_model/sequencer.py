@@ -102,12 +102,12 @@ class Sequencer:
         self.pixels_started += 1
         commands = [self.next_hop(pixel, hop) for hop in range(HOPS)]
 
-        # aging after the last hop of every AGE_INTERVAL-th pixel
-        if self.age_interval:
-            self.pixels_since_aging += 1
-            if self.pixels_since_aging >= self.age_interval:
-                self.pixels_since_aging = 0
-                self.table.age()
+        # pixels are counted from reset or the last halving, also while aging is off,
+        # so a new AGE_INTERVAL applies to the count as it stands
+        self.pixels_since_aging = (self.pixels_since_aging + 1) & MASK16
+        if self.age_interval and self.pixels_since_aging >= self.age_interval:
+            self.pixels_since_aging = 0
+            self.table.age()
         return commands
 
     def flag(self, freq):

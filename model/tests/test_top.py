@@ -94,6 +94,32 @@ def test_aging_halves_counts():
     assert not sequencer.table.over[33]
 
 
+def test_aging_interval_written_while_running():
+    sequencer = Sequencer(flag_limit=0xFFFF)
+    sequencer.table.write(40, 0xFFFF_FFFF)
+    for _ in range(10):
+        sequencer.issue_pixel()
+    assert sequencer.table.flag_count(40) == 0xFFFF
+
+    # ten pixels counted since reset, so the next pixel's end halves at once
+    sequencer.age_interval = 3
+    sequencer.issue_pixel()
+    assert sequencer.table.flag_count(40) == 0x7FFF
+    sequencer.issue_pixel()
+    sequencer.issue_pixel()
+    assert sequencer.table.flag_count(40) == 0x7FFF
+    sequencer.issue_pixel()
+    assert sequencer.table.flag_count(40) == 0x3FFF
+
+
+def test_aging_every_pixel():
+    sequencer = Sequencer(flag_limit=0xFFFF, age_interval=1)
+    sequencer.table.write(255, 0xFFFF_FFFF)
+    for _ in range(5):
+        sequencer.issue_pixel()
+    assert sequencer.table.entries[255] == 0x07FF_07FF
+
+
 def test_limit_applies_when_entry_written():
     table = FlagTable(flag_limit=5)
     table.write(0, 3 << 16)
