@@ -154,7 +154,14 @@ Address                   Name                  Access  Reset       Bits and sid
 0x0018                    FLAG_LIMIT            RW      0           15:0. Takes effect for each table
                                                                     entry at that entry's next write.
 0x001C                    AGE_INTERVAL          RW      0           15:0 pixels between halvings, 0
-                                                                    disables aging
+                                                                    disables aging. Pixels are counted
+                                                                    from the core reset or from the
+                                                                    last halving, so a halving follows
+                                                                    the last hop of the pixel at which
+                                                                    that count reaches AGE_INTERVAL or
+                                                                    passes it, also after a write while
+                                                                    running (block specification,
+                                                                    section 5.1).
 0x0020                    STATUS                RO      0           0 table ready (1 once the clear has
                                                                     ended), 1 pixel in progress, 7:4
                                                                     blank_ack of channels 3 to 0
@@ -480,11 +487,17 @@ must accept either order.
 |                            |                | arrive in the same cycle are served in a free  |
 |                            |                | order.                                         |
 +----------------------------+----------------+------------------------------------------------+
-| flag or use update and     | flag table     | Aging halves each entry by one update of that  |
-| aging                      | entry          | entry, served in arrival order with the rest.  |
-|                            |                | Which of the two reaches an entry first is     |
-|                            |                | free, so a count n with one increment ends as  |
-|                            |                | floor((n + 1) / 2) or floor(n / 2) + 1.        |
+| flag or use update and     | flag table     | A halving pass updates each entry once, served |
+| aging                      | entry          | in arrival order with the rest, and applies    |
+|                            |                | the k halvings owed at its start. k is 1       |
+|                            |                | unless further halvings were requested while   |
+|                            |                | the previous pass ran. Every halving reaches   |
+|                            |                | every entry within 8,192 core cycles of its    |
+|                            |                | request, and none is lost. Which of an         |
+|                            |                | increment and the pass's update reaches an     |
+|                            |                | entry first is free, so a count n with one     |
+|                            |                | increment ends as floor((n + 1) / 2^k) or      |
+|                            |                | floor(n / 2^k) + 1.                            |
 +----------------------------+----------------+------------------------------------------------+
 | FLAG_LIMIT write and the   | over-threshold | The new limit takes effect for each entry at   |
 | over-threshold vector      | vector         | its next write (use, flag, aging or AXI        |

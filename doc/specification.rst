@@ -428,17 +428,35 @@ up to one hop period before the hop issues.
 
 Flag table. Entry f holds the flag count in bits 31:16 and the use count in
 bits 15:0, both saturating. Each hop adds one to its frequency's use count and
-each interference flag adds one to the flag count. When AGE_INTERVAL is not
-zero, all counts are halved after the last hop of every AGE_INTERVAL-th pixel
-issued. The halving pass updates one entry at a time, in the same arbitration
-as the other updates, and ends within 4,096 core cycles. AGE_INTERVAL = 0
-disables aging. Note that a pass takes at least 1,280 cycles and only one
-further halving can wait, so short intervals lose halvings: at AGE_INTERVAL
-1 a bench probe saw 6 halvings in 13 pixels. The bench uses intervals of 9
-to 15, and shorter ones are not verified. A 256-bit over-threshold vector is
-updated on every write of an entry, so a change of FLAG_LIMIT takes effect for
-each entry at its next write. An AXI access to the table and an update are
-served one at a time, in arrival order, and neither is lost.
+each interference flag adds one to the flag count. A 256-bit over-threshold
+vector is updated on every write of an entry, so a change of FLAG_LIMIT takes
+effect for each entry at its next write. An AXI access to the table and an
+update are served one at a time, in arrival order, and neither is lost.
+
+Aging. Pixels are counted from the core reset or from the last halving, also
+while AGE_INTERVAL is 0, and the count wraps at 65,536. When AGE_INTERVAL is
+not zero, a halving of all counts is requested after the last hop of the
+first pixel that brings this count to AGE_INTERVAL or above. A write while
+running therefore applies to the count as it stands. AGE_INTERVAL = 0
+disables aging. The core reset clears the count and any halvings owed,
+and the table is cleared after it.
+
+A halving pass reads and rewrites entries 0 to 255 in turn, one
+read-modify-write each, in the same arbitration as the other updates, and
+ends within 4,096 core cycles. A pass starts as soon as a halving is requested
+and no pass is running. Halvings requested while a pass runs are counted, and
+the next pass starts when the running one ends and divides every count by
+2^k for the k halvings owed at its start. Every halving thus reaches every
+entry within 8,192 core cycles of the hop that requested it, and none is
+lost. Requests come at most once a pixel, at least 512 cycles apart, so no
+more than eight can gather during a pass, and the count of owed halvings
+saturates at 15 without being reached.
+
+A use or flag increment is a read-modify-write of its own, served before or
+after the pass's update of the same entry in arrival order. A count n that
+meets one increment and a pass applying k halvings ends as
+floor((n + 1) / 2^k) or floor(n / 2^k) + 1. An AXI write of an entry during a
+pass is halved only if the pass reaches that entry after the write.
 
 5.2 Point assembler
 -------------------
@@ -951,7 +969,8 @@ reset_min      three seeds, from random flop and SRAM contents: every reset at
                its minimum length at power-on, then the core reset alone, all
                resets together and each channel reset alone in mid-traffic
 axi            register map, responses, collisions on the calibration and flag
-               tables
+               tables, then, after a core reset, five halvings requested
+               672 cycles apart (AGE_INTERVAL 1)
 backpressure   pt_ready held low past both assembler buffers, with one band
                flagged by all four channels
 interference   flagging and frequency avoidance
