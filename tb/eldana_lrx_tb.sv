@@ -2773,6 +2773,21 @@ module eldana_lrx_tb;
         $display("aging: FLAG_TABLE[255] flag count %0d, use count %0d", data[31:16], data[15:0]);
       end
     end
+
+    // With no halving owed no pass runs, so a lower FLAG_LIMIT reaches
+    // entry 0 only at its next write and hop 0 of pixel 0 still takes it
+    core_reset_pulse(CORE_RESET_NS);
+    configure(1'b0);
+    u_axi.write_ok(REG_FLAG_TABLE, 32'h0005_0000);
+    u_axi.write_ok(REG_FLAG_LIMIT, 2);
+    wait_cycles(AGE_SWEEP_CYCLES);
+    start_run();
+    wait_hops(1);
+    u_axi.write_ok(REG_CONTROL, 0);
+    if (hop_freq[0] != 0) begin
+      tb_error($sformatf("aging: hop 0 used frequency %0d after FLAG_LIMIT fell with no write of entry 0, expected 0",
+                         hop_freq[0]));
+    end
   endtask
 
   task automatic run_backpressure();
