@@ -443,14 +443,15 @@ and the table is cleared after it.
 
 A halving pass reads and rewrites entries 0 to 255 in turn, one
 read-modify-write each, in the same arbitration as the other updates, and
-ends within 4,096 core cycles. A pass starts as soon as a halving is requested
-and no pass is running. Halvings requested while a pass runs are counted, and
-the next pass starts when the running one ends and divides every count by
-2^k for the k halvings owed at its start. Every halving thus reaches every
-entry within 8,192 core cycles of the hop that requested it, and none is
-lost. Requests come at most once a pixel, at least 512 cycles apart, so no
-more than eight can gather during a pass, and the count of owed halvings
-saturates at 15 without being reached.
+ends within 4,096 core cycles. A pass starts as soon as a halving is
+requested and no pass is running, and no pass runs while no halving is owed.
+Halvings requested while a pass runs are counted, and the next pass starts
+when the running one ends and divides every count by 2^k for the k halvings
+owed at its start. Every halving thus reaches every entry within 8,192 core
+cycles of the hop that requested it, and none is lost. Requests come at most
+once a pixel, at least 512 cycles apart, so no more than eight can gather
+during a pass, and the count of owed halvings saturates at 15 without being
+reached.
 
 A use or flag increment is a read-modify-write of its own, served before or
 after the pass's update of the same entry in arrival order. A count n that
@@ -970,7 +971,8 @@ reset_min      three seeds, from random flop and SRAM contents: every reset at
                resets together and each channel reset alone in mid-traffic
 axi            register map, responses, collisions on the calibration and flag
                tables, then, after a core reset, five halvings requested
-               672 cycles apart (AGE_INTERVAL 1)
+               672 cycles apart (AGE_INTERVAL 1), and, after another, a lower
+               FLAG_LIMIT with aging off
 backpressure   pt_ready held low past both assembler buffers, with one band
                flagged by all four channels
 interference   flagging and frequency avoidance
