@@ -3204,6 +3204,7 @@ module eldana_lrx_tb;
     record_meets_placeholder();
     run_records_lost();
     run_clear_meets_set();
+    run_record_order();
   endtask
 
   function automatic int flag_total();
@@ -3396,6 +3397,151 @@ module eldana_lrx_tb;
   endtask
 
   // ==========================================================================
+  // Record order behind restarted hops
+  // ==========================================================================
+
+  // Outcome of a hop whose front end is busy for busy clk_rx cycles (SETTLE
+  // plus dwell) and whose next command follows gap core cycles later, or
+  // never when gap is negative. The next command restarts a busy front end,
+  // and a hop that completes has its record at the writer within
+  // DEADLINE_MARGIN.
+  function automatic hop_class_t order_class(int busy, longint gap);
+    if (gap < 0 || gap >= busy + DEADLINE_MARGIN) begin
+      return HOP_VALID;
+    end else if (gap < busy) begin
+      return HOP_MISSING;
+    end
+    return HOP_MAY;
+  endfunction
+
+  // Counters of every channel against one write that changed the busy time
+  // while running. Hops taken at the top before first_new hold the old
+  // value, hops taken after last_either the new one, and hops in between
+  // either. Every hop is written once and no record is late.
+  task automatic check_record_order(string label, longint first_new, longint last_either, int busy_old,
+                                    int busy_new);
+    int records_min;
+    int records_max;
+    int missing_min;
+    int missing_max;
+    records_min = 0;
+    records_max = 0;
+    missing_min = 0;
+    missing_max = 0;
+    for (int n = 0; n < hops_issued; n++) begin
+      longint gap;
+      hop_class_t outcome_old;
+      hop_class_t outcome_new;
+      hop_class_t outcome;
+      gap = n + 1 < hops_issued ? hop_cycle_list[n + 1] - hop_cycle_list[n] : -1;
+      outcome_old = order_class(busy_old, gap);
+      outcome_new = order_class(busy_new, gap);
+      if (hop_cycle_list[n] < first_new) begin
+        outcome = outcome_old;
+      end else if (hop_cycle_list[n] > last_either) begin
+        outcome = outcome_new;
+      end else begin
+        outcome = outcome_old == outcome_new ? outcome_old : HOP_MAY;
+      end
+      records_min += outcome == HOP_VALID;
+      records_max += outcome != HOP_MISSING;
+      missing_min += outcome == HOP_MISSING;
+      missing_max += outcome != HOP_VALID;
+    end
+
+    for (int ch = 0; ch < 4; ch++) begin
+      logic [31:0] records;
+      logic [31:0] missing;
+      logic [31:0] late;
+      u_axi.read_ok(channel_reg(ch, CH_RECORD_COUNT), records);
+      u_axi.read_ok(channel_reg(ch, CH_MISSING_COUNT), missing);
+      u_axi.read_ok(channel_reg(ch, CH_LATE_COUNT), late);
+      $display("record order, %s: channel %0d RECORD_COUNT %0d MISSING_COUNT %0d LATE_COUNT %0d, expected %0d to %0d, %0d to %0d and 0 for %0d hops",
+               label, ch, records[15:0], missing[15:0], late[15:0], records_min, records_max, missing_min,
+               missing_max, hops_issued);
+      if (int'(records[15:0]) < records_min || int'(records[15:0]) > records_max ||
+          int'(missing[15:0]) < missing_min || int'(missing[15:0]) > missing_max ||
+          int'(records[15:0]) + int'(missing[15:0]) != hops_issued || late[15:0] != 0) begin
+        tb_error($sformatf("record order, %s: channel %0d RECORD_COUNT %0d MISSING_COUNT %0d LATE_COUNT %0d, expected %0d to %0d records, %0d to %0d placeholders and no late record for %0d hops",
+                           label, ch, records[15:0], missing[15:0], late[15:0], records_min, records_max,
+                           missing_min, missing_max, hops_issued));
+      end
+    end
+  endtask
+
+  // SETTLE, then HOP_DWELL, lowered while running, so that a hop that
+  // completes has an earlier deadline than the restarted hops listed before
+  // it. Its record comes before its own deadline and must be written
+  // (interface specification, section 6). STATUS bit 4 is cleared once the
+  // last restarted hop's deadline has passed, and stays clear while only
+  // records follow.
+  task automatic run_record_order();
+    longint write_start;
+    longint write_end;
+    longint clear_cycle;
+
+    // SETTLE 195 to 3 by broadcast, ten cycles after hop 2 of pixel 1
+    core_reset_pulse(CORE_RESET_NS);
+    hop_period = 82;
+    hop_dwell = 16;
+    settle = 195;
+    configure(1'b1);
+    start_run();
+    wait_hops(8 + 3);
+    wait_cycles(10);
+    write_start = core_cycle;
+    u_axi.write_ok(broadcast_reg(CH_SETTLE), 3);
+    write_end = core_cycle;
+    settle = 3;
+    if (hops_issued != 8 + 3) begin
+      tb_error("record order: the SETTLE write was answered after the next hop");
+    end
+
+    clear_cycle = hop_cycle_list[8 + 2] + 195 + 16 + DEADLINE_MARGIN + 20;
+    while (core_cycle < clear_cycle) begin
+      wait_cycles(1);
+    end
+    for (int ch = 0; ch < 4; ch++) begin
+      expect_lost(ch, 1'b1, "after the restarted hops' placeholders");
+    end
+    u_axi.write_ok(broadcast_reg(CH_STATUS), 32'h0000_0010);
+    wait_hops(8 * 2 + 1);
+    stop_and_settle();
+    check_record_order("SETTLE 195 to 3", write_start - 4, write_end + 4, 195 + 16, 3 + 16);
+    for (int ch = 0; ch < 4; ch++) begin
+      expect_lost(ch, 1'b0, "with only records after the clear");
+    end
+
+    // HOP_DWELL 512 to 16 with HOP_PERIOD 90. Hops up to one hop period
+    // after the write's response may use either dwell.
+    core_reset_pulse(CORE_RESET_NS);
+    hop_period = 90;
+    hop_dwell = 512;
+    configure(1'b0);
+    start_run();
+    wait_hops(5);
+    write_start = core_cycle;
+    u_axi.write_ok(REG_HOP_DWELL, 16);
+    write_end = core_cycle;
+    hop_dwell = 16;
+
+    clear_cycle = write_end + hop_period + 3 + 512 + DEADLINE_MARGIN + 20;
+    while (core_cycle < clear_cycle) begin
+      wait_cycles(1);
+    end
+    for (int ch = 0; ch < 4; ch++) begin
+      expect_lost(ch, 1'b1, "after the long-dwell hops' placeholders");
+    end
+    u_axi.write_ok(broadcast_reg(CH_STATUS), 32'h0000_0010);
+    wait_hops(hops_issued + 3);
+    stop_and_settle();
+    check_record_order("HOP_DWELL 512 to 16", write_start - 4, write_end + hop_period, 3 + 512, 3 + 16);
+    for (int ch = 0; ch < 4; ch++) begin
+      expect_lost(ch, 1'b0, "with only records after the clear");
+    end
+  endtask
+
+  // ==========================================================================
   // Main sequence and watchdog
   // ==========================================================================
 
@@ -3472,6 +3618,7 @@ module eldana_lrx_tb;
       "backpressure":  run_backpressure();
       "interference":  run_interference();
       "restart":       run_restart();
+      "record_order":  run_record_order();
       default:         tb_error($sformatf("unknown test %s", test_name));
     endcase
 
