@@ -101,6 +101,10 @@ module lrx_record_writer (
   // Outstanding live hops, oldest first
   // ==========================================================================
 
+  // Deadlines need not follow issue order, since SETTLE and the dwell can
+  // fall from one hop to the next. The front end takes commands in order
+  // and a new one abandons the old, so a record or an expiry of a listed hop
+  // retires every hop listed before it as missing, one a cycle from the head.
   logic [7:0]  pending_pixel [PENDING_DEPTH];
   logic [2:0]  pending_hop   [PENDING_DEPTH];
   logic [7:0]  pending_freq  [PENDING_DEPTH];
@@ -108,48 +112,92 @@ module lrx_record_writer (
   logic [1:0]  pending_head;
   logic [1:0]  pending_tail;
   logic [2:0]  pending_count;
+  logic [PENDING_DEPTH-1:0] pending_listed;
+  logic [PENDING_DEPTH-1:0] pending_expired;
 
   logic        pending_full;
+  logic [PENDING_DEPTH-1:0] head_select;
+  logic [PENDING_DEPTH-1:0] later_listed;
   logic [7:0]  head_pixel;
   logic [2:0]  head_hop;
   logic [7:0]  head_freq;
-  logic [PENDING_DEPTH-1:0] pending_expired;
   logic        head_expired;
-  logic        head_tag_match;
+  logic        later_expired;
   logic        live_insert;
   logic        nonlive_issue;
-  logic        record_match;
-  logic        head_timeout;
+  logic        head_retire;
   logic        head_remove;
 
   logic [2:0]  placeholder_count;
 
   assign pending_full   = pending_count == 3'(PENDING_DEPTH);
   assign outstanding    = pending_count != 3'd0;
+  assign head_select    = PENDING_DEPTH'(1) << pending_head;
+  assign later_listed   = pending_listed & ~head_select;
   assign head_pixel     = pending_pixel[pending_head];
   assign head_hop       = pending_hop[pending_head];
   assign head_freq      = pending_freq[pending_head];
   assign head_expired   = pending_expired[pending_head];
-  assign head_tag_match = outstanding
-                       && intake_valid
-                       && intake_pixel == head_pixel
-                       && intake_hop == head_hop;
+  assign later_expired  = (pending_expired & later_listed) != '0;
 
   assign live_insert    = issue_valid && issue_live;
   assign nonlive_issue  = issue_valid && !issue_live;
 
-  // Records wait while placeholders are queued, so the queue always drains
-  assign record_pop     = intake_valid && placeholder_count == 3'd0;
-  assign record_match   = record_pop && head_tag_match;
+  // Tag compare, registered
+  logic [PENDING_DEPTH-1:0] tag_equal;
+  logic [PENDING_DEPTH-1:0] intake_match;
+  logic        intake_compared;
+  logic        intake_fresh;
+  logic        intake_checked;
+  logic        head_claimed;
+  logic        later_claimed;
+  logic        record_match;
 
-  // A record already waiting in the intake register holds off its own deadline.
-  // A live hop that finds the list full retires the oldest as missing, whose
-  // record the front end has then abandoned anyway.
-  assign head_timeout   = outstanding
+  always_comb begin
+    for (int i = 0; i < PENDING_DEPTH; i++) begin
+      tag_equal[i] = intake_valid
+                  && pending_pixel[i] == intake_pixel
+                  && pending_hop[i] == intake_hop;
+    end
+  end
+
+  // Claims, one cycle after the record enters the intake. A slot loaded at
+  // the same edge holds a newer hop, and a hop whose deadline has passed is
+  // not claimed, so its record is late.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      intake_compared <= 1'b0;
+      intake_match    <= '0;
+    end else begin
+      intake_compared <= intake_valid;
+      for (int i = 0; i < PENDING_DEPTH; i++) begin
+        intake_match[i] <= tag_equal[i]
+                        && pending_listed[i]
+                        && !pending_expired[i]
+                        && !(live_insert && pending_tail == 2'(i));
+      end
+    end
+  end
+
+  assign intake_fresh   = intake_valid && !intake_compared;
+  assign intake_checked = intake_valid && intake_compared;
+  assign head_claimed   = intake_checked && (intake_match & head_select) != '0;
+  assign later_claimed  = intake_checked && (intake_match & later_listed) != '0;
+
+  // Records wait while placeholders are queued, so the queue always drains.
+  // A record of a later hop waits until the hops before it are retired.
+  assign record_pop     = intake_checked && placeholder_count == 3'd0 && !later_claimed;
+  assign record_match   = record_pop && head_claimed;
+
+  // Nothing retires in the cycle that a new record is compared, since it
+  // may claim the head. A live hop that finds the list full retires the
+  // oldest as missing, whose record the front end has then abandoned anyway.
+  assign head_retire    = outstanding
                        && !record_match
-                       && (head_expired && !head_tag_match && placeholder_count <= 3'd2
+                       && (!head_claimed && !intake_fresh && (head_expired || later_expired || later_claimed)
+                           && placeholder_count <= 3'd2
                         || pending_full && live_insert);
-  assign head_remove    = record_match || head_timeout;
+  assign head_remove    = record_match || head_retire;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -183,7 +231,24 @@ module lrx_record_writer (
     end
   end
 
-  // Each entry's deadline flag is set one cycle after the clock passes it
+  // A slot taken by a live hop at the same edge as the head leaves stays
+  // listed, since the list was full
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_listed <= '0;
+    end else begin
+      for (int i = 0; i < PENDING_DEPTH; i++) begin
+        if (live_insert && pending_tail == 2'(i)) begin
+          pending_listed[i] <= 1'b1;
+        end else if (head_remove && pending_head == 2'(i)) begin
+          pending_listed[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Each entry's deadline flag is set one cycle after the clock passes it.
+  // A record already in the intake holds off its own hop's deadline.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_expired <= '0;
@@ -191,7 +256,7 @@ module lrx_record_writer (
       for (int i = 0; i < PENDING_DEPTH; i++) begin
         if (live_insert && pending_tail == 2'(i)) begin
           pending_expired[i] <= 1'b0;
-        end else if (pending_due[i] == now) begin
+        end else if (pending_due[i] == now && !tag_equal[i]) begin
           pending_expired[i] <= 1'b1;
         end
       end
@@ -210,7 +275,7 @@ module lrx_record_writer (
   logic [1:0]  placeholder_pushes;
   logic [18:0] placeholder_next;
 
-  assign placeholder_pushes = 2'(head_timeout) + 2'(nonlive_issue);
+  assign placeholder_pushes = 2'(head_retire) + 2'(nonlive_issue);
   assign placeholder_next   = placeholder_tag[placeholder_head];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -222,11 +287,11 @@ module lrx_record_writer (
         placeholder_tag[i] <= '0;
       end
     end else begin
-      if (head_timeout) begin
+      if (head_retire) begin
         placeholder_tag[placeholder_tail] <= {head_pixel, head_hop, head_freq};
       end
       if (nonlive_issue) begin
-        placeholder_tag[placeholder_tail + 2'(head_timeout)] <= {issue_pixel, issue_hop, issue_freq};
+        placeholder_tag[placeholder_tail + 2'(head_retire)] <= {issue_pixel, issue_hop, issue_freq};
       end
       placeholder_tail <= placeholder_tail + placeholder_pushes;
 
@@ -462,7 +527,7 @@ module lrx_record_writer (
     end else begin
       record_written      <= write_taken && write_is_record;
       placeholder_written <= write_taken && !write_is_record;
-      record_late         <= record_pop && !head_tag_match;
+      record_late         <= record_pop && !head_claimed;
     end
   end
 

@@ -3156,10 +3156,9 @@ module eldana_lrx_tb;
     $display("restart: %0d hops in the settle sweep", hops_issued);
 
     // A long settle, restarted, then a short one that completes. The second
-    // hop's record is written when it reaches the writer at or after the
-    // first hop's deadline, and is dropped as late before it, because the
-    // restarted hop is still the oldest outstanding. At the largest gaps
-    // it always comes before.
+    // hop's deadline comes before the first's, and its record, which reaches
+    // the writer before either, is written while the restarted hop gets its
+    // placeholder. No record is late.
     core_reset_pulse(CORE_RESET_NS);
     settle = 8;
     configure(1'b0);
@@ -3174,7 +3173,7 @@ module eldana_lrx_tb;
     end
     u_axi.write_ok(REG_CONTROL, 0);
     wait_cycles(8 * hop_period + settle + 64 + hop_dwell + DEADLINE_MARGIN + 20);
-    check_settled_counters("settle alternating", 4, hops_issued, hops_issued / 2 - 2, 2, hops_issued / 2 + 2);
+    check_settled_counters("settle alternating", 4, hops_issued, hops_issued / 2 - 2);
 
     // One pixel at the longest dwell in use, whose amplitude passes 8192
     // before correction, one at dwell zero, whose records have amplitude
