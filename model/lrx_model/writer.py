@@ -55,20 +55,29 @@ class RecordWriter:
         deadline = now + settle + command.dwell + DEADLINE_MARGIN
         self.outstanding.append(Outstanding(command.pixel, command.hop, command.freq, deadline))
 
-    def expire(self, now):
-        # a hop whose deadline cycle has come gets its placeholder in that cycle
-        while self.outstanding and self.outstanding[0].deadline <= now:
+    def _retire_through(self, index):
+        # hops listed before index have lost their records: the front end
+        # takes commands in order and a new one abandons the old
+        for _ in range(index):
             hop = self.outstanding.popleft()
             self._placeholder(hop.pixel, hop.hop, hop.freq)
+
+    def expire(self, now):
+        # deadlines need not follow issue order, so the youngest expired hop
+        # retires every hop listed before it too
+        expired = [i for i, hop in enumerate(self.outstanding) if hop.deadline <= now]
+        if expired:
+            self._retire_through(expired[-1] + 1)
 
     def receive(self, now, word):
         self.expire(now)
         record = HopRecord.unpack(word) if isinstance(word, int) else word
-        oldest = self.outstanding[0] if self.outstanding else None
-        if oldest is None or (oldest.pixel, oldest.hop) != (record.pixel, record.hop):
+        tags = [(hop.pixel, hop.hop) for hop in self.outstanding]
+        if (record.pixel, record.hop) not in tags:
             self.late_count = (self.late_count + 1) & MASK16
             self.records_lost.edge(lost_event=True)
             return
+        self._retire_through(tags.index((record.pixel, record.hop)))
         self.outstanding.popleft()
         self.record_count = (self.record_count + 1) & MASK16
         self._store(correct(record, self.calibration[record.freq]))

@@ -64,3 +64,38 @@ def test_half_completes_after_256_writes():
         for h in range(8):
             writer.issue(p, command(p, h), live=False, settle=0)
     assert writer.completed == [1]
+
+
+# deadlines out of issue order
+
+def test_record_of_later_hop_retires_older_hops():
+    # SETTLE 195 then 3, 82 cycles apart: hop 2's deadline is 259, hop 3's 149
+    writer = RecordWriter()
+    writer.issue(0, command(1, 2, dwell=16), live=True, settle=195)
+    writer.issue(82, command(1, 3, dwell=16), live=True, settle=3)
+    writer.receive(130, HopRecord(1, 3, 97, 0x20, 100))
+    assert (writer.record_count, writer.missing_count, writer.late_count) == (1, 1, 0)
+    assert writer.pixel_records(1)[2] == HopRecord.placeholder(1, 2, 65)
+    assert writer.pixel_records(1)[3] == HopRecord(1, 3, 97, 0x20, 100)
+    assert not writer.outstanding
+
+
+def test_expiry_of_later_hop_retires_older_hops():
+    writer = RecordWriter()
+    writer.issue(0, command(1, 2, dwell=16), live=True, settle=195)
+    writer.issue(82, command(1, 3, dwell=16), live=True, settle=3)
+    writer.expire(148)
+    assert writer.missing_count == 0
+    writer.expire(149)
+    assert writer.missing_count == 2
+    assert not writer.outstanding
+    writer.receive(150, HopRecord(1, 3, 97, 0x20, 100))
+    assert (writer.record_count, writer.late_count) == (0, 1)
+
+
+def test_record_matching_no_listed_hop_is_late():
+    writer = RecordWriter()
+    writer.issue(0, command(1, 2, dwell=16), live=True, settle=195)
+    writer.receive(40, HopRecord(0, 7, 225, 0x20, 100))
+    assert (writer.record_count, writer.missing_count, writer.late_count) == (0, 0, 1)
+    assert len(writer.outstanding) == 1
