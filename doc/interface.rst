@@ -329,7 +329,8 @@ The blank handshake of channel N runs in the following order:
 #. The SoC raises ``rxN_blank_req`` and holds it high.
 #. Every hop command that partition N takes while it sees the request high is
    not live and gets a placeholder. A hop that was live when the request rose
-   completes and writes its record, or its placeholder at its deadline.
+   completes and writes its record, or gets its placeholder (section 6,
+   record and deadline).
 #. ``rxN_blank_ack`` rises once no live hop of N is outstanding, and stays
    high while the request is high.
 #. The SoC stops ``clk_rxN``, asserts ``rxN_rst_n`` for at least its minimum
@@ -341,8 +342,8 @@ The blank handshake of channel N runs in the following order:
    two.
 
 The SoC can stop ``clk_rxN`` or assert ``rxN_rst_n`` without a request, at any
-point. Records in flight are then lost, and their hops get placeholders at
-their deadlines.
+point. Records in flight are then lost, and their hops get placeholders
+(section 6, record and deadline).
 
 4.6 Buffer credits
 ------------------
@@ -457,8 +458,8 @@ record or a clearing write leaves it 0. Points, results and records in
 flight are lost, and the point stream restarts at pixel 0.
 
 A channel reset that asserts during a record FIFO write loses the partial
-record, and its hop gets a placeholder at its deadline. No mixed record is
-stored.
+record, and its hop gets a placeholder (section 6, record and deadline). No
+mixed record is stored.
 
 6 Concurrent requests
 =====================
@@ -519,12 +520,18 @@ must accept either order.
 | full                       |                |                                                |
 +----------------------------+----------------+------------------------------------------------+
 | record and full FIFO       | record FIFO    | The record is dropped, and its hop gets a      |
-|                            |                | placeholder at its deadline.                   |
+|                            |                | placeholder as in the row "record and          |
+|                            |                | deadline".                                     |
 +----------------------------+----------------+------------------------------------------------+
 | record and deadline        | record writer  | A record must arrive before its deadline       |
-|                            |                | cycle. In that cycle the placeholder is        |
-|                            |                | written, and a record arriving then or later   |
-|                            |                | is late.                                       |
+|                            |                | cycle, and a record arriving then or later is  |
+|                            |                | late. A live hop without a record gets its     |
+|                            |                | placeholder at its deadline, or earlier when a |
+|                            |                | record or the deadline of a hop taken after it |
+|                            |                | reaches the writer first. Deadlines need not   |
+|                            |                | follow the order of the commands, and each     |
+|                            |                | record is judged by its own hop's deadline     |
+|                            |                | (block specification, section 4.4).            |
 +----------------------------+----------------+------------------------------------------------+
 | record or placeholder      | ping-pong SRAM | Every hop gets exactly one write, in a free    |
 | writes of one partition in |                | order. The search reads only a complete half,  |
@@ -532,7 +539,8 @@ must accept either order.
 +----------------------------+----------------+------------------------------------------------+
 | hop command and busy front | front end      | The new command restarts the front end. The    |
 | end                        |                | old hop's record is never written, and the old |
-|                            |                | hop gets a placeholder at its deadline.        |
+|                            |                | hop gets a placeholder as in the row "record   |
+|                            |                | and deadline".                                 |
 +----------------------------+----------------+------------------------------------------------+
 | AXI write and read pending | AXI slave      | The write is served first.                     |
 | together                   |                |                                                |

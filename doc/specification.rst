@@ -282,19 +282,29 @@ that finds the FIFO full is dropped, and its hop then misses its deadline.
 4.4 Record writer
 -----------------
 
-The writer keeps the outstanding live hops in issue order, each with its
-pixel, hop, frequency and deadline. Each record read from the FIFO is compared
-with the oldest outstanding hop. If pixel and hop match, the hop is removed
-and the record is corrected and written. Otherwise the record is dropped and
-counted as late. A hop that is not live gets its placeholder when it is issued
-(section 7.2).
+The writer lists up to four outstanding live hops in issue order, each with
+its pixel, hop, frequency and deadline. The deadline of a live hop whose
+command the partition takes in core cycle t is cycle
+``t + SETTLE + dwell + DEADLINE_MARGIN``, with SETTLE and dwell as held with
+the command and counted as core cycles. Deadlines need not follow issue
+order, because SETTLE and the dwell can fall from one hop to the next.
 
-The deadline of a live hop whose command the partition takes in core cycle t
-is cycle ``t + SETTLE + dwell + DEADLINE_MARGIN``, with SETTLE and dwell as
-held with the command and counted as core cycles. A record must arrive before that
-cycle. In the deadline cycle the oldest outstanding hop is removed and its
-placeholder is written, and a record that arrives in that cycle or later is
-late.
+A record arrives when the writer takes it from the FIFO, and it must arrive
+before its hop's deadline cycle. It is compared with every listed hop whose
+deadline has not come. If its pixel and hop match one of them, the record is
+corrected and written, and that hop is removed. A record that matches none of
+them, such as one that arrives in its hop's deadline cycle or later, is
+dropped and counted as late.
+
+The front end takes commands in order, and a new command abandons the one in
+progress. A record or a deadline of one listed hop therefore shows that
+every hop listed before it has lost its record. Those hops are removed one a
+cycle, oldest first, each with its placeholder, and the record waits in the
+writer's intake until their placeholders are written. A hop whose deadline
+has come is removed in the same way once the hops before it have gone, so its
+placeholder can follow its deadline by a few cycles. A live hop that finds
+four hops listed removes the oldest with its placeholder. A hop that is not
+live gets its placeholder when it is issued (section 7.2).
 
 Correction. The calibration word for frequency f holds the phase offset in
 bits 31:16 and the gain in bits 15:0 (unsigned, 0x4000 = 1.0). The corrected
@@ -956,7 +966,7 @@ backpressure   pt_ready held low past both assembler buffers, with one band
                flagged by all four channels
 interference   flagging and frequency avoidance
 restart        hop commands that restart a busy front end, then STATUS bit 4
-               (section 12.4)
+               (section 12.4) and records behind restarted hops (section 12.5)
 =============  ================================================================
 
 12.2 Reset rules
@@ -1082,3 +1092,28 @@ after a core reset, in the following order:
 
 The axi run reads bit 4 as 0 after the power-on reset, and after a write of
 0xFFFFFFFF to STATUS, and reads ID as 0x4C525802.
+
+12.5 Record order
+-----------------
+
+The restart run ends with two cases in which a hop that completes has an
+earlier deadline than restarted hops listed before it (section 4.4), each
+after a core reset and with all four channels:
+
+#. HOP_DWELL 16, HOP_PERIOD 82, SETTLE 195 and the calibration tables
+   loaded. Ten cycles after hop 2 of pixel 1 at the top's port, SETTLE is
+   written to 3 by broadcast, and its response comes before the next hop.
+   The run stops after pixel 2.
+#. HOP_DWELL 512, HOP_PERIOD 90 and SETTLE 3. After five hops HOP_DWELL is
+   written to 16 while running, and the run stops after pixel 2.
+
+A hop whose next command follows in fewer cycles than its SETTLE plus dwell
+is restarted and expects a placeholder. A hop whose next command follows
+DEADLINE_MARGIN cycles or more after that, or never, expects its record. Any
+other hop, and a hop that may hold either value of a write by the rules of
+the interface specification, section 6, may be either. In every channel
+RECORD_COUNT and MISSING_COUNT must fall within the bounds that these give
+and add up to the hops issued, and LATE_COUNT must be 0. In the first case the bounds are exact: 13 records and
+11 placeholders of 24 hops. STATUS bit 4 must read 1 once the last restarted
+hop's deadline has passed, and 0 at the end, after a broadcast clear at that
+point. ``+test=record_order`` runs the two cases alone.
