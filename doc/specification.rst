@@ -1096,9 +1096,9 @@ The axi run reads bit 4 as 0 after the power-on reset, and after a write of
 12.5 Record order
 -----------------
 
-The restart run ends with two cases in which a hop that completes has an
-earlier deadline than restarted hops listed before it (section 4.4), each
-after a core reset and with all four channels:
+The restart run ends with three cases in which a hop has an earlier
+deadline than restarted hops listed before it (section 4.4), each after a
+core reset and with all four channels:
 
 #. HOP_DWELL 16, HOP_PERIOD 82, SETTLE 195 and the calibration tables
    loaded. Ten cycles after hop 2 of pixel 1 at the top's port, SETTLE is
@@ -1106,6 +1106,12 @@ after a core reset and with all four channels:
    The run stops after pixel 2.
 #. HOP_DWELL 512, HOP_PERIOD 90 and SETTLE 3. After five hops HOP_DWELL is
    written to 16 while running, and the run stops after pixel 2.
+#. HOP_DWELL 16, HOP_PERIOD 64 and SETTLE 255. Ten cycles after hop 2,
+   SETTLE is written to 56 by broadcast, so that every hop but the last is
+   restarted and hop 3's deadline comes 135 cycles before hop 2's. MISSING_COUNT is read
+   in every channel from 12 cycles after hop 3's deadline, and must be at
+   least 4 (hops 0 to 3), with every read taken before hop 2's deadline.
+   The run stops after pixel 0.
 
 A hop whose next command follows in fewer cycles than its SETTLE plus dwell
 is restarted and expects a placeholder. A hop whose next command follows
@@ -1113,7 +1119,8 @@ DEADLINE_MARGIN cycles or more after that, or never, expects its record. Any
 other hop, and a hop that may hold either value of a write by the rules of
 the interface specification, section 6, may be either. In every channel
 RECORD_COUNT and MISSING_COUNT must fall within the bounds that these give
-and add up to the hops issued, and LATE_COUNT must be 0. In the first case the bounds are exact: 13 records and
-11 placeholders of 24 hops. STATUS bit 4 must read 1 once the last restarted
-hop's deadline has passed, and 0 at the end, after a broadcast clear at that
-point. ``+test=record_order`` runs the two cases alone.
+and add up to the hops issued, and LATE_COUNT must be 0. In the first case
+the bounds are exact: 13 records and 11 placeholders of 24 hops. In the first
+two cases STATUS bit 4 must read 1 once the last restarted hop's deadline has
+passed, and 0 at the end, after a broadcast clear at that point.
+``+test=record_order`` runs the three cases alone.

@@ -3478,6 +3478,7 @@ module eldana_lrx_tb;
     longint write_start;
     longint write_end;
     longint clear_cycle;
+    longint read_cycle;
 
     // SETTLE 195 to 3 by broadcast, ten cycles after hop 2 of pixel 1
     core_reset_pulse(CORE_RESET_NS);
@@ -3538,6 +3539,46 @@ module eldana_lrx_tb;
     for (int ch = 0; ch < 4; ch++) begin
       expect_lost(ch, 1'b0, "with only records after the clear");
     end
+
+    // SETTLE 255 to 56 with HOP_PERIOD 64, so that every hop is restarted
+    // and no record comes. The first short hop's deadline passes while the
+    // long hops, with later deadlines, are listed before it, so that all
+    // four placeholders are counted well before the last long hop's own
+    // deadline.
+    core_reset_pulse(CORE_RESET_NS);
+    hop_period = 64;
+    hop_dwell = 16;
+    settle = 255;
+    configure(1'b0);
+    start_run();
+    wait_hops(3);
+    wait_cycles(10);
+    write_start = core_cycle;
+    u_axi.write_ok(broadcast_reg(CH_SETTLE), 56);
+    write_end = core_cycle;
+    settle = 56;
+    if (hops_issued != 3) begin
+      tb_error("record order: the SETTLE write was answered after the next hop");
+    end
+
+    wait_hops(4);
+    read_cycle = hop_cycle_list[3] + 56 + 16 + DEADLINE_MARGIN + 12;
+    while (core_cycle < read_cycle) begin
+      wait_cycles(1);
+    end
+    for (int ch = 0; ch < 4; ch++) begin
+      logic [31:0] missing;
+      u_axi.read_ok(channel_reg(ch, CH_MISSING_COUNT), missing);
+      if (missing[15:0] < 4) begin
+        tb_error($sformatf("record order: channel %0d MISSING_COUNT %0d after the deadline of hop 3, expected hops 0 to 3",
+                           ch, missing[15:0]));
+      end
+    end
+    if (core_cycle > hop_cycle_list[2] + 255 + 16 + DEADLINE_MARGIN - 8) begin
+      tb_error("record order: MISSING_COUNT read after the deadline of hop 2, so it tells nothing");
+    end
+    stop_and_settle();
+    check_record_order("SETTLE 255 to 56", write_start - 4, write_end + 4, 255 + 16, 56 + 16);
   endtask
 
   // ==========================================================================
