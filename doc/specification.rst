@@ -1096,9 +1096,10 @@ The axi run reads bit 4 as 0 after the power-on reset, and after a write of
 12.5 Record order
 -----------------
 
-The restart run ends with three cases in which a hop has an earlier
-deadline than restarted hops listed before it (section 4.4), each after a
-core reset and with all four channels:
+The restart run ends with four cases of the record writer's list
+(section 4.4), each after a core reset and with all four channels. In the
+first three a hop has an earlier deadline than restarted hops listed before
+it:
 
 #. HOP_DWELL 16, HOP_PERIOD 82, SETTLE 195 and the calibration tables
    loaded. Ten cycles after hop 2 of pixel 1 at the top's port, SETTLE is
@@ -1112,15 +1113,26 @@ core reset and with all four channels:
    in every channel from 12 cycles after hop 3's deadline, and must be at
    least 4 (hops 0 to 3), with every read taken before hop 2's deadline.
    The run stops after pixel 0.
+#. HOP_DWELL 16, HOP_PERIOD 220 and SETTLE 150. Each channel's ADC clock is
+   stopped after hop 3, at its own point from 1.5 to 3 cycles before the
+   record FIFO write (as measured on the RTL), and started two cycles after
+   hop 11. A record held across the stop reaches the writer after its
+   deadline, while hop 11, of the same hop index, is listed. LATE_COUNT is
+   read in every channel 40 cycles after the restart, before hop 11's record
+   can come, and at least one channel must have counted a late record by
+   then. At the end, every channel must have written every hop once, with
+   at least 7 placeholders (hops 4 to 10), and its LATE_COUNT must not have
+   moved since the first read.
 
-A hop whose next command follows in fewer cycles than its SETTLE plus dwell
-is restarted and expects a placeholder. A hop whose next command follows
-DEADLINE_MARGIN cycles or more after that, or never, expects its record. Any
-other hop, and a hop that may hold either value of a write by the rules of
-the interface specification, section 6, may be either. In every channel
-RECORD_COUNT and MISSING_COUNT must fall within the bounds that these give
-and add up to the hops issued, and LATE_COUNT must be 0. In the first case
+In the first three cases, a hop whose next command follows in fewer cycles
+than its SETTLE plus dwell is restarted and expects a placeholder. A hop
+whose next command follows DEADLINE_MARGIN cycles or more after that, or
+never, expects its record. Any other hop, and a hop that may hold either
+value of a write by the rules of the interface specification, section 6,
+may be either. In every channel RECORD_COUNT and MISSING_COUNT must fall
+within the bounds that these give and add up to the hops issued, and
+LATE_COUNT must be 0. In the first case
 the bounds are exact: 13 records and 11 placeholders of 24 hops. In the first
 two cases STATUS bit 4 must read 1 once the last restarted hop's deadline has
 passed, and 0 at the end, after a broadcast clear at that point.
-``+test=record_order`` runs the three cases alone.
+``+test=record_order`` runs the four cases alone.

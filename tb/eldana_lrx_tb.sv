@@ -3468,19 +3468,29 @@ module eldana_lrx_tb;
     end
   endtask
 
-  // SETTLE, then HOP_DWELL, lowered while running, so that a hop that
-  // completes has an earlier deadline than the restarted hops listed before
-  // it. Its record comes before its own deadline and must be written
-  // (interface specification, section 6). STATUS bit 4 is cleared once the
-  // last restarted hop's deadline has passed, and stays clear while only
-  // records follow.
+  // Stop channel ch's ADC clock the given core cycles after the next hop
+  task automatic stop_after_hop(int ch, real cycles);
+    @(hop_event);
+    #(cycles * core_period);
+    source_stop(ch);
+  endtask
+
+  // Deadlines out of issue order, from SETTLE or HOP_DWELL lowered while
+  // running, and a record held by a clock stop until it meets a listed hop
+  // of its own index. A record that comes before its own deadline must be
+  // written, and only the held one is late (interface specification,
+  // section 6).
   task automatic run_record_order();
     longint write_start;
     longint write_end;
     longint clear_cycle;
     longint read_cycle;
+    int held_late [4];
+    int held_total;
 
-    // SETTLE 195 to 3 by broadcast, ten cycles after hop 2 of pixel 1
+    // SETTLE 195 to 3 by broadcast, ten cycles after hop 2 of pixel 1.
+    // STATUS bit 4 is cleared once the last restarted hop's deadline has
+    // passed, and stays clear while only records follow.
     core_reset_pulse(CORE_RESET_NS);
     hop_period = 82;
     hop_dwell = 16;
@@ -3579,6 +3589,59 @@ module eldana_lrx_tb;
     end
     stop_and_settle();
     check_record_order("SETTLE 255 to 56", write_start - 4, write_end + 4, 255 + 16, 56 + 16);
+
+    // A record held in the front end by a clock stop, a few cycles before
+    // its FIFO write, for eight hops. When the clock runs again it reaches
+    // the writer after its deadline, while the hop of the same index in the
+    // next pixel is listed, and must be late without taking that hop's
+    // place. So every late record is counted before the next record can
+    // come. Each channel stops at its own point, so that some of them hold
+    // a record.
+    core_reset_pulse(CORE_RESET_NS);
+    hop_period = 220;
+    hop_dwell = 16;
+    settle = 150;
+    configure(1'b0);
+    start_run();
+    wait_hops(3);
+    fork
+      stop_after_hop(0, settle + hop_dwell + RECORD_WRITTEN_CYCLES - 1.5);
+      stop_after_hop(1, settle + hop_dwell + RECORD_WRITTEN_CYCLES - 2.0);
+      stop_after_hop(2, settle + hop_dwell + RECORD_WRITTEN_CYCLES - 2.5);
+      stop_after_hop(3, settle + hop_dwell + RECORD_WRITTEN_CYCLES - 3.0);
+    join
+    wait_hops(3 + 8 + 1);
+    wait_cycles(2);
+    read_cycle = core_cycle + settle + hop_dwell;
+    for (int ch = 0; ch < 4; ch++) begin
+      source_start(ch);
+    end
+    wait_cycles(40);
+    held_total = 0;
+    for (int ch = 0; ch < 4; ch++) begin
+      logic [31:0] late;
+      u_axi.read_ok(channel_reg(ch, CH_LATE_COUNT), late);
+      held_late[ch] = int'(late[15:0]);
+      held_total += held_late[ch];
+    end
+    if (core_cycle > read_cycle) begin
+      tb_error("record order: LATE_COUNT read after the next record could come, so it tells nothing");
+    end
+    if (held_total == 0) begin
+      tb_error("record order: no channel held a record across the clock stop, so the case tells nothing");
+    end
+    stop_and_settle();
+    check_settled_counters("record order, held record", 0, hops_issued, 7, 0, 1);
+    for (int ch = 0; ch < 4; ch++) begin
+      logic [31:0] late;
+      u_axi.read_ok(channel_reg(ch, CH_LATE_COUNT), late);
+      $display("record order, held record: channel %0d LATE_COUNT %0d after the restart, %0d at the end",
+               ch, held_late[ch], late[15:0]);
+      if (int'(late[15:0]) != held_late[ch]) begin
+        tb_error($sformatf("record order, held record: channel %0d LATE_COUNT %0d after the restart, %0d at the end, expected no late record after the held one",
+                           ch, held_late[ch], late[15:0]));
+      end
+    end
   endtask
 
   // ==========================================================================
