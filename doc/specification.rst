@@ -1113,16 +1113,16 @@ it:
    in every channel from 12 cycles after hop 3's deadline, and must be at
    least 4 (hops 0 to 3), with every read taken before hop 2's deadline.
    The run stops after pixel 0.
-#. HOP_DWELL 16, HOP_PERIOD 220 and SETTLE 150. Each channel's ADC clock is
-   stopped after hop 3, at its own point from 1.5 to 3 cycles before the
-   record FIFO write (as measured on the RTL), and started two cycles after
-   hop 11. A record held across the stop reaches the writer after its
-   deadline, while hop 11, of the same hop index, is listed. LATE_COUNT is
-   read in every channel 40 cycles after the restart, before hop 11's record
-   can come, and at least one channel must have counted a late record by
-   then. At the end, every channel must have written every hop once, with
-   at least 7 placeholders (hops 4 to 10), and its LATE_COUNT must not have
-   moved since the first read.
+#. HOP_DWELL 16, HOP_PERIOD 220 and SETTLE 150. Channel c's ADC clock is
+   stopped after hop 3 + c, three clk_rx edges before the record FIFO write
+   (as measured on the RTL), and started two cycles after hop 11 + c. The
+   held record reaches the writer after its deadline, while hop 11 + c, of
+   the same hop index, is listed, in a different slot of the list in each
+   channel. LATE_COUNT is read 40 cycles after each restart, before hop
+   11 + c's record can come, and every channel must have counted its held
+   record by then. At the end, every channel must have written every hop
+   once, with at least 7 placeholders, and its LATE_COUNT must not have
+   moved since that read.
 
 In the first three cases, a hop whose next command follows in fewer cycles
 than its SETTLE plus dwell is restarted and expects a placeholder. A hop

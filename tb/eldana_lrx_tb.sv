@@ -3468,11 +3468,26 @@ module eldana_lrx_tb;
     end
   endtask
 
-  // Stop channel ch's ADC clock the given core cycles after the next hop
-  task automatic stop_after_hop(int ch, real cycles);
-    @(hop_event);
-    #(cycles * core_period);
+  // Channel ch's ADC clock stopped the given clk_rx edges after hop n and
+  // started two core cycles after hop n + 8, then LATE_COUNT read before
+  // the record of hop n + 8 can come
+  task automatic hold_across_hops(int ch, int n, int edges, output int late_count);
+    logic [31:0] late;
+    longint read_cycle;
+    wait_hops(n + 1);
+    source_wait_edges(ch, edges);
     source_stop(ch);
+    wait_hops(n + 9);
+    wait_cycles(2);
+    read_cycle = core_cycle + settle + hop_dwell;
+    source_start(ch);
+    wait_cycles(40);
+    u_axi.read_ok(channel_reg(ch, CH_LATE_COUNT), late);
+    late_count = int'(late[15:0]);
+    if (core_cycle > read_cycle) begin
+      tb_error($sformatf("record order: channel %0d LATE_COUNT read after the next record could come, so it tells nothing",
+                         ch));
+    end
   endtask
 
   // Deadlines out of issue order, from SETTLE or HOP_DWELL lowered while
@@ -3487,6 +3502,7 @@ module eldana_lrx_tb;
     longint read_cycle;
     int held_late [4];
     int held_total;
+    int hold_edges;
 
     // SETTLE 195 to 3 by broadcast, ten cycles after hop 2 of pixel 1.
     // STATUS bit 4 is cleared once the last restarted hop's deadline has
@@ -3595,8 +3611,10 @@ module eldana_lrx_tb;
     // the writer after its deadline, while the hop of the same index in the
     // next pixel is listed, and must be late without taking that hop's
     // place. So every late record is counted before the next record can
-    // come. Each channel stops at its own point, so that some of them hold
-    // a record.
+    // come. Channel c holds hop 3 + c, so that the listed hop sits in a
+    // different slot of the list in each channel. The stop comes three
+    // clk_rx edges before the write, in the middle of the edges at which
+    // every channel was seen to hold its record at both grades.
     core_reset_pulse(CORE_RESET_NS);
     hop_period = 220;
     hop_dwell = 16;
@@ -3604,31 +3622,16 @@ module eldana_lrx_tb;
     configure(1'b0);
     start_run();
     wait_hops(3);
+    hold_edges = settle + hop_dwell + int'(RECORD_WRITTEN_CYCLES) - 3;
     fork
-      stop_after_hop(0, settle + hop_dwell + RECORD_WRITTEN_CYCLES - 1.5);
-      stop_after_hop(1, settle + hop_dwell + RECORD_WRITTEN_CYCLES - 2.0);
-      stop_after_hop(2, settle + hop_dwell + RECORD_WRITTEN_CYCLES - 2.5);
-      stop_after_hop(3, settle + hop_dwell + RECORD_WRITTEN_CYCLES - 3.0);
+      hold_across_hops(0, 3, hold_edges, held_late[0]);
+      hold_across_hops(1, 4, hold_edges, held_late[1]);
+      hold_across_hops(2, 5, hold_edges, held_late[2]);
+      hold_across_hops(3, 6, hold_edges, held_late[3]);
     join
-    wait_hops(3 + 8 + 1);
-    wait_cycles(2);
-    read_cycle = core_cycle + settle + hop_dwell;
-    for (int ch = 0; ch < 4; ch++) begin
-      source_start(ch);
-    end
-    wait_cycles(40);
-    held_total = 0;
-    for (int ch = 0; ch < 4; ch++) begin
-      logic [31:0] late;
-      u_axi.read_ok(channel_reg(ch, CH_LATE_COUNT), late);
-      held_late[ch] = int'(late[15:0]);
-      held_total += held_late[ch];
-    end
-    if (core_cycle > read_cycle) begin
-      tb_error("record order: LATE_COUNT read after the next record could come, so it tells nothing");
-    end
-    if (held_total == 0) begin
-      tb_error("record order: no channel held a record across the clock stop, so the case tells nothing");
+    held_total = held_late[0] + held_late[1] + held_late[2] + held_late[3];
+    if (held_total < 4) begin
+      tb_error($sformatf("record order: %0d of 4 channels held a record across the clock stop", held_total));
     end
     stop_and_settle();
     check_settled_counters("record order, held record", 0, hops_issued, 7, 0, 1);
