@@ -3246,10 +3246,9 @@ module eldana_lrx_tb;
     $display("restart: %0d hops in the settle sweep", hops_issued);
 
     // A long settle, restarted, then a short one that completes. The second
-    // hop's record is written when it reaches the writer at or after the
-    // first hop's deadline, and is dropped as late before it, because the
-    // restarted hop is still the oldest outstanding. At the largest gaps
-    // it always comes before.
+    // hop's deadline comes before the first's, and its record, which reaches
+    // the writer before either, is written while the restarted hop gets its
+    // placeholder. No record is late.
     core_reset_pulse(CORE_RESET_NS);
     settle = 8;
     configure(1'b0);
@@ -3264,7 +3263,7 @@ module eldana_lrx_tb;
     end
     u_axi.write_ok(REG_CONTROL, 0);
     wait_cycles(8 * hop_period + settle + 64 + hop_dwell + DEADLINE_MARGIN + 20);
-    check_settled_counters("settle alternating", 4, hops_issued, hops_issued / 2 - 2, 2, hops_issued / 2 + 2);
+    check_settled_counters("settle alternating", 4, hops_issued, hops_issued / 2 - 2);
 
     // One pixel at the longest dwell in use, whose amplitude passes 8192
     // before correction, one at dwell zero, whose records have amplitude
@@ -3294,6 +3293,7 @@ module eldana_lrx_tb;
     record_meets_placeholder();
     run_records_lost();
     run_clear_meets_set();
+    run_record_order();
   endtask
 
   function automatic int flag_total();
@@ -3486,6 +3486,258 @@ module eldana_lrx_tb;
   endtask
 
   // ==========================================================================
+  // Record order behind restarted hops
+  // ==========================================================================
+
+  // Outcome of a hop whose front end is busy for busy clk_rx cycles (SETTLE
+  // plus dwell) and whose next command follows gap core cycles later, or
+  // never when gap is negative. The next command restarts a busy front end,
+  // and a hop that completes has its record at the writer within
+  // DEADLINE_MARGIN.
+  function automatic hop_class_t order_class(int busy, longint gap);
+    if (gap < 0 || gap >= busy + DEADLINE_MARGIN) begin
+      return HOP_VALID;
+    end else if (gap < busy) begin
+      return HOP_MISSING;
+    end
+    return HOP_MAY;
+  endfunction
+
+  // Counters of every channel against one write that changed the busy time
+  // while running. Hops taken at the top before first_new hold the old
+  // value, hops taken after last_either the new one, and hops in between
+  // either. Every hop is written once and no record is late.
+  task automatic check_record_order(string label, longint first_new, longint last_either, int busy_old,
+                                    int busy_new);
+    int records_min;
+    int records_max;
+    int missing_min;
+    int missing_max;
+    records_min = 0;
+    records_max = 0;
+    missing_min = 0;
+    missing_max = 0;
+    for (int n = 0; n < hops_issued; n++) begin
+      longint gap;
+      hop_class_t outcome_old;
+      hop_class_t outcome_new;
+      hop_class_t outcome;
+      gap = n + 1 < hops_issued ? hop_cycle_list[n + 1] - hop_cycle_list[n] : -1;
+      outcome_old = order_class(busy_old, gap);
+      outcome_new = order_class(busy_new, gap);
+      if (hop_cycle_list[n] < first_new) begin
+        outcome = outcome_old;
+      end else if (hop_cycle_list[n] > last_either) begin
+        outcome = outcome_new;
+      end else begin
+        outcome = outcome_old == outcome_new ? outcome_old : HOP_MAY;
+      end
+      records_min += outcome == HOP_VALID;
+      records_max += outcome != HOP_MISSING;
+      missing_min += outcome == HOP_MISSING;
+      missing_max += outcome != HOP_VALID;
+    end
+
+    for (int ch = 0; ch < 4; ch++) begin
+      logic [31:0] records;
+      logic [31:0] missing;
+      logic [31:0] late;
+      u_axi.read_ok(channel_reg(ch, CH_RECORD_COUNT), records);
+      u_axi.read_ok(channel_reg(ch, CH_MISSING_COUNT), missing);
+      u_axi.read_ok(channel_reg(ch, CH_LATE_COUNT), late);
+      $display("record order, %s: channel %0d RECORD_COUNT %0d MISSING_COUNT %0d LATE_COUNT %0d, expected %0d to %0d, %0d to %0d and 0 for %0d hops",
+               label, ch, records[15:0], missing[15:0], late[15:0], records_min, records_max, missing_min,
+               missing_max, hops_issued);
+      if (int'(records[15:0]) < records_min || int'(records[15:0]) > records_max ||
+          int'(missing[15:0]) < missing_min || int'(missing[15:0]) > missing_max ||
+          int'(records[15:0]) + int'(missing[15:0]) != hops_issued || late[15:0] != 0) begin
+        tb_error($sformatf("record order, %s: channel %0d RECORD_COUNT %0d MISSING_COUNT %0d LATE_COUNT %0d, expected %0d to %0d records, %0d to %0d placeholders and no late record for %0d hops",
+                           label, ch, records[15:0], missing[15:0], late[15:0], records_min, records_max,
+                           missing_min, missing_max, hops_issued));
+      end
+    end
+  endtask
+
+  // Channel ch's ADC clock stopped the given clk_rx edges after hop n and
+  // started two core cycles after hop n + 8, then LATE_COUNT read before
+  // the record of hop n + 8 can come
+  task automatic hold_across_hops(int ch, int n, int edges, output int late_count);
+    logic [31:0] late;
+    longint read_cycle;
+    wait_hops(n + 1);
+    source_wait_edges(ch, edges);
+    source_stop(ch);
+    wait_hops(n + 9);
+    wait_cycles(2);
+    read_cycle = core_cycle + settle + hop_dwell;
+    source_start(ch);
+    wait_cycles(40);
+    u_axi.read_ok(channel_reg(ch, CH_LATE_COUNT), late);
+    late_count = int'(late[15:0]);
+    if (core_cycle > read_cycle) begin
+      tb_error($sformatf("record order: channel %0d LATE_COUNT read after the next record could come, so it tells nothing",
+                         ch));
+    end
+  endtask
+
+  // Deadlines out of issue order, from SETTLE or HOP_DWELL lowered while
+  // running, and a record held by a clock stop until it meets a listed hop
+  // of its own index. A record that comes before its own deadline must be
+  // written, and only the held one is late (interface specification,
+  // section 6).
+  task automatic run_record_order();
+    longint write_start;
+    longint write_end;
+    longint clear_cycle;
+    longint read_cycle;
+    int held_late [4];
+    int held_total;
+    int hold_edges;
+
+    // SETTLE 195 to 3 by broadcast, ten cycles after hop 2 of pixel 1.
+    // STATUS bit 4 is cleared once the last restarted hop's deadline has
+    // passed, and stays clear while only records follow.
+    core_reset_pulse(CORE_RESET_NS);
+    hop_period = 82;
+    hop_dwell = 16;
+    settle = 195;
+    configure(1'b1);
+    start_run();
+    wait_hops(8 + 3);
+    wait_cycles(10);
+    write_start = core_cycle;
+    u_axi.write_ok(broadcast_reg(CH_SETTLE), 3);
+    write_end = core_cycle;
+    settle = 3;
+    if (hops_issued != 8 + 3) begin
+      tb_error("record order: the SETTLE write was answered after the next hop");
+    end
+
+    clear_cycle = hop_cycle_list[8 + 2] + 195 + 16 + DEADLINE_MARGIN + 20;
+    while (core_cycle < clear_cycle) begin
+      wait_cycles(1);
+    end
+    for (int ch = 0; ch < 4; ch++) begin
+      expect_lost(ch, 1'b1, "after the restarted hops' placeholders");
+    end
+    u_axi.write_ok(broadcast_reg(CH_STATUS), 32'h0000_0010);
+    wait_hops(8 * 2 + 1);
+    stop_and_settle();
+    check_record_order("SETTLE 195 to 3", write_start - 4, write_end + 4, 195 + 16, 3 + 16);
+    for (int ch = 0; ch < 4; ch++) begin
+      expect_lost(ch, 1'b0, "with only records after the clear");
+    end
+
+    // HOP_DWELL 512 to 16 with HOP_PERIOD 90. Hops up to one hop period
+    // after the write's response may use either dwell.
+    core_reset_pulse(CORE_RESET_NS);
+    hop_period = 90;
+    hop_dwell = 512;
+    configure(1'b0);
+    start_run();
+    wait_hops(5);
+    write_start = core_cycle;
+    u_axi.write_ok(REG_HOP_DWELL, 16);
+    write_end = core_cycle;
+    hop_dwell = 16;
+
+    clear_cycle = write_end + hop_period + 3 + 512 + DEADLINE_MARGIN + 20;
+    while (core_cycle < clear_cycle) begin
+      wait_cycles(1);
+    end
+    for (int ch = 0; ch < 4; ch++) begin
+      expect_lost(ch, 1'b1, "after the long-dwell hops' placeholders");
+    end
+    u_axi.write_ok(broadcast_reg(CH_STATUS), 32'h0000_0010);
+    wait_hops(hops_issued + 3);
+    stop_and_settle();
+    check_record_order("HOP_DWELL 512 to 16", write_start - 4, write_end + hop_period, 3 + 512, 3 + 16);
+    for (int ch = 0; ch < 4; ch++) begin
+      expect_lost(ch, 1'b0, "with only records after the clear");
+    end
+
+    // SETTLE 255 to 56 with HOP_PERIOD 64, so that every hop is restarted
+    // and no record comes. The first short hop's deadline passes while the
+    // long hops, with later deadlines, are listed before it, so that all
+    // four placeholders are counted well before the last long hop's own
+    // deadline.
+    core_reset_pulse(CORE_RESET_NS);
+    hop_period = 64;
+    hop_dwell = 16;
+    settle = 255;
+    configure(1'b0);
+    start_run();
+    wait_hops(3);
+    wait_cycles(10);
+    write_start = core_cycle;
+    u_axi.write_ok(broadcast_reg(CH_SETTLE), 56);
+    write_end = core_cycle;
+    settle = 56;
+    if (hops_issued != 3) begin
+      tb_error("record order: the SETTLE write was answered after the next hop");
+    end
+
+    wait_hops(4);
+    read_cycle = hop_cycle_list[3] + 56 + 16 + DEADLINE_MARGIN + 12;
+    while (core_cycle < read_cycle) begin
+      wait_cycles(1);
+    end
+    for (int ch = 0; ch < 4; ch++) begin
+      logic [31:0] missing;
+      u_axi.read_ok(channel_reg(ch, CH_MISSING_COUNT), missing);
+      if (missing[15:0] < 4) begin
+        tb_error($sformatf("record order: channel %0d MISSING_COUNT %0d after the deadline of hop 3, expected hops 0 to 3",
+                           ch, missing[15:0]));
+      end
+    end
+    if (core_cycle > hop_cycle_list[2] + 255 + 16 + DEADLINE_MARGIN - 8) begin
+      tb_error("record order: MISSING_COUNT read after the deadline of hop 2, so it tells nothing");
+    end
+    stop_and_settle();
+    check_record_order("SETTLE 255 to 56", write_start - 4, write_end + 4, 255 + 16, 56 + 16);
+
+    // A record held in the front end by a clock stop, a few cycles before
+    // its FIFO write, for eight hops. When the clock runs again it reaches
+    // the writer after its deadline, while the hop of the same index in the
+    // next pixel is listed, and must be late without taking that hop's
+    // place. So every late record is counted before the next record can
+    // come. Channel c holds hop 3 + c, so that the listed hop sits in a
+    // different slot of the list in each channel. The stop comes three
+    // clk_rx edges before the write, in the middle of the edges at which
+    // every channel was seen to hold its record at both grades.
+    core_reset_pulse(CORE_RESET_NS);
+    hop_period = 220;
+    hop_dwell = 16;
+    settle = 150;
+    configure(1'b0);
+    start_run();
+    wait_hops(3);
+    hold_edges = settle + hop_dwell + int'(RECORD_WRITTEN_CYCLES) - 3;
+    fork
+      hold_across_hops(0, 3, hold_edges, held_late[0]);
+      hold_across_hops(1, 4, hold_edges, held_late[1]);
+      hold_across_hops(2, 5, hold_edges, held_late[2]);
+      hold_across_hops(3, 6, hold_edges, held_late[3]);
+    join
+    held_total = held_late[0] + held_late[1] + held_late[2] + held_late[3];
+    if (held_total < 4) begin
+      tb_error($sformatf("record order: %0d of 4 channels held a record across the clock stop", held_total));
+    end
+    stop_and_settle();
+    check_settled_counters("record order, held record", 0, hops_issued, 7, 0, 1);
+    for (int ch = 0; ch < 4; ch++) begin
+      logic [31:0] late;
+      u_axi.read_ok(channel_reg(ch, CH_LATE_COUNT), late);
+      $display("record order, held record: channel %0d LATE_COUNT %0d after the restart, %0d at the end",
+               ch, held_late[ch], late[15:0]);
+      if (int'(late[15:0]) != held_late[ch]) begin
+        tb_error($sformatf("record order, held record: channel %0d LATE_COUNT %0d after the restart, %0d at the end, expected no late record after the held one",
+                           ch, held_late[ch], late[15:0]));
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Main sequence and watchdog
   // ==========================================================================
 
@@ -3562,6 +3814,7 @@ module eldana_lrx_tb;
       "backpressure":  run_backpressure();
       "interference":  run_interference();
       "restart":       run_restart();
+      "record_order":  run_record_order();
       default:         tb_error($sformatf("unknown test %s", test_name));
     endcase
 
