@@ -607,25 +607,25 @@ pointer can be seen.
 
 The calibration SRAMs keep their contents through every reset, so a reset
 must never change their pins between two ``clk_core`` edges. The registers
-that drive those pins in the channel control, the held request
+that drive those pins are therefore cleared synchronously or not at all. The
+record writer's lookup valid (``lookup_stage_valid``) clears at the first
+``clk_core`` edge at which the partition's core reset is seen, and its lookup
+frequency has no reset. In the channel control, the held request
 (``held_valid``, ``held_write`` and ``held_addr``) and CAL_ADDR
-(``cal_pointer``), are therefore cleared synchronously, by the partition's
-core reset after one further flop on ``clk_core``. They clear at the second or
-third ``clk_core`` edge after the core reset asserts at the partition, well
-within its minimum length, and ``clk_core`` must run during the reset. A
-CAL_DATA write that is held when the reset asserts is written to its own entry
-before they clear, because the record writer's lookups, which take the SRAM
-first, are cleared at once. The held write data (``held_wdata``) has no reset.
-A structural check of both levels' RTL (``make memory-controls``) fails on
-every register with an asynchronous clear or set, and every input port, that
-reaches an input pin of these SRAMs other than a clock without passing a
-clocked register. A simulation of the channel control and its SRAM
-(``make calibration-reset``) cuts a CAL_DATA write, alone and behind lookups,
-with a core reset at seven points of the cycle, and fails on any pin change
-away from an edge and on any entry but the written one that changes. The
-record writer's lookup valid and frequency also reach the SRAM's enables and
-address, and they still have asynchronous clears. They are listed as a miss
-in ``signoff/pending``.
+(``cal_pointer``) clear one edge later, by the core reset after one further
+flop on ``clk_core``, which is the second or third edge after the core reset
+asserts at the partition. This is well within the reset's minimum length, and
+``clk_core`` must run during the reset. A CAL_DATA write that is held when the
+reset asserts is therefore written to its own entry before the held request
+clears, since the lookups that take the SRAM first have cleared by then. The
+held write data (``held_wdata``) has no reset. A structural check of both
+levels' RTL (``make memory-controls``) fails on every register with an
+asynchronous clear or set, and every input port, that reaches an input pin of
+these SRAMs other than a clock without passing a clocked register. A
+simulation of the channel control and its SRAM (``make calibration-reset``)
+cuts a CAL_DATA write, alone and behind lookups, with a core reset at seven
+points of the cycle, and fails on any pin change away from an edge and on any
+entry but the written one that changes.
 
 No port accepts a transfer while the logic behind it is in reset. After
 ``rst_core_n`` the sequencer writes zero to all 256 flag-table entries, which

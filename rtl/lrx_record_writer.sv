@@ -316,20 +316,23 @@ module lrx_record_writer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lookup_stage_valid <= 1'b0;
       lookup_stage_pixel <= '0;
       lookup_stage_hop   <= '0;
-      lookup_stage_freq  <= '0;
       lookup_stage_phase <= '0;
       lookup_stage_amp   <= '0;
     end else begin
-      lookup_stage_valid <= record_match;
       lookup_stage_pixel <= intake_pixel;
       lookup_stage_hop   <= intake_hop;
-      lookup_stage_freq  <= intake_freq;
       lookup_stage_phase <= intake_phase;
       lookup_stage_amp   <= intake_amp;
     end
+  end
+
+  // The lookup drives the calibration SRAM, which keeps its contents through
+  // a core reset, so its valid and address change only at clock edges
+  always_ff @(posedge clk) begin
+    lookup_stage_valid <= rst_n && record_match;
+    lookup_stage_freq  <= intake_freq;
   end
 
   assign lookup_valid = lookup_stage_valid;
