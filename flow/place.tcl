@@ -246,14 +246,18 @@ remove_unloaded_buffers
 global_connect
 puts "place: SRAM constant inputs on $shared shared tie cells"
 
-# Placement
+# Placement, from the level's own start where it gives one
+set placement_start {}
+if {[file exists $flow_dir/$::env(FLOW_LEVEL)/place.tcl]} {
+  source $flow_dir/$::env(FLOW_LEVEL)/place.tcl
+}
 if {$routability} {
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  global_placement -timing_driven -routability_driven -density $density
+  global_placement {*}$placement_start -timing_driven -routability_driven -density $density
 } else {
-  global_placement -timing_driven -density $density
+  global_placement {*}$placement_start -timing_driven -density $density
 }
 estimate_parasitics -placement
 

@@ -27,14 +27,14 @@ set pin_layer_v    Metal4
 set place_density  0.70
 set routability    1
 
-# Spare clusters after global placement (run r35): unit, clusters,
+# Spare clusters after global placement (runs r35 and r46): unit, clusters,
 # registers, registers left out. Data arrays are left out so that the
 # clusters follow the control registers.
 set spare_units {
   {channel_control   5 {u_control.*} {}}
   {record_writer     6 {u_writer.*} {u_writer.product_* u_writer.placeholder_tag* u_writer.write_data* u_writer.sum_*
                                      u_writer.*_phase* u_writer.*_amp*}}
-  {search_control    9 {u_search.*} {u_search.g_lane* u_search.u_reduce.* u_search.ring_* u_search.entry_*
+  {search_control    10 {u_search.*} {u_search.g_lane* u_search.u_reduce.* u_search.ring_* u_search.entry_*
                                      u_search.u_loader.phase* u_search.u_loader.k* u_search.u_loader.freq*
                                      u_search.u_loader.a8* u_search.u_flag_queue.storage*}}
   {front_end_control 3 {u_front_end.*} {u_front_end.u_nco.* u_front_end.u_correlator.* u_front_end.u_cordic.*
