@@ -114,10 +114,10 @@ positions are given in the following table.
 Channel  ``clk_rxN``         ``rxN_adc_data[0]``     ``rxN_adc_data[23]``    ``rxN_adc_marker``
          (x, um)             (x, um)                 (x, um)                 (x, um)
 =======  ==================  ======================  ======================  ======================
-0        711.84              610.08                  676.32                  679.20
-1        1,857.60            1,755.84                1,822.08                1,824.96
-2        2,724.96            2,757.60                2,823.84                2,826.72
-3        3,870.72            3,903.36                3,969.60                3,972.48
+0        660.96              583.68                  649.92                  652.80
+1        1,806.72            1,729.44                1,795.68                1,798.56
+2        2,775.84            2,784.00                2,850.24                2,853.12
+3        3,921.60            3,929.76                3,996.00                3,998.88
 =======  ==================  ======================  ======================  ======================
 
 2.3 Pins of release 1.2

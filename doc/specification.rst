@@ -754,6 +754,10 @@ extend into the east column beside the SRAMs. That column, about 285 um wide
 (1,070 - 784.48), also carries the north-edge pins, the result and flag ports
 and the traffic from the writer. The south band below buffer 1, about 500 um
 high, holds the front end, the FIFO, the writer and the calibration SRAM.
+Global placement starts from this plan, with the registers of the front end,
+the FIFO, the writer and the channel control in the south band and those of
+the search lanes between the pin rows and in the east column, because from
+its own start the placer can swap the two groups.
 
 Partitions route Metal1 to Metal5 and carry their grid on Metal5 and
 TopMetal1. Their supply pins are the TopMetal1 straps, and Metal5 straps cross
@@ -808,7 +812,7 @@ Level      Unit                                 Clusters
 =========  ===================================  ========
 partition  channel control                      5
 partition  record writer                        6
-partition  search control                       9
+partition  search control                       10
 partition  front end control                    3
 top        AXI slave                            4
 top        configuration bridge                 7
@@ -832,9 +836,7 @@ within 25 um of its centre. At least 80% of each unit's registers must have
 a complete cluster within 100 um, counted along x and y. A cluster that a
 fix has drawn on is no longer complete and does not count, since it cannot
 serve the next fix. The spare report also gives the share within 100 um of
-any cluster as placed, as a figure without a bar. After release 1.5's
-change, 76% of the top's bridge registers have a complete cluster within
-reach, which is a listed miss until the next spare plan adds clusters. Over 100 um of
+any cluster as placed, as a figure without a bar. Over 100 um of
 Metal2 or Metal3 and back, a patch adds about 35 fF of wire to the net that
 it taps, which costs a one-drive gate about 0.15 to 0.2 ns at the slow
 corner, and the spare gate itself 0.3 ns more.
