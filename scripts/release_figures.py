@@ -381,8 +381,9 @@ def target_rows(run):
     for level in (PARTITION, TOP):
         state, figure = run.target(f"check_targets/utilization/{level}")
         levels.append(f"{'partition' if level == PARTITION else 'top'} {figure.replace(' %', '%')}"
-                      + ("" if state == "pass" else f" ({state})"))
-    rows.append(("Utilization", f"{check_targets.UTILIZATION_PCT:.0f}%", ", ".join(levels), targets))
+                      + ("" if state == "pass" else " (listed miss)" if state == "pending" else f" ({state})"))
+    rows.append(("Utilization", f"{check_targets.UTILIZATION_PCT:.0f}% (held to {check_targets.UTILIZATION_MIN_PCT:.0f} "
+                 f"to {check_targets.UTILIZATION_PCT:.0f}%)", ", ".join(levels), targets))
     state, figure = run.target("check_targets/partition_channels")
     widths = sorted(set(figure.replace(" um", "").split()))
     rows.append(("Channels between partitions", f"<= {check_targets.CHANNEL_MAX_UM:.0f} um",
