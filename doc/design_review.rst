@@ -675,7 +675,7 @@ work itself turned up (S-6 to S-8).
    * - S-6
      - medium
      - At AGE_INTERVAL 1 the flag table halved its entries 6 times in 13 pixels, where specification 5.1 asks for 13. A pass of 256 entries takes at least 1,280 cycles and only one further request can wait, so requests are dropped. The specification gives no minimum interval.
-     - Not fixed: the release keeps release 1.5's layout. The bench uses intervals of 9 to 15. A minimum interval, or counted requests, is left to the next RTL release.
+     - Fixed in release 1.6 by counting the halvings owed (T-2).
      - r44 (bench probe)
    * - S-7
      - low
@@ -687,3 +687,53 @@ work itself turned up (S-6 to S-8).
      - Stage 0's result skid never fills its spare entry, so its second entry is dead logic while the search holds two results.
      - Kept: it guards a later change of the search. No bench run can observe it.
      - r44
+
+10 Review for release 1.6
+=========================
+
+Release 1.5.1 was read against the interface specification, and three
+defects of the RTL and two checks weaker than the requirements followed
+(T-1 to T-5). Release 1.6 mends them in one new layout of both levels, as
+the following table gives, with the finding that the layout work turned up
+(T-6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 28 40 18
+
+   * - ID
+     - Severity
+     - Finding
+     - Fix, or why none
+     - Covered by
+   * - T-1
+     - high
+     - The record writer compared a record with the oldest outstanding hop only, so after SETTLE or the dwell fell while running, on-time records behind a restarted hop with a later deadline were dropped as late.
+     - A record is compared with every listed hop, and one that matches a later hop retires the hops listed before it with their placeholders. A deadline that passes behind the head does the same. Only a record that matches no listed hop is late (specification 4.4).
+     - restart run, record order cases (two fail on release 1.5.1's writer); r47
+   * - T-2
+     - medium
+     - Aging requests that came while a pass ran and one more waited were lost (S-6).
+     - The flag table counts the halvings owed, up to 15, and the next pass applies all of them to each entry (specification 5.1).
+     - axi run, aging case (fails on release 1.5.1's flag table); r47
+   * - T-3
+     - medium
+     - A core reset asserting during a CAL_DATA write could change the calibration SRAM's pins between two edges, through registers with asynchronous clears, and corrupt another entry.
+     - The registers that drive those pins are cleared synchronously or not at all (specification 6), so the pins change only at ``clk_core`` edges. ``clk_core`` must run during a core reset.
+     - make memory-controls (fails on release 1.5.1's RTL), make calibration-reset
+   * - T-4
+     - medium
+     - No CI step judged router DRC violations or the slack of the routed design, and the top's global-route limit of -1.2 ns had lost its reason.
+     - ``make route-check`` runs after the flow in CI, with a bad case that must fail. The top's limit is -0.3 ns, as the partition's.
+     - make route-check; r46
+   * - T-5
+     - medium
+     - The target check passed any utilization under 62%, and the README counted the top's 57.2% as closed.
+     - Each level is held to 60 to 62%. Both levels miss the band in the new layout, and both misses are listed in ``signoff/pending`` with their causes.
+     - make check-targets; r47
+   * - T-6
+     - medium
+     - From its own start, the partition's global placement put the writer and channel control in the gap between the buffers and the search lanes in the south band, against the floorplan. The lanes' wires then crowded the column east of buffer 1, and setup missed by 0.43 ns at global route.
+     - Global placement starts from the plan, with each group's registers in its own area (specification 9.2).
+     - r46
+
