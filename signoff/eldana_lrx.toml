@@ -142,7 +142,7 @@ reason = "every register is a 32-bit word, so the byte offset within the word se
 # Faults of release 1.5's ID revision
 # ============================================================================
 
-# ID reads release 1.4's revision 0x01
+# ID reads release 1.5's revision 0x02
 [[fault]]
 patch = "tests/faults/id_revision.patch"
 fails = "bench"
