@@ -853,12 +853,10 @@ their tie cells ``spare_UNIT_N_tie_M``.
 A flop that a fix takes into use stays off the scan chains, with its scan
 enable (SE) and scan input (SI) still tied low. Joining it to a chain by
 metal would change that chain's length, its listing in the hand-off and the
-tester's patterns, so release 1.5 does not join it. No chain shifts its
-state in or out, and its faults, and those of the gates that only feed its D
-input, are not tested in scan capture. In release 1.5 these are 34
-stuck-at faults in each partition: the records-lost flop's D and Q, the
-nor2, nand2, o21ai and a21oi that feed its D, and the mux input that reads
-it into STATUS.
+tester's patterns. No chain then shifts its state in or out, and its faults,
+and those of the gates that only feed its D input, are not tested in scan
+capture. Release 1.6's layout has no such flop, since its records-lost
+register is an ordinary scan flop.
 
 10 Budgets
 ==========

@@ -175,17 +175,17 @@ The test command is `make test`, which CI runs through `.ci/run`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the prerequisite check, model and script tests, bench, mutants and coverage through `signoff`, the monitors, the four-state reset simulation on the RTL, the flow to GDS at both levels with the metal-only change, the scan step's gate check on a floorplan that must fail, the four-state simulation of the final netlists, early sign-off on the placed levels, the floorplan check, the spare cell report, the mask list's moved-cell case and equivalence |
-| `make flow` | release 1.4's layout of both levels from its RTL in `build/base`, then release 1.5's metal-only change on it into `build/LEVEL`; a stage reruns only when its inputs' content changes |
-| `make signoff` | the prerequisite check, the flow, `signoff run` on the partition and on the top at the grade (`LRX_GRADE`, 150 by default), flat timing, the clock gates' enable slack, the paths through the change, the target check, the scan shift and the four-state simulation on the final netlists, the monitors and the spare cell report |
+| `make test` | the prerequisite check, model and script tests, the calibration SRAMs' control check and reset simulation, bench, mutants and coverage through `signoff`, the monitors, the four-state reset simulation on the RTL, the flow to GDS at both levels, the route check, the scan step's gate check on a floorplan that must fail, the four-state simulation of the final netlists, early sign-off on the placed levels, the floorplan check, the spare cell report and equivalence |
+| `make flow` | the layout of both levels from the RTL into `build/LEVEL`, synthesis to GDS; a stage reruns only when its inputs' content changes |
+| `make route-check` | each level's last router DRC report and its final setup and hold slack in every mode at both corners, failing on any violation that `signoff/pending` does not list, and a bad case that must fail |
+| `make memory-controls calibration-reset` | the structural check that only clocked registers without asynchronous clears reach the calibration SRAMs' pins, with bad cases that must fail, and a simulation of core resets across a CAL_DATA write |
+| `make signoff` | the prerequisite check, the flow, `signoff run` on the partition and on the top at the grade (`LRX_GRADE`, 150 by default), flat timing, the clock gates' enable slack, the target check, the scan shift and the four-state simulation on the final netlists, the monitors and the spare cell report |
 | `make signoff-125` | `signoff run` on both levels of the built layout with the 125 MHz constraints, as each level's variant (`-D grade=125 -D variant=-125`), then flat timing, the clock gates' enable slack and the target check at 125 MHz |
 | `make four-state four-state-final` | the four-state reset simulation on the RTL, and on the final netlists with a cut-reset copy that must fail |
 | `make monitors` | every bench run with the configuration bridge's response monitor and the point buffers' read monitor bound in, and each monitor swapped, which must fail |
 | `make port-slack` | the worst slack of each port group of the top on the hand-off views |
-| `make handoff` | every hand-off view of both levels in `build/handoff/`, each read back, and the mask list of each level against release 1.4's GDS |
+| `make handoff` | every hand-off view of both levels in `build/handoff/`, each read back |
 | `make handoff-test` | each read-back of the hand-off shown failing on a damaged copy |
-| `make mask-list-fault` | the mask list shown failing on the base GDS with one standard cell moved |
-| `make change-paths change-wires` | the worst setup and hold path through each net of the metal-only change, and the routed length of its nets before and after |
 | `make views` | both levels' LEF abstracts and Liberty models at three corners |
 | `make pictures` | placement, routed and congestion pictures of both levels |
 | `make flat-timing check-targets` | flat timing across the hierarchy and the targets that `signoff` does not measure |
