@@ -329,7 +329,7 @@ The budgets are the requirements' in ns at both grades, so the shorter
 150 MHz period leaves the block 1.333 ns less of each ``clk_core`` path. The
 worst slack against them is given in the following table, setup at the slow
 corner and hold at the fast corner. It was read by ``make port-slack`` on the
-hand-off views, parasitics and functional constraints of the release run r45
+hand-off views, parasitics and functional constraints of the release run r47
 at each grade, with the flow's own timer, which reads paths up to about
 0.25 ns slower than sign-off does (run r15).
 
@@ -337,24 +337,23 @@ at each grade, with the flow's own timer, which reads paths up to about
 Ports                              Setup,        Setup,        Hold, both
                                    150 MHz (ns)  125 MHz (ns)  grades (ns)
 =================================  ============  ============  ============
-``pt_ready``                       0.747         2.080         0.321
-``pt_valid``, ``pt_data``          1.491         2.824         0.175
-``axi_*`` inputs                   4.188         6.854         0.152
-``axi_*`` outputs                  5.567         8.233         0.166
-``fb_in_*``                        0.217         1.550         0.246
-``fb_out_*``                       0.856         2.189         0.110
-``hop_valid``, ``hop_code``        1.625         2.958         0.207
-``rxN_blank_req``                  0.813         2.146         0.190
-``rxN_blank_ack``                  0.747         2.080         0.239
-``cfg_phase``                      1.562         2.895         0.197
+``pt_ready``                       2.158         3.491         0.326
+``pt_valid``, ``pt_data``          2.363         3.696         0.107
+``axi_*`` inputs                   5.406         8.072         0.138
+``axi_*`` outputs                  6.108         8.774         0.125
+``fb_in_*``                        1.278         2.611         0.279
+``fb_out_*``                       1.440         2.773         0.171
+``hop_valid``, ``hop_code``        2.269         3.602         0.142
+``rxN_blank_req``                  2.525         3.858         0.205
+``rxN_blank_ack``                  1.913         3.246         0.266
+``cfg_phase``                      2.181         3.514         0.348
 =================================  ============  ============  ============
 
 At both grades the frame bus's 4.4 ns input budget binds setup, followed by
-``pt_ready`` and ``rxN_blank_ack``, whose 3.2 and 3.6 ns budgets leave the
-least to paths inside the block. Hold is bound by the frame bus's outputs
-and is the same at both grades, since the budgets and the fast corner do
-not change with the period. The AXI4-Lite budgets, counted on the 13.333 or
-16.0 ns ``clk_cfg`` period, bind at neither grade.
+its outputs and ``rxN_blank_ack``. Hold is bound by the point stream's
+outputs and is the same at both grades, since the budgets and the fast
+corner do not change with the period. The AXI4-Lite budgets, counted on
+the 13.333 or 16.0 ns ``clk_cfg`` period, bind at neither grade.
 
 5.2 Point stream and hop code
 -----------------------------
@@ -616,114 +615,40 @@ leakage.
 10.2 Metal-only changes
 -----------------------
 
-A functional fix after tape-out is made on the release's final layout in
-stages of their own, so that make still rebuilds the release. Release 1.5 is
-built so. The RTL files that the fix changes are kept in their release 1.4
-form in ``rtl/release_1_4``, and the flow builds release 1.4's layout of each
-level from them into ``build/base``. The changed RTL is synthesized as well,
-and that netlist is what equivalence compares with. Each level then has a
-change stage, with these steps and no placement, sizing, repair, filler or
-diode step:
+A functional fix after tape-out is made on the release's final layout, in
+stages of its own, so that make still rebuilds the release. Release 1.5 was
+made so, as a change of release 1.4's layout. Its stages are kept in the
+tree (``eco/``, ``rtl/release_1_4``, ``scripts/change_paths.tcl``,
+``scripts/change_wires.tcl`` and ``scripts/handoff/mask_list.py``) and last
+ran at commit d48c3f6, where ``make flow`` builds release 1.4's layout in
+``build/base`` and changes it. The build of release 1.6 calls none of them.
 
-1. ``eco/find_nets.py`` finds the nets that the fix taps by their logic
-   function in the base netlist. It simulates random patterns from the
-   register outputs, takes the least loaded net of the wanted function with
-   fewer than eight loads, and proves it over every value of its inputs. A
-   query that finds no net, or no net with room, or fails the proof stops the
-   stage.
-2. The level's change script (``eco/LEVEL.tcl``, with ``eco/change.tcl``)
-   takes for each new gate the free spare of its type nearest the register
-   that the gate serves, moves its input pins from the tie net to the found
-   nets, and gives its output a new net. dont_touch is cleared on the spare
-   and the two nets of a pin only while the pin is moved, and set again as it
-   was.
-3. ``global_route -start_incremental``, ``odb::dbWire_destroy`` on every net
-   whose pins changed, ``global_route -end_incremental``, and
-   ``detailed_route`` with its antenna cure by metal bridges only. Any
-   routing violation or antenna stops the stage.
-4. The final stage writes the database, DEF, netlist and parasitics, and
-   the GDS is merged with the changed partition's GDS at the top.
+A change finds the nets that it taps by their logic function in the base
+netlist and proves each over every value of its inputs. It takes for each
+new gate the free spare of its type nearest the register that the gate
+serves, moves its inputs from the tie net to the found nets, and routes
+only the touched nets again. No cell is added, removed, resized or moved,
+and sign-off's frozen check holds the base layers, ports, pins, outline and
+clock tree. The hand-off then lists the masks that differ from the base.
 
-A spare flop takes the clock net of the register that it serves where that
-net has fewer than eight sinks, since eight is the library's fanout limit,
-and otherwise the nearest net whose sinks are all register clock pins of
-the same ungated tree. Its reset comes the same way from that register's
-reset net. Its scan enable and scan input stay tied low, so it joins no
-chain. ``make change-paths`` gives the worst setup path at the slow corner
-and hold path at the fast one through every net of the change, on
-sign-off's parasitics, and ``make change-wires`` the routed length of every
-touched net before and after.
-
-The cells, their places and the fill stay as released. The router may
-change any wire and via of Metal1 to Metal5 and Via1 to Via4 in a partition,
-and also TopMetal1 and TopVia1 at the top, since it moves neighbouring wires
-as well as the changed nets. Each level's sign-off configuration has the
-same limits, the resynthesized netlist as ``files.synth``, and a
-``[frozen]`` table whose ``start`` is the base's final DEF (sign-off's own
-reader refuses the router's database) and whose ``keep`` holds
-``base_layers``, ``ports``, ``pins``, ``outline`` and ``clock_tree``.
-``base_layers`` fails on any added, removed or moved cell, fill included.
-``except`` names the spare flops that the change clocks, which the clock
-tree check would otherwise count as new sinks.
-
-The foundry makes again only the masks that differ. ``make handoff`` compares
-each level's GDS with release 1.4's (``MASK_BASE``, by default the base
-layout that the flow rebuilds in ``build/base``) layer by layer and writes
-the result to ``LEVEL.masks.txt`` in the hand-off folder. Layer names are
-those of the kit's KLayout layer table. The list fails when any layer
-differs that the change may not touch, as given in the following table.
-
-===============  =========================================================
-Level            Layers that may differ
-===============  =========================================================
-``lrx_channel``  Metal1 to Metal5, Via1 to Via4
-``eldana_lrx``   Metal1 to Metal5, Via1 to Via4, TopVia1, TopMetal1
-===============  =========================================================
-
-Every datatype of a layer belongs to it, so pin, text and resistor marker
-shapes of Metal2 may differ and those of Activ may not. Texts are compared
-apart from polygons, by string and position. ``make mask-list-fault`` moves
-one standard cell of the base GDS by three sites and must fail on Activ,
-GatPoly and Cont.
-
-10.3 Release 1.5
+10.3 Release 1.6
 ----------------
 
-Release 1.5 was made by this procedure on release 1.4's layouts. Each
-partition takes one spare flop and eight spare gates for STATUS bit 4, and
-the top three spare gates for the ID revision (runs/r42). No cell was added,
-removed, resized or moved at either level, and sign-off's frozen check
-passed at both. The layers that differ from release 1.4's GDS are given in
-the following table, from the release run r43's hand-off.
-
-===============  ==========================================================
-Level            Layers that differ from release 1.4
-===============  ==========================================================
-``lrx_channel``  Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
-``eldana_lrx``   Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
-===============  ==========================================================
-
-The partition's pins and outline are unchanged. Its abstract's
-obstructions follow the new wires inside it, and its timing views are
-written again from the changed layout. A chip that uses release
-1.4 takes release 1.5 by replacing these eight masks.
-
-10.4 Release 1.5.1
-------------------
-
-Release 1.5.1 keeps release 1.5's layout. Its release run r45 rebuilt both
-levels from a clean checkout, and their final DEFs are byte for byte those
-of r43 and their GDS equal r43's by KLayout's layout comparison. It adds the
-125 MHz sign-off of that layout and the bench's new tests, and a chip that
-uses release 1.5 needs no new mask for it.
+Release 1.6 is a new layout of both levels from release 1.6's RTL, which
+repairs the record writer's intake, the flag table's aging and the
+calibration SRAMs' controls (design review, section 10). Every mask
+differs from release 1.5's, and ID reads 0x4C525803. The partition's pins
+stand where the pin placer puts them for the new netlist, so the top's ADC
+and ``clk_rxN`` pins moved with them (section 2.2). Every other pin of the
+top, the outline and the partitions' places are release 1.5's.
 
 11 Open items
 =============
 
-The items that stay open are kept in ``signoff/pending``. At release 1.5.1
-it holds one row, ``spares/eldana_lrx/reach/bridge``: after release 1.5's
-change only 76% of the top's bridge registers have a complete unused spare
-cluster within 100 um, against the 80% of specification section 9.4. The
-spare report reads the row, and no sign-off check is open. Both levels give
-SIGNOFF PASS at 150 MHz and at 125 MHz in the release run r45, and flat
-timing of both levels together met every item at both grades (section 8).
+The items that stay open are kept in ``signoff/pending``. At release 1.6 it
+holds the utilization of both levels against the 60 to 62% band that holds
+the 62% target: the partition is at 62.3% and the top at 57.9%, each for the
+cause that its row gives. The target and floorplan checks read the rows,
+and no sign-off check is open. Both levels give SIGNOFF PASS at 150 MHz and
+at 125 MHz in the release run r47, and flat timing of both levels together
+met every item at both grades (section 8).

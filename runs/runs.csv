@@ -75,3 +75,5 @@ r45,lrx_channel,8_change,0.565,0.000,0.117,,0,1125.60 x 1171.80,61.8,release 1.5
 r45,eldana_lrx,8_change,0.296,0.000,0.126,,0,4582.56 x 1527.12,57.2,release 1.5.1; SIGNOFF PASS at 150 MHz (setup +0.281 hold +0.128) and 125 MHz (setup +1.614); 143.02 mW with partitions at 125 MHz; bridge spare reach 76% listed
 r46,lrx_channel,6_final,0.518,0.000,0.128,134,0,1125.60 x 1171.80,62.3,new layout of release 1.6's RTL; global placement started from the planned south band and gap (grt -0.429 to +0.421); tenth search spare cluster
 r46,eldana_lrx,6_final,0.190,0.000,0.134,0,0,4582.56 x 1527.12,57.9,new layout of release 1.6's RTL; grt limit -0.3 ns
+r47,lrx_channel,6_final,0.518,0.000,0.128,134,0,1125.60 x 1171.80,62.3,release 1.6; SIGNOFF PASS at 150 MHz (setup +0.545 hold +0.135) and 125 MHz (setup +0.907); mutants 28 of 30 and 18 of 20; utilization over the band listed
+r47,eldana_lrx,6_final,0.190,0.000,0.134,0,0,4582.56 x 1527.12,57.9,release 1.6; SIGNOFF PASS at 150 MHz (setup +0.198 hold +0.143) and 125 MHz (setup +1.531); 179.33 mW with partitions; utilization under the band listed

@@ -13,86 +13,95 @@ register stages.
 
 The block has two levels: the partition `lrx_channel`, hardened once and
 placed four times (the two eastern copies mirrored), and the top
-`eldana_lrx`. It holds 15 SRAMs. In the release run r45 the partition has
-22,994 cells after synthesis of release 1.5's RTL and 28,856 placed, and the
-top 15,736 and 26,103 of its own. Sign-off counts 104,015 logic cells in the
-two levels together.
+`eldana_lrx`. It holds 15 SRAMs. In the release run r47 the partition has
+23,250 cells after synthesis of release 1.6's RTL and 29,918 placed, and the
+top 15,967 and 26,761 of its own.
 
 ![Routed top with its four partitions](runs/eldana_lrx_route.png)
 
 ## Status
 
-Release 1.5.1 is release 1.5's layout, signed off at the requirements'
-125 MHz as well as at 150 MHz. Its release run r45 (runs/r45_release.rst)
-was made from a clean checkout of commit 3073ea9 with an empty build
-folder: `make signoff SIGNOFF_FLAGS=--record` (3,960 s), `make signoff-125
-SIGNOFF_FLAGS=--record` (2,888 s) and `make handoff` (500 s), each with
-status 0. Both levels give SIGNOFF PASS at both grades, with the frozen
-check applicable and passing. The final DEFs are byte for byte those of
-release 1.5's run r43 and the GDS equal r43's, so no mask changes. The
-figures of this README and of the integration notes are r45's.
+Release 1.6 is a new layout of both levels, signed off at 150 MHz and at
+the requirements' 125 MHz. Its RTL repairs three defects: the record writer
+now keeps an on-time record that arrives behind a restarted hop with a
+later deadline, the flag table keeps every requested halving at any
+AGE_INTERVAL, and a core reset changes the calibration SRAMs' pins only at
+`clk_core` edges (design review, section 10). ID reads 0x4C525803. Its
+release run r47 (runs/r47_release.rst) was made from a clean checkout of
+commit cf020b1 with an empty build folder: `make signoff
+SIGNOFF_FLAGS=--record` (3,745 s), `make signoff-125 SIGNOFF_FLAGS=--record`
+(2,842 s) and `make handoff` (54 s), each with status 0. Both levels give
+SIGNOFF PASS at both grades. The figures of this README and of the
+integration notes are r47's.
 
-Release 1.5 itself is a metal-only change of release 1.4 (runs/r40 to r43,
-integration notes section 10). Bit 4 of each channel's STATUS register
-reads 1 once a placeholder has been written or a record dropped as late,
-and ID reads 0x4C525802. Each partition took one spare flop and eight spare
-gates, and the top three spare gates. No cell was added, removed, resized
-or moved, and only Via1 to Metal5 differ from release 1.4's GDS. The new
-flop stays off the scan chains, so 34 stuck-at faults per partition are not
-tested in capture (specification section 9.4).
+Release 1.6 also changes the following:
 
-Release 1.5.1 also changes the following (doc/design_review.rst, section 9):
+- CI fails on a router DRC violation and on negative setup or hold slack
+  of the routed levels in either mode at either corner (`make
+  route-check`), unless `signoff/pending` lists it.
+- The target check holds each level's utilization to 60 to 62%.
+- A structural check (`make memory-controls`) and a simulation (`make
+  calibration-reset`) in CI show that only clocked registers without
+  asynchronous clears reach the calibration SRAMs' pins.
+- The partition's global placement starts from the planned floorplan
+  (runs/r46).
+- The documents settle eight rules at the ports and
+  registers, among them the choice between a write and a read, the live
+  hops after a restart, the channel reset that must follow a stop of
+  `clk_rxN`, and the limit of 1% on an ADC clock slower than `clk_core`.
 
-- `make signoff-125` signs off both levels at 125 MHz and runs flat
-  timing, the clock gates' enable slack and the target check at that grade.
-- The bench drives `test_mode` and checks scan capture in the reset_core
-  run, and two new checks in the restart run blank single hops beside a
-  record's arrival. Of the 15 mutants that survived release 1.5, 3 are now
-  caught, and each of the other 12 has a reason in runs/r44 or is listed as
-  a miss there.
-- The spare report's 80% reach bar counts complete unused clusters again.
-- Utilization is defined once (specification section 9.1), and every check
-  gives the top 57.2%.
+The scripts of release 1.5's metal-only change (`eco/`, `rtl/release_1_4`
+and the change's path, wire and mask-list scripts) stay in the tree, unused
+by the build. They last ran at commit d48c3f6 (integration notes, section
+10.2).
 
 What is closed and open:
 
 - Closed: every target of the requirements at both grades, in the table
-  below.
-- Open, in `signoff/pending`: after release 1.5's change only 76% of the
-  top's bridge registers have a complete unused spare cluster within
-  100 um, against a bar of 80% (86% as placed). A metal-only change cannot
-  add a cluster, so the next spare plan must restore it.
-- Mutants without a test: partition 110 and top 108, for which a legal
-  stimulus probably exists but none was found, and top 7, whose reason rests
-  on the RTL's two-entry search rather than on the specification. Top 109
-  needs 32,768 pixels, beyond the bench's run time. The top is at its bar of
-  26 of 30.
-- Not covered: the new flop's faults and the `clk_cfg` gate's enable in scan
-  capture, and the fault coverage of capture as a whole, since the project
-  has no pattern generation.
+  below, except utilization.
+- Open, in `signoff/pending`: utilization against the 60 to 62% band. The
+  partition is at 62.3%, since the repairs added cells and the planned
+  south band lengthens the writer's wires to buffer 0, and the top at
+  57.9%, since the outline is the largest 3:1 rectangle under the 7 mm2 cap
+  and leaves the strip 336 um high for a top derived to fill 290 um. Area
+  recovery is deferred.
+- Mutants: partition 28 of 30 and 18 of 20, top 26 of 30 (its bar) and 17 of 20 in
+  r47. Every survivor but two has a written reason by its RTL line in
+  runs/r44, under its release 1.5.1 number. Top 107
+  (`rtl/lrx_sequencer.sv:280`, 108 in r44) has no test, though a legal
+  stimulus probably exists, and the reason for top 8 (`rtl/lrx_skid.sv:29`,
+  7 in r44) rests on the RTL's two-entry search. Top 108
+  (`rtl/lrx_assembler.sv:245`) needs 32,768 pixels. Release 1.5.1's
+  partition 110 (`rtl/lrx_search.sv:378`) is not in release 1.6's draw, so
+  it still has no test.
+- Not covered: the `clk_cfg` gate's enable in scan capture, and the fault
+  coverage of capture as a whole, since the project has no pattern
+  generation.
 - Not checked: the kit's own metal and via decks on the merged GDS
   (sign-off's DRC passed at both levels), and density, since fill is the
   chip's.
-- Weaknesses: aging intervals below 9 are not verified, and at 1 a bench
-  probe saw 6 halvings in 13 pixels (specification section 5.1); the
-  sequencer's use update relies on the flag table granting it within 11
-  cycles; the bench checks the clear meeting a set in one cycle by sweeping
-  its accesses, which assumes that the top delivers a read and a write taken
-  at one AXI edge to the partition with equal delay; one gate of the
-  partition's read select is taken from a cluster 92 um away; the top's
-  registers still arrive about 0.1 ns after the partitions'; the bench's
-  runs take 50 to 60 s together, over the 40 s that sign-off advises; the
-  setup uncertainty stays at the locked floor of 0.24 ns.
+- Weaknesses: the sequencer's use update relies on the flag table granting
+  it within 11 cycles; a core reset now needs `clk_core` running, for up to
+  three edges, to clear the calibration SRAMs' controls; the cap of 15 owed
+  halvings and a core reset during a halving pass are not reached by any
+  run; the record order case with a stopped ADC clock places the stop by a
+  latency measured on the RTL; the bench checks the clear meeting a set in
+  one cycle by sweeping its accesses, which assumes that the top delivers a
+  read and a write taken at one AXI edge to the partition with equal delay;
+  the bench's runs take about 40 s together, the sign-off's advised limit;
+  the setup uncertainty stays at the locked floor of 0.24 ns; the power
+  margins are narrow at 150 MHz (34.21 of 34.4 mW a partition, 179.33 of
+  180.8 mW with the partitions); the top's `clk_core` registers arrive
+  0.20 to 0.27 ns after the partitions'.
 
-Releases 1.5 (commit 1054787, run r43), 1.4 (layout commit 2b3290b, run
-r38), 1.3 (commit 8b003a9, run r33), 1.2 (commit f86d645, run r27) and 1.1
-(commit c1c0a14, run r18) stay buildable from their commits; none of them
-was rebuilt from its own commit in this release's work, though the release
-run rebuilt release 1.4's layout as its base. The grade is one variable,
-`LRX_GRADE` (150 by default, or 125), which the constraints, the flow and
-the project's own checks read; sign-off takes it as `-D grade=N`. The port
-budgets are the requirements' in ns at both grades (integration notes,
-section 5.1).
+Releases 1.5.1 (commit 3073ea9, run r45), 1.5 (commit 1054787, run r43),
+1.4 (layout commit 2b3290b, run r38), 1.3 (commit 8b003a9, run r33), 1.2
+(commit f86d645, run r27) and 1.1 (commit c1c0a14, run r18) stay buildable
+from their commits; none of them was rebuilt from its own commit in this
+release's work. The grade is one variable, `LRX_GRADE` (150 by default, or
+125), which the constraints, the flow and the project's own checks read;
+sign-off takes it as `-D grade=N`. The port budgets are the requirements'
+in ns at both grades (integration notes, section 5.1).
 
 The block's GDS is unfilled, and the kit's density rules were not checked at
 block level: fill is the chip's.
@@ -100,54 +109,54 @@ block level: fill is the chip's.
 ## Targets and results
 
 The targets of the requirements are compared with the measured results of
-the release run r45 at both grades in the following table, which
+the release run r47 at both grades in the following table, which
 scripts/release_figures.py writes from the run's reports (`make
 release-figures`). Flat timing reads both levels' sign-off netlists and
 parasitics together.
 
-<!-- generated by scripts/release_figures.py from release run r45 of commit 3073ea9 -->
+<!-- generated by scripts/release_figures.py from release run r47 of commit cf020b1 -->
 
 | Target | Required | Measured, 150 MHz | Measured, 125 MHz | Source |
 |---|---|---|---|---|
-| Sign-off verdict, partition / top | SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS | sign-off (run r45) |
-| Setup, partition | >= 0 | +0.585 ns | +1.679 ns | sign-off (run r45) |
-| Setup, top | >= 0 | +0.281 ns | +1.614 ns | sign-off (run r45) |
-| Setup, flat, func, slow | >= 0 | +0.308 ns (clk_core) | +1.641 ns (clk_core) | flat timing (run r45) |
-| Hold, partition / top | >= 0 | +0.130 / +0.128 ns | +0.130 / +0.128 ns | sign-off (run r45) |
-| Hold, flat, func / shift, fast | >= 0 | +0.116 (clk_core) / +0.099 ns (clk_core) | +0.116 (clk_core) / +0.099 ns (clk_core) | flat timing (run r45) |
-| Recovery and removal, every reset tree, both corners and modes | >= 0 | worst recovery +1.378 ns (func slow, u_channel2.clk_core), removal +0.252 ns (func fast, u_channel0.clk_core) | worst recovery +2.711 ns (func slow, u_channel2.clk_core), removal +0.252 ns (func fast, u_channel0.clk_core) | flat timing (run r45) |
-| Clock gate enables, setup slow / hold fast, partition and top | >= 0 | partition +1.065 / +0.178 ns (228 gates), top +0.770 / +0.319 ns (155 gates) | partition +1.731 / +0.178 ns (228 gates), top +2.103 / +0.319 ns (155 gates) | gating slack (run r45) |
-| clk_core insertion | <= 5.1 ns | 1.937 ns top, 1.827 to 1.846 ns partitions | 1.937 ns top, 1.827 to 1.846 ns partitions | flat timing (run r45) |
-| clk_core skew across partitions | <= 0.8 ns | 0.195 ns | 0.195 ns | flat timing (run r45) |
-| clk_cfg insertion | <= 5.1 ns | 2.005 ns | 2.005 ns | flat timing (run r45) |
-| clk_rx insertion / skew | <= 3.5 / 0.5 ns | 1.021 / 0.060 ns | 1.021 / 0.060 ns | flat timing (run r45) |
-| Utilization | 62% | partition 61.8%, top 57.2% | partition 61.8%, top 57.2% | check-targets (run r45) |
-| Channels between partitions | <= 30 um | 20.00 um | 20.00 um | check-targets (run r45) |
-| Static IR drop | <= 1% a level, 2% together | 0.034% + 0.212% = 0.246% | 0.028% + 0.177% = 0.205% | sign-off (run r45) |
-| Outline | < 7 mm2, 3:1 | 6.998 mm2, 4,582.56 x 1,527.12 um (3.0008:1) | 6.998 mm2, 4,582.56 x 1,527.12 um (3.0008:1) | sign-off (run r45) |
-| Pixel time at L = 12 | <= 8192 / L + 0.999 | 683 cycles | 683 cycles | bench, test=workload (run r45) |
-| Blanking simulation | < 50,000 core cycles | 45,738 core cycles | 45,771 core cycles | bench, test=blanking (run r45) |
-| DRC, LVS, router, antenna | clean | clean at both levels | clean at both levels | sign-off (run r45) |
-| Coverage, lines and branches | >= 90% | 99.6% and 99.3% (top), 99.7% and 99.6% (partition) | 99.6% and 99.3% (top), 99.7% and 99.6% (partition) | sign-off (run r45) |
-| Mutants caught, all / control | 85% / 70% | partition 28 of 30 / 17 of 20, top 26 of 30 / 17 of 20 | partition 28 of 30 / 17 of 20, top 26 of 30 / 17 of 20 | sign-off (run r45) |
-| Power, workload | <= 34.4 mW a partition, 180.8 mW top with partitions | 32.39 mW a partition, 171.59 mW top with partitions | 27.00 mW a partition, 143.02 mW top with partitions | sign-off (run r45) |
+| Sign-off verdict, partition / top | SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS | sign-off (run r47) |
+| Setup, partition | >= 0 | +0.545 ns | +0.907 ns | sign-off (run r47) |
+| Setup, top | >= 0 | +0.198 ns | +1.531 ns | sign-off (run r47) |
+| Setup, flat, func, slow | >= 0 | +0.320 ns (clk_core) | +1.653 ns (clk_core) | flat timing (run r47) |
+| Hold, partition / top | >= 0 | +0.135 / +0.143 ns | +0.135 / +0.143 ns | sign-off (run r47) |
+| Hold, flat, func / shift, fast | >= 0 | +0.109 (clk_core) / +0.066 ns (clk_core) | +0.109 (clk_core) / +0.066 ns (clk_core) | flat timing (run r47) |
+| Recovery and removal, every reset tree, both corners and modes | >= 0 | worst recovery +1.165 ns (func slow, u_channel0.clk_core), removal +0.095 ns (shift fast, top.clk_cfg) | worst recovery +2.498 ns (func slow, u_channel0.clk_core), removal +0.095 ns (shift fast, top.clk_cfg) | flat timing (run r47) |
+| Clock gate enables, setup slow / hold fast, partition and top | >= 0 | partition +1.145 / +0.179 ns (221 gates), top +0.627 / +0.258 ns (158 gates) | partition +1.811 / +0.179 ns (221 gates), top +1.960 / +0.258 ns (158 gates) | gating slack (run r47) |
+| clk_core insertion | <= 5.1 ns | 2.348 ns top, 2.083 to 2.152 ns partitions | 2.348 ns top, 2.083 to 2.152 ns partitions | flat timing (run r47) |
+| clk_core skew across partitions | <= 0.8 ns | 0.278 ns | 0.278 ns | flat timing (run r47) |
+| clk_cfg insertion | <= 5.1 ns | 2.380 ns | 2.380 ns | flat timing (run r47) |
+| clk_rx insertion / skew | <= 3.5 / 0.5 ns | 1.053 / 0.098 ns | 1.053 / 0.098 ns | flat timing (run r47) |
+| Utilization | 62% (held to 60 to 62%) | partition 62.3% (listed miss), top 57.9% (listed miss) | partition 62.3% (listed miss), top 57.9% (listed miss) | check-targets (run r47) |
+| Channels between partitions | <= 30 um | 20.00 um | 20.00 um | check-targets (run r47) |
+| Static IR drop | <= 1% a level, 2% together | 0.036% + 0.165% = 0.200% | 0.030% + 0.137% = 0.167% | sign-off (run r47) |
+| Outline | < 7 mm2, 3:1 | 6.998 mm2, 4,582.56 x 1,527.12 um (3.0008:1) | 6.998 mm2, 4,582.56 x 1,527.12 um (3.0008:1) | sign-off (run r47) |
+| Pixel time at L = 12 | <= 8192 / L + 0.999 | 683 cycles | 683 cycles | bench, test=workload (run r47) |
+| Blanking simulation | < 50,000 core cycles | 45,738 core cycles | 45,773 core cycles | bench, test=blanking (run r47) |
+| DRC, LVS, router, antenna | clean | clean at both levels | clean at both levels | sign-off (run r47) |
+| Coverage, lines and branches | >= 90% | 99.6% and 99.3% (top), 99.7% and 99.6% (partition) | 99.6% and 99.3% (top), 99.7% and 99.6% (partition) | sign-off (run r47) |
+| Mutants caught, all / control | 85% / 70% | partition 28 of 30 / 18 of 20, top 26 of 30 / 17 of 20 | partition 28 of 30 / 18 of 20, top 26 of 30 / 17 of 20 | sign-off (run r47) |
+| Power, workload | <= 34.4 mW a partition, 180.8 mW top with partitions | 34.21 mW a partition, 179.33 mW top with partitions | 28.51 mW a partition, 149.47 mW top with partitions | sign-off (run r47) |
 
 The project's own checks in the same run are given in the following table,
 written by the same script.
 
-<!-- generated by scripts/release_figures.py from release run r45 of commit 3073ea9 -->
+<!-- generated by scripts/release_figures.py from release run r47 of commit cf020b1 -->
 
 | Check | Required | Result | Source |
 |---|---|---|---|
-| Scan shift, partition's chains | no mismatch | no mismatch in 1410 cycles | scan shift, build/scan_shift/lrx_channel (run r45) |
-| Scan shift, top's chains with the partitions' | no mismatch | no mismatch in 1410 cycles | scan shift, build/scan_shift/through_top (run r45) |
-| Scan shift, partition with one chain cut | must fail | failed on 1 chain | scan shift, build/scan_shift/lrx_channel_cut (run r45) |
-| Scan shift, partition with its resets held active | must fail | failed on 4 chains | scan shift, build/scan_shift/lrx_channel_reset (run r45) |
-| Four-state reset simulation, final netlists | no control output unknown | passed | four-state, build/four_state/final (run r45) |
-| Four-state, netlist with a cut reset | must fail | failed (axi_bvalid is unknown) | four-state, build/four_state/cut_reset (run r45) |
-| Spare cells, partition | >= 1% of the cell area, 80% of each unit's registers within 100 um of a complete unused cluster | 23 clusters, 368 cells, 5,801 um2, 1.02%, passed | spare report, build/checks/spares_lrx_channel.log (run r45) |
-| Spare cells, top | >= 1% of the cell area, 80% of each unit's registers within 100 um of a complete unused cluster | 28 clusters, 504 cells, 7,519 um2, 1.45%, passed, listed miss bridge at 76% | spare report, build/checks/spares_eldana_lrx.log (run r45) |
-| Spare report, partition with one cluster taken out | must fail | failed (cluster spare_record_writer_3 is missing) | spare report, build/checks/spares_fault.log (run r45) |
+| Scan shift, partition's chains | no mismatch | no mismatch in 1414 cycles | scan shift, build/scan_shift/lrx_channel (run r47) |
+| Scan shift, top's chains with the partitions' | no mismatch | no mismatch in 1414 cycles | scan shift, build/scan_shift/through_top (run r47) |
+| Scan shift, partition with one chain cut | must fail | failed on 1 chain | scan shift, build/scan_shift/lrx_channel_cut (run r47) |
+| Scan shift, partition with its resets held active | must fail | failed on 4 chains | scan shift, build/scan_shift/lrx_channel_reset (run r47) |
+| Four-state reset simulation, final netlists | no control output unknown | passed | four-state, build/four_state/final (run r47) |
+| Four-state, netlist with a cut reset | must fail | failed (axi_bvalid is unknown) | four-state, build/four_state/cut_reset (run r47) |
+| Spare cells, partition | >= 1% of the cell area, 80% of each unit's registers within 100 um of a complete unused cluster | 24 clusters, 384 cells, 6,053 um2, 1.06%, passed | spare report, build/checks/spares_lrx_channel.log (run r47) |
+| Spare cells, top | >= 1% of the cell area, 80% of each unit's registers within 100 um of a complete unused cluster | 28 clusters, 504 cells, 7,519 um2, 1.42%, passed | spare report, build/checks/spares_eldana_lrx.log (run r47) |
+| Spare report, partition with one cluster taken out | must fail | failed (cluster spare_record_writer_3 is missing) | spare report, build/checks/spares_fault.log (run r47) |
 
 ## Documents
 
