@@ -56,9 +56,9 @@ continue the data bits northwards at the same pitch, so the SoC sees one
 144-bit bus on each edge in the order of the RTL's concatenation.
 
 The positions are those of the top's pin table (flow/eldana_lrx/pins.txt),
-which the floorplan holds every pin to. They are release 1.4's, which
-release 1.5 keeps, signed off in run r43. The south pins follow the partition's ADC and clock pins, which
-moved in run r36. The pins are grouped by edge in the following table, with
+which the floorplan holds every pin to. They are release 1.6's, signed off
+in run r47. The south pins follow the partition's ADC and clock pins, which
+moved with release 1.6's new layout (run r46). The pins are grouped by edge in the following table, with
 the positions of their centres measured from the south-west corner.
 
 =====  ======  ====  ==========  ===========================================
@@ -154,7 +154,7 @@ north interfaces           x = 2,151.36 to 2,430.72 um, buses out of  x = 2,156.
 
 ``clk_core`` and ``clk_rx0`` to ``clk_rx3`` enter at their ports with a
 6.667 ns period at the 150 MHz grade, or 8.0 ns at the requirements'
-125 MHz grade. Release 1.5.1 is signed off at both. Each
+125 MHz grade. Release 1.6 is signed off at both. Each
 ``clk_rxN`` is forwarded by ADC N and is asynchronous to ``clk_core`` and to
 the other ADC clocks. ``clk_cfg`` (13.333 ns, or 16.0 ns at 125 MHz) is not a
 port.
